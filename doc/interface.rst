@@ -1,0 +1,316 @@
+DCAL interface
+==============
+
+This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
+Number formats, the datapath arithmetic and the pipeline are in the specification (``doc/spec.rst``, sections
+Arithmetic and Pipeline). ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     -
+     - Datapath clock, 1.0 GHz.
+   * - core_rst_n
+     - in
+     - async
+     - Core domain reset, active low. Synchronized inside.
+   * - smp_data[63:0]
+     - in
+     - core_clk
+     - Four signed 16-bit samples per cycle. Lane ``p`` (sample ``4m + p`` of cycle ``m``) is in bits ``16p+15:16p``.
+   * - smp_valid
+     - in
+     - core_clk
+     - Qualifies smp_data. A cycle without it enters as four zero samples.
+   * - obs_data[47:0]
+     - in
+     - core_clk
+     - Observation receiver residual, four signed 12-bit errors ``e_q`` (phase ``q`` in bits ``12q+11:12q``).
+   * - obs_valid
+     - in
+     - core_clk
+     - Qualifies obs_data. Stored with the word; the LMS engine skips words without it.
+   * - hclk
+     - in
+     -
+     - AHB clock, 250 MHz, asynchronous to core_clk.
+   * - hresetn
+     - in
+     - hclk
+     - AHB reset, active low. May fall at any time and rises on an hclk edge. Must stay low for at least three hclk cycles.
+   * - hsel, haddr[15:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     - hclk
+     - AHB-Lite slave inputs. haddr is the byte address within the 64 KiB window that the fabric decodes.
+   * - hrdata[31:0], hreadyout, hresp
+     - out
+     - hclk
+     - AHB-Lite slave outputs. hresp is 0 for OKAY and 1 for ERROR.
+   * - c0_data[15:0], c1_data[15:0]
+     - out
+     - dac_ck[0], dac_ck[1]
+     - Coarse lanes. C0 carries the codes of output phases 0 (bits 7:0) and 1 (bits 15:8), C1 those of phases 2 and 3.
+   * - f0_data[27:0], f1_data[27:0]
+     - out
+     - dac_ck[2], dac_ck[3]
+     - Fine lanes. F0 carries the 14-bit words of phases 0 (bits 13:0) and 1 (bits 27:14), F1 those of phases 2 and 3.
+   * - dac_ck[3:0]
+     - out
+     -
+     - Forwarded lane clocks, the inverse of core_clk at the lane's launch flops. The DAC samples on the rising edge,
+       in the middle of the data eye. Held low while the lane is disabled (CTRL.LANE_EN) or scan_mode is 1.
+   * - scan_clk
+     - in
+     -
+     - Scan shift clock, 100 MHz.
+   * - scan_mode
+     - in
+     - static
+     - Test mode. Selects scan_clk in front of both clock trees and holds dac_ck low. 0 in functional use.
+   * - scan_en
+     - in
+     - scan_clk
+     - Scan shift enable, and test enable of every clock gate.
+   * - scan_in[15:0], scan_out[15:0]
+     - in, out
+     - scan_clk
+     - Serial data of the 16 scan chains. scan_out is driven low until the chains are stitched in the layout.
+
+The DAC lanes and their clocks are on the east edge, samples, observation and AHB on the west edge, clock, reset and
+scan inputs on the north edge and scan outputs on the south edge.
+
+Samples and lanes
+-----------------
+
+A sample is a signed 16-bit value. Its coarse code is the top byte in offset binary (``code = x[15:8] XOR 0x80``), so the
+zero sample gives code 0x80, the coarse DAC's midscale. The fine word is a signed 14-bit value.
+
+The output of cycle ``M`` holds output samples ``4M`` to ``4M+3``, phase ``q`` for sample ``4M + q``. With default
+coefficients and the coarse delay at its reset value, input sample ``n`` leaves as output sample ``n + 36 + k0``, where
+``k0 = (TAPS - 1) / 2`` rounded down (2 as built). Sample ``4m + p`` therefore leaves 9 cycles after the input register took it
+when ``p + k0 < 4`` and 10 cycles after otherwise. The latency does not depend on data, valid, traffic or the run.
+
+Each lane's data changes on the rising edge of core_clk at its launch flops, and dac_ck rises half a cycle later.
+
+Register map
+------------
+
+Every register and window is in the core_clk domain and is reached through the AHB bridge. Only 32-bit transfers
+(hsize = 2) to word-aligned addresses are supported. Any other size or alignment, an address that is not listed, a write
+to a read-only location and the other cases in the table of ERROR responses get an ERROR response and change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0xDCA1_0100 + TAPS.
+   * - 0x0004
+     - CTRL
+     - RW
+     - Bit 0 ENABLE (datapath enable, reset 0). Bit 1 CAL_AUTO (background calibration, reset 0).
+       Bits 7:4 LANE_EN, one forwarded clock per lane in the order C0, C1, F0, F1 (reset 0xF). Other bits read 0.
+   * - 0x0008
+     - CMD
+     - WO
+     - Write 1 to start. Bit 0 COMMIT (software commit of the shadow set). Bit 1 CAPTURE (one capture, no update).
+       Bit 2 CALIBRATE (one capture, LMS pass and commit). Reads as 0.
+   * - 0x000C
+     - STATUS
+     - RO
+     - Bit 0 CAP_BUSY. Bit 1 LMS_BUSY. Bit 2 COMMIT_PENDING. Bit 3 LMS_OWNS_SHADOW. Bit 4 CAP_VALID (the capture memory
+       holds a complete capture). Bit 5 ABORTED (the last capture or LMS pass was stopped by ENABLE = 0; cleared when
+       the next capture starts).
+   * - 0x0010
+     - COARSE_DELAY
+     - RW
+     - Bits 5:0 coarse delay ``D`` in samples, 36 to 44, reset ``36 + k0``.
+   * - 0x0014
+     - CAP_LAG
+     - RW
+     - Bits 7:0 lag in cycles from the residual capture to the observation capture, reset 0.
+   * - 0x0018
+     - LMS_STEP
+     - RW
+     - Bits 4:0 TAP_SHIFT (reset 8). Bits 12:8 OFS_SHIFT (reset 3).
+   * - 0x001C
+     - COUNT
+     - RO
+     - Bits 15:0 PASS_COUNT, LMS passes committed since reset. Bits 31:16 SWAP_COUNT, swaps since reset. Both wrap.
+   * - 0x0020
+     - FRAME
+     - RO
+     - Bits 8:0 the frame counter when the read was performed.
+   * - 0x1000 + 0x400j + 4a
+     - TABLE[j][a]
+     - RW
+     - Level table of coarse DAC phase ``j`` (0 to 3), word ``a`` (0 to 255). Bits 16:0 are the signed level of code
+       ``a``. Bits 31:17 are stored and read back, and not used. Reset does not clear the tables.
+   * - 0x2000 + 0x20q + 4k
+     - SHADOW_TAP[q][k]
+     - RW
+     - Shadow tap ``k`` (0 to TAPS-1) of phase ``q``, signed 20 bits with 8 fraction bits below the coefficient LSB,
+       in bits 19:0, sign-extended on read. Reset ``256 * 1024`` at ``k = k0``, 0 elsewhere.
+   * - 0x2080 + 4q
+     - SHADOW_OFS[q]
+     - RW
+     - Shadow offset of phase ``q``, signed 20 bits with 8 fraction bits below the fine LSB, sign-extended. Reset 0.
+   * - 0x2100 + 0x20q + 4k
+     - ACTIVE_TAP[q][k]
+     - RO
+     - Active tap, signed 12 bits (1024 is a gain of 1.0), sign-extended. Reset 1024 at ``k = k0``, 0 elsewhere.
+   * - 0x2180 + 4q
+     - ACTIVE_OFS[q]
+     - RO
+     - Active offset, signed 12 bits in fine LSBs, sign-extended. Reset 0.
+   * - 0x4000 + 8i (+4)
+     - CAP_OBS[i]
+     - RO
+     - Observation capture word ``i`` (0 to 511), low half at +0 and high half at +4. Bits 47:0 obs_data, bit 48
+       obs_valid, bits 63:49 zero. Not cleared by reset.
+   * - 0x5000 + 8i (+4)
+     - CAP_REF[i]
+     - RO
+     - Residual capture word ``i``, the four 14-bit residuals (lane ``p`` in bits ``14p+13:14p``), bits 63:56 zero.
+       Not cleared by reset.
+
+Tap slots ``k`` from TAPS to 7 of the shadow and active windows are not listed.
+
+Datapath enable
+---------------
+
+ENABLE takes effect at one input cycle: every sample before it is processed and every sample from it is treated as
+disabled. While the datapath is disabled the tables are not read, every sample enters as code 0x80 with residual 0, and
+the FIR still runs, so after the pipeline has drained the coarse lanes show 0x80 and the fine lanes show each phase's
+active offset. The table and capture windows can be accessed only while ENABLE is 0.
+
+Clearing ENABLE aborts a capture or LMS pass in progress (STATUS.ABORTED is set, CAP_VALID is cleared) and cancels an LMS
+commit that has not been swapped in, so that the shadow keeps the LMS values but the active set does not get them. A
+software commit that is pending stays pending. Setting ENABLE again starts no capture by itself.
+
+Changing ``D mod 4`` reroutes the codes to other tables, so such a write is accepted only while ENABLE is 0. A write that
+keeps ``D mod 4`` is accepted at any time, and the coarse lanes then repeat or skip samples at the moment of the change.
+
+Coefficient sets and swaps
+--------------------------
+
+The FIR uses the active set, the LMS engine and software write the shadow set. A commit marks the shadow set pending,
+and a swap copies every shadow value, rounded to its 12 upper bits and saturated, into the active set and clears the
+pending mark. The shadow is left as it is, including its fraction bits.
+
+A free-running frame counter divides the sample stream into frames of 512 cycles. The first cycle that the input register
+takes after core reset is cycle 0 of frame 0. A swap happens only at a frame boundary, on the first boundary after the
+commit, and every output sample of one frame is computed with one set: the taps and the offsets change on the same
+sample. SWAP_COUNT counts swaps.
+
+While the LMS engine owns the shadow set (STATUS.LMS_OWNS_SHADOW, from its first write until the swap that follows its
+commit), and while any commit is pending, shadow writes get ERROR. CMD.COMMIT gets ERROR while the LMS engine owns the
+shadow set and is accepted, with no further effect, while a software commit is pending. The LMS engine starts writing
+only when no commit is pending, so every swap carries one complete set.
+
+Capture and calibration
+-----------------------
+
+A capture starts on a frame boundary, at the first frame that begins after the request, with the datapath enabled
+throughout the whole frame before it, no LMS pass running and no LMS commit pending. Residual word ``i`` (0 to 511) holds the
+residuals of the samples in cycle ``i`` of that frame. Observation word ``i`` holds obs_data and obs_valid as the port
+showed them ``CAP_LAG`` cycles after that sample cycle, on the same edge at which the input register would take
+cycle ``i + CAP_LAG``. CAP_VALID rises when both captures are complete.
+
+CMD.CAPTURE requests one capture. CMD.CALIBRATE requests one capture followed by an LMS pass and an LMS commit.
+CTRL.CAL_AUTO repeats capture, LMS pass and commit for as long as it is set. The LMS pass reads both captures, computes
+the updates of the specification (section LMS update), waits until no commit is pending, writes the shadow set and commits.
+PASS_COUNT counts LMS commits.
+
+Requests that meet
+------------------
+
+The bridge carries one AHB transfer at a time, so register accesses are in AHB order. The cases below can meet on one
+resource, and each row gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Table access while ENABLE is 1
+     - ERROR, no change. The datapath owns the tables.
+   * - Table access just after ENABLE was cleared
+     - Accepted. The bridge waits, at most three core cycles, for the datapath's last table read.
+   * - Capture window read while ENABLE is 1
+     - ERROR. Capture and LMS engine own the capture macros while enabled.
+   * - Shadow write while a commit is pending or the LMS engine owns the shadow set
+     - ERROR, no change.
+   * - CMD.COMMIT while the LMS engine owns the shadow set
+     - ERROR.
+   * - CMD.COMMIT while a software commit is pending
+     - OKAY, nothing changes.
+   * - Commit and frame boundary in the same cycle
+     - The commit waits for the next boundary. A commit registered before the boundary's swap decision takes
+       effect at that boundary.
+   * - LMS pass ready to write while a software commit is pending
+     - The engine waits for the swap and then writes and commits its own set, which is swapped at a later boundary.
+   * - CMD.CAPTURE or CMD.CALIBRATE while ENABLE is 0, or while a capture or LMS pass is running or requested
+     - ERROR.
+   * - COARSE_DELAY write outside 36 to 44, or changing ``D mod 4`` while ENABLE is 1
+     - ERROR, no change.
+   * - ENABLE cleared during a capture, LMS pass or before an LMS commit's swap
+     - Abort as in section Datapath enable.
+   * - Shadow read while the LMS engine writes
+     - The order is free: the read returns the old or the new value of that word.
+
+Resets
+------
+
+core_rst_n resets the core domain: pipeline, register file, coefficient sets, capture and LMS control. It goes through a
+two-flop synchronizer, so the core domain leaves reset on the second core_clk edge after the pin rises in simulation
+(second or third in silicon), and the next edge takes the first sample. The level tables and the capture memories keep
+their contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - core_rst_n low, alone
+     - Samples and observation words are ignored. The coarse lanes drive 0x80 and the fine lanes 0 within two
+       core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends. Every AHB access
+       gets ERROR. The AHB side keeps running.
+   * - core_rst_n falls while an AHB access is in the bridge
+     - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
+       that met the reset may or may not have been made; every register is reset anyway.
+   * - First AHB access after core_rst_n rises
+     - The AHB side sees the release on the second or third hclk edge after the pin rises. An access whose address
+       phase comes before that gets ERROR, and every access from the third hclk edge on is served.
+   * - First samples after core_rst_n rises
+     - The sample taken on the first edge after the core domain leaves reset is cycle 0 of frame 0 and goes through the
+       datapath with the fixed latency.
+   * - hresetn low, alone
+     - The AHB front end is in reset and drives hreadyout 1, hresp OKAY and hrdata 0. The core domain keeps running,
+       and its registers keep their values.
+   * - hresetn falls during a transfer
+     - A transfer whose data the front end had taken before the pin fell is completed in the core if the pin was still
+       high one hclk edge after the data was taken. Otherwise it is discarded, so the core never performs an access
+       that the master did not make. A transfer already handed to the core completes there, and its response is lost.
+   * - First AHB access after hresetn rises
+     - A transfer in the first cycle after the pin rises is taken and served normally.
+
+Error responses use the two-cycle AHB-Lite ERROR response. hreadyout is low while a transfer waits for the core domain.
