@@ -2,8 +2,8 @@ DCAL interface
 ==============
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
-Number formats, the datapath arithmetic and the pipeline are in the specification (``doc/spec.rst``, sections
-Arithmetic and Pipeline). ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
+Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
+Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
 Ports
 -----
@@ -235,7 +235,7 @@ cycle ``i + CAP_LAG``. CAP_VALID rises when both captures are complete.
 
 CMD.CAPTURE requests one capture. CMD.CALIBRATE requests one capture followed by an LMS pass and an LMS commit.
 CTRL.CAL_AUTO repeats capture, LMS pass and commit for as long as it is set. The LMS pass reads both captures, computes
-the updates of the specification (section LMS update), waits until no commit is pending, writes the shadow set and commits.
+the updates of the specification (section Arithmetic, LMS update), waits until no commit is pending, writes the shadow set and commits.
 PASS_COUNT counts LMS commits.
 
 Requests that meet

@@ -1,0 +1,130 @@
+DCAL design review
+==================
+
+The plan was checked against the requirements by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only
+faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR16 from a
+second reading of the plan. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
+held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
+
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With ten stages the FIR's unit tap at ``k0`` already makes lanes 2 and 3 leave after 11 cycles at
+       ``TAPS = 6``, so the eleventh cycle held in reserve does not exist.
+     - high
+     - Nine stages from input register to launch flop. The latency is ``36 + k0`` samples, 9 or 10 cycles by lane,
+       and the coarse delay is at most 44 samples.
+     - ``+test=latency``, every lane and every coarse delay setting
+   * - DR2
+     - The taps act at the first FIR stage and the offset three stages later, so at each swap 12 samples mix old taps
+       with the new offset. With old 1.000 and +4, new 1.010 and -6, a residual of 400 gives 394, which neither set
+       produces.
+     - medium
+     - The offset and the rounding constant are rows of the same compressor tree as the taps.
+     - ``+test=swap``, every sample around the boundary against the model
+   * - DR3
+     - Tables indexed by input lane, while sample ``n`` is converted by coarse DAC phase ``(n + D) mod 4``. At
+       ``D = 42`` lane 0 lands on phase 2, and a sample of 4,200 comes out 10 LSB low, an error the LMS can't remove.
+     - high
+     - Each table holds one coarse DAC phase, the hardware routes each code to the table of its phase, and
+       ``D mod 4`` changes only while disabled.
+     - ``+test=datapath`` with different levels per phase and ``D mod 4`` not 0
+   * - DR4
+     - The kit's SRAM models OR a write into the old word and start unknown, so a table load stays X in four-state
+       simulation and repeated captures pile up in two-state simulation.
+     - medium
+     - Our own SRAM model, in which a write replaces the word, for RTL and netlist simulation.
+     - ``+test=tables`` (one word written twice and read back), ``+test=lms`` (two capture and LMS passes)
+   * - DR5
+     - A swap that exchanges the banks gives the LMS engine a set from two passes ago, so the updates split into two
+       chains and half are lost.
+     - low
+     - A swap copies shadow into active and leaves the shadow as it was.
+     - ``+test=lms``, several passes checked against the model pass by pass
+   * - DR6
+     - Writing a whole set through the bridge (28 words at ``TAPS = 6``) takes longer than the 512 ns frame, so a
+       boundary falls inside most loads and a half-written set goes live.
+     - medium
+     - Swap only at the first boundary after a commit, from the LMS engine or from software. Shadow writes get ERROR
+       while a commit is pending.
+     - ``+test=swap`` (a slow load across several boundaries), ``+test=ahb_errors``
+   * - DR7
+     - hresetn used directly as a synchronous reset, falling close to an edge, resets the AHB state machine but not the
+       request flop, and the core performs a write the master never issued.
+     - medium
+     - The front end is reset while hresetn and its own synchronized copy are both low, hresetn stays low for at least
+       three hclk cycles, and the core leaves reset on the second or third edge.
+     - ``+test=resets``, ``+test=hreset_mid``, sign-off crossings check
+   * - DR8
+     - With a synchronous reset to zero the coarse lanes drive code 0x00, negative full scale, during reset and for the
+       length of the coarse delay after it.
+     - low
+     - The coarse delay line and the coarse launch flops reset to 0x80, the fine lanes to 0.
+     - ``+test=resets``, lane outputs during and after a core reset in mid-traffic
+   * - DR9
+     - OCV on both unshared lane paths (about 120 ps each with LVT at SS) and the 30 and 8 ps uncertainty leave a
+       data-to-clock window of -15 to -7 ps, so a matched lane fails by 7 ps on every bit.
+     - high
+     - SLVT launch flops and BUFx6f port buffers (window -18.7 to -3.3 ps at SS), clock side built about 11 ps slower
+       than the data, equal launch-flop loads.
+     - Lane skew script on the routed, extracted database at SS and FF, per bit, and sign-off timing of the lane ports
+   * - DR10
+     - The stage budget of 845 ps took the clock-to-output at TT and left out skew and clock OCV, so a stage between
+       regions filled to it fails at SS by 50 to 126 ps.
+     - medium
+     - About 720 ps between regions and 790 ps inside one. FIR 1 only carries the residual.
+     - Placed timing at SS of the first netlist, with scan flops, clock gates, OCV and uncertainty
+   * - DR11
+     - Pin-facing macro pairs need 14 um channels, so the rows are about 62 and 95 um long, and a macro flush with the
+       west edge puts its registers more than 20 um from their pins.
+     - medium
+     - A 16 um cell strip on the west edge, both rows east of it, LMS engine east of the capture row, observation pins
+       north of the capture row.
+     - Floorplan check in CI (keep-outs, pin sides, macro orientation, channel widths), placed design of the first
+       netlist
+   * - DR12
+     - All eight macros sit in the west half (about 30 mW), and a single source point per bump reads 2 to 2.6% drop,
+       over the 2% limit.
+     - low
+     - Each bump is fed as points on the M9 straps under its 16 um pad, and M8 and M9 are at least as dense over the
+       macro rows as over the logic.
+     - Sign-off IR run with the bump array as sources, drop map kept with the run record
+   * - DR13
+     - LMS updates smaller than one coefficient LSB are lost, because the shadow holds no fraction. Near convergence
+       every pass asks for less than half an LSB (0.05% of gain), the update rounds to 0, and the tap stops short of
+       its target.
+     - medium
+     - The shadow taps and offsets keep 8 fraction bits, and the swap rounds them to 12 bits and saturates.
+     - ``+test=lms``, a pass whose updates are below one LSB, against the model
+   * - DR14
+     - A software commit written while the LMS engine is halfway through its shadow writes swaps in a set with new
+       values in some taps and old ones in others.
+     - high
+     - The LMS engine owns the shadow set from its first write to the swap. AHB shadow writes and commits get ERROR
+       meanwhile, and the engine starts writing only when no commit is pending.
+     - ``+test=swap``, ``+test=lms``, ``+test=ahb_errors``
+   * - DR15
+     - hresetn falls between the address and data phases of a write. The master in reset drives hwdata to 0, and the
+       front end, whose reset arrives two edges later, passes the write to a core register (a write of 0 to CTRL turns
+       the datapath off).
+     - medium
+     - Each transfer is held until the reset synchronizer shows that the pin was still high one hclk edge after the
+       data was taken, and is discarded otherwise.
+     - ``+test=hreset_mid``
+   * - DR16
+     - ENABLE is cleared during a capture. From then on the samples enter as code 0x80 with residual 0, and the
+       corrupted capture still updates the coefficients and commits them.
+     - medium
+     - Clearing ENABLE aborts the capture and the LMS pass and cancels an LMS commit that has not been swapped. A
+       capture starts only after a whole enabled frame.
+     - ``+test=disable_abort``
