@@ -1,0 +1,182 @@
+# DCAL: synthesis, layout and hand-off views
+#
+# A stage is redone when the content of its inputs changes, whatever their
+# dates: each stage depends on a stamp that holds the checksums of its inputs
+# and is rewritten only when they differ.
+
+BUILD     ?= build/dcal
+NUM_CORES ?= 8
+export NUM_CORES
+
+include tools/flow.mk
+
+TOP      = dcal
+RTL      = $(sort $(wildcard rtl/*.sv))
+SDC      = $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC = constraints/dcal_func.sdc
+SHIFT_SDC = constraints/dcal_shift.sdc
+CONFIG   = flow/config.mk
+
+STAMPS   = $(BUILD)/stamps
+SYNTH    = $(BUILD)/synth
+NETLIST  = $(SYNTH)/$(TOP).v
+ORFS_DIR = $(BUILD)/orfs
+RESULTS  = $(ORFS_DIR)/results/asap7/$(TOP)/base
+PLACED   = $(BUILD)/place
+FINAL    = $(BUILD)/final
+VIEWS    = $(BUILD)/views
+
+# The platform sets its own list of cells barred from use and overwrites any
+# list from the design's settings, so ours goes on the command line. DFFHQx4
+# has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) \
+	WORK_HOME=$(abspath $(ORFS_DIR)) \
+	DCAL_NETLIST=$(abspath $(NETLIST)) \
+	DCAL_SDC=$(abspath $(FUNC_SDC)) \
+	DCAL_OUTLINE=$(abspath $(RESULTS)/outline.mk) \
+	DCAL_PLACED=$(abspath $(PLACED)) \
+	DCAL_FINAL=$(abspath $(FINAL)) \
+	DCAL_VIEWS=$(abspath $(VIEWS)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(ORFS_TOOLS)
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: all synth floorplan place cts route final gds views ci-place early equivalence checks-test picture picture-final clean FORCE
+.DELETE_ON_ERROR:
+
+all: views
+
+# Stamps
+# $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
+define stamp
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(eval $(call stamp,synth,$(RTL) design.json $(SDC) $(SYNTH_SCRIPTS),,$(call SYNTH_COMMAND,DIR)))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH)
+	$(call SYNTH_COMMAND,$(SYNTH)) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+
+# Floorplan: netlist into the database, outline, macros, pins, scan flops,
+# taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(CONFIG) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST),$(DONT_USE_CELLS)))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(FUNC_SDC))' > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(call ORFS_RUN,flow/outline.tcl,2_0_outline)
+	$(ORFS) do-floorplan
+
+# Placement: first placement, scan chains, timing-driven placement, repair
+# and legalization, then our checks and a DEF for the early sign-off
+place: $(PLACED)/checked
+
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_post.tcl,$(RESULTS)/2_floorplan.odb,$(DONT_USE_CELLS)))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+$(eval $(call stamp,place_checks,$(RESULTS)/3_place.odb $(SDC) $(CONFIG) scripts/check_place.tcl scripts/write_def.tcl scripts/check_floorplan.py,$(RESULTS)/3_place.odb))
+
+$(PLACED)/checked: $(STAMPS)/place_checks.sha
+	@mkdir -p $(PLACED)
+	@rm -f $@
+	$(call ORFS_RUN,scripts/write_def.tcl,3_6_def)
+	$(call ORFS_RUN,scripts/check_place.tcl,3_7_check_func) DCAL_CHECK_SDC=$(abspath $(FUNC_SDC))
+	$(call ORFS_RUN,scripts/check_place.tcl,3_7_check_shift) DCAL_CHECK_SDC=$(abspath $(SHIFT_SDC))
+	python3 scripts/check_floorplan.py --def $(PLACED)/$(TOP).def --config $(CONFIG) \
+		--outline $(RESULTS)/outline.mk --report $(PLACED)/floorplan_check.txt
+	touch $@
+
+ci-place: place checks-test
+
+early: place
+	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
+
+# Placed netlist against the RTL
+equivalence: place
+	$(call EQUIVALENCE_COMMAND,$(PLACED)/$(TOP).v,$(SYNTH)/stages,$(BUILD)/equivalence)
+
+# Clock tree
+cts: $(RESULTS)/4_cts.odb
+
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl,$(PLACED)/checked))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# Routing
+route: $(RESULTS)/5_route.odb
+
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG),$(RESULTS)/4_cts.odb))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-route
+
+# Final database, DEF and GDS
+final: $(FINAL)/$(TOP).gds
+gds: final
+
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_route.odb))
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/$(TOP).odb
+	cp $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+
+# Hand-off views: LEF, Liberty at both corners, netlist, SPEF and SDC
+views: $(VIEWS)/$(TOP).lef
+
+$(eval $(call stamp,views,$(FINAL)/$(TOP).odb $(SDC) $(CONFIG) flow/views.tcl,$(FINAL)/$(TOP).gds))
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	$(call ORFS_RUN,flow/views.tcl,7_views_wc) DCAL_VIEW_CORNER=WC
+	$(call ORFS_RUN,flow/views.tcl,7_views_bc) DCAL_VIEW_CORNER=BC
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
+	cp $(SDC) $(VIEWS)/
+
+# Layout pictures of the placed and the final design
+PICTURE = DCAL_DEF=$(1) DCAL_PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_TOOL) -exit -no_splash -threads $(NUM_CORES) scripts/picture.tcl
+
+picture: $(PLACED)/checked
+	$(call PICTURE,$(PLACED)/$(TOP).def,$(PLACED)/$(TOP).png)
+
+picture-final: $(FINAL)/$(TOP).gds
+	$(call PICTURE,$(FINAL)/$(TOP).def,$(FINAL)/$(TOP).png)
+
+# Our checks must refuse a bad placement and constraints that match nothing
+checks-test: $(PLACED)/checked
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(CONFIG) \
+		--report $(PLACED)/bad_floorplan_check.txt
+	grep -q FAIL $(PLACED)/bad_floorplan_check.txt
+	! $(call ORFS_RUN,scripts/check_place.tcl,3_8_check_unmatched) DCAL_CHECK_SDC=$(abspath tests/cases/unmatched.sdc)
+	grep -q "FAIL constraint matches nothing" $(PLACED)/unmatched.check.txt
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

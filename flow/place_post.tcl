@@ -1,0 +1,2 @@
+# Supply pins of the cells that scan, port buffering and repair added
+global_connect
