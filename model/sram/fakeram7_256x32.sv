@@ -1,0 +1,23 @@
+// Simulation model of the 256 x 32 macro. A write replaces the word, and a read shows the word as it was before
+// the edge. rd_out holds while ce_in is low.
+module fakeram7_256x32 (
+    output logic [31:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [31:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
