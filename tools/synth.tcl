@@ -24,7 +24,7 @@ foreach lib [dcal_liberty_files] {
 # Cells
 # Every flop needs a scan twin for the swap after the floorplan. DFFHQx4, DFFLQx4 and the flop with an asynchronous
 # set and reset have none. Scan flops come only from the layout, and latches have no place in this design.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* FAx1_ASAP7*}
 
 # Registers as written, for the netlist check against the RTL
 set_design_rules -same_polarity
@@ -33,6 +33,10 @@ set_keep_registers
 
 read_rtl -top dcal $sources
 read_sdc -read_dir /opt/signoff $root/constraints/dcal_func.sdc
+
+# Synthesis sizes each stage to fill the clock, which leaves nothing for the tree. We ask it for the plan's stage
+# budget instead: 80 ps of skew and 30 ps of clock OCV on top of the 30 ps of uncertainty.
+set_clock_uncertainty -setup 140 [get_clocks core_clk]
 
 # The lane window counts from the lane clock's latency through its gate and port buffer, which only the built tree
 # gives. With ideal clocks it can't be met, and the launch flops drive the pins with no logic to build, so the lane
