@@ -122,7 +122,7 @@ AHB window
 Each instance is an AHB-Lite slave with a 64 KiB window. The fabric decodes hsel, and the block decodes haddr[15:0]
 within its window. Only 32-bit transfers to word-aligned addresses are served, and everything else gets the two-cycle
 ERROR response. An access crosses into core_clk and back, so hreadyout stays low for several hclk cycles, and a whole
-coefficient set (36 words at ``TAPS = 8``) takes longer than one 512 ns frame to write. For that reason a set goes live
+coefficient set (28 words at ``TAPS = 6``) takes longer than one 512 ns frame to write. For that reason a set goes live
 only after a commit. The block's timing assumes that the fabric's inputs are valid 1.6 ns after the hclk edge, and that
 the fabric needs the outputs 1.6 ns before the next edge. The register map is in *DCAL interface*, section Register map.
 

@@ -3,7 +3,7 @@ DCAL interface
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
-Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (8 as built).
+Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
 Ports
 -----
@@ -97,7 +97,7 @@ zero sample gives code 0x80, the coarse DAC's midscale. The fine word is a signe
 
 The output of cycle ``M`` holds output samples ``4M`` to ``4M+3``, phase ``q`` for sample ``4M + q``. With default
 coefficients and the coarse delay at its reset value, input sample ``n`` leaves as output sample ``n + 36 + k0``, where
-``k0 = (TAPS - 1) / 2`` rounded down (3 as built). Sample ``4m + p`` therefore leaves 9 cycles after the input register took it
+``k0 = (TAPS - 1) / 2`` rounded down (2 as built). Sample ``4m + p`` therefore leaves 9 cycles after the input register took it
 when ``p + k0 < 4`` and 10 cycles after otherwise. The latency does not depend on data, valid, traffic or the run.
 
 Each lane's data changes on the rising edge of core_clk at its launch flops, and dac_ck rises half a cycle later.

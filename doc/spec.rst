@@ -8,7 +8,7 @@ what the coarse DAC will miss. A level table for each coarse DAC phase holds the
 for every code, so the residual (the sample less that level) is exact for the converter that will see the code.
 
 The fine DAC differs from the coarse DAC in gain, delay and frequency response, and it differs from phase to phase. A
-FIR with ``TAPS`` taps per output phase (8 as built) shapes the residual so that the fine DAC's output lines up with the
+FIR with ``TAPS`` taps per output phase (6 as built) shapes the residual so that the fine DAC's output lines up with the
 coarse DAC's, and a programmable delay keeps the coarse codes in step with the FIR. The observation receiver measures
 the summed output and returns, for every phase, the ideal output less the measured one. DCAL captures 512 cycles of this
 error together with the residuals that produced it. From that capture an LMS engine computes new taps and a new offset
@@ -107,9 +107,10 @@ Units
 
 Each unit is a module in its own file. ``TAPS`` is a parameter, planned at 6 and allowed from 4 to 8, and it is set once
 at the first synthesis to bring the cell count nearest 50,000. The cell counts below are the plan's estimates for
-``TAPS = 6``. The first synthesis of the full design gave 24,717 cells at ``TAPS = 4``, 33,516 at 6, 38,433 at 7 and
-42,688 at 8 (macros included, before scan and layout). With the plan's 8,000 cells of tree, hold and repair buffers
-on top, ``TAPS = 8`` comes nearest 50,000, and it is the value built.
+``TAPS = 6``. The full design was synthesized at ``TAPS`` 6, 7 and 8 with the synthesis settings that the layout
+uses (no full-adder cells, see the run records): 43,886, 50,411 and 56,739 cells, macros included, before scan and
+layout. Placement, the clock tree and repair add 6,000 to 8,000 cells, so ``TAPS = 6`` comes nearest 50,000, and it is
+the value built.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +284,10 @@ Latency
 -------
 
 The nine register stages from the input register to the launch flop delay every sample by 36 samples, and the FIR's
-unit tap at ``k0`` adds ``k0`` more (3 as built). Input sample ``4m + p`` therefore leaves as output sample
-``4m + p + 39``, in output cycle ``m + 9 + (p + 3) div 4``. Lane 0 leaves 9 cycles after the input register took it
-and lanes 1 to 3 after 10. A tenth stage would have pushed lanes 1 to 3 to 11 cycles and used up the reserve (DR1).
+unit tap at ``k0`` adds ``k0`` more (2 as built). Input sample ``4m + p`` therefore leaves as output sample
+``4m + p + 38``, in output cycle ``m + 9 + (p + 2) div 4``. Lanes 0 and 1 leave 9 cycles after the input register
+took them and lanes 2 and 3 after 10. A tenth stage would have pushed lanes 2 and 3 to 11 cycles and used up the
+reserve (DR1).
 
 The coarse delay ``D`` is ``36 + k0`` after reset. Lane 3 of cycle ``m`` leaves the coarse lanes in cycle
 ``(4m + 3 + D) div 4``, which stays within ``m + 11`` only for ``D <= 44``, and ``D`` can't be less than the pipeline's

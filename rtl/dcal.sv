@@ -1,6 +1,6 @@
 // DCAL top level
 module dcal #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -147,22 +147,53 @@ module dcal_lms #(
   // minus the six 2^14 offsets of the rows, 2^14 * (1 + 4 + ... + 4^5), modulo 2^35.
   localparam logic [34:0] BOOTH_OFFSET = 35'd0 - 35'd22364160;
 
+  // Each tap sum is kept in two halves. The carry out of the low 18 bits is registered and
+  // added to the high half in the next cycle, so no cycle carries across all 35 bits. A cycle
+  // without a product adds nothing, so the last carry has folded in one cycle after the last
+  // product, which is before the walk below can read the sum.
+  localparam int LOW = 18;
+  localparam int HIGH = 35 - LOW;
+
   // The clear is taken from a register of its own because it fans out to every sum bit.
   // The first word of the pass reaches the sums three cycles later.
   logic               clear;
+  logic [1:0]         product_taken;
+  logic [LOW-1:0]     tap_low [4][TAPS];
+  logic [2:0]         tap_carry [4][TAPS];
+  logic [HIGH-1:0]    tap_high [4][TAPS];
   logic signed [34:0] tap_sum [4][TAPS];
   logic signed [11:0] obs_err [4];
   logic signed [21:0] ofs_sum [4];
 
   always_ff @(posedge clk) begin
     clear <= go;
+    product_taken <= {product_taken[0], taken};
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       for (int k = 0; k < TAPS; k++) begin
-        tap_sum[q][k] <= (clear ? 35'sd0 : tap_sum[q][k]) + 35'(part_sum[q][k]) + 35'(part_carry[q][k])
-                         + BOOTH_OFFSET + {24'd0, part_neg[q], 10'd0};
+        logic [LOW+2:0]  low_total;
+        logic [HIGH-1:0] high_total;
+        low_total = clear ? '0 : (LOW+3)'(tap_low[q][k]);
+        high_total = clear ? '0 : tap_high[q][k] + HIGH'(tap_carry[q][k]);
+        if (product_taken[1]) begin
+          low_total = low_total + (LOW+3)'(part_sum[q][k][LOW-1:0]) + (LOW+3)'(part_carry[q][k][LOW-1:0])
+                      + (LOW+3)'(BOOTH_OFFSET[LOW-1:0]) + (LOW+3)'({part_neg[q], 10'd0});
+          high_total = high_total + HIGH'(part_sum[q][k][25:LOW]) + HIGH'(part_carry[q][k][25:LOW])
+                       + BOOTH_OFFSET[34:LOW];
+        end
+        tap_low[q][k] <= low_total[LOW-1:0];
+        tap_carry[q][k] <= low_total[LOW+2:LOW];
+        tap_high[q][k] <= high_total;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        tap_sum[q][k] = {tap_high[q][k], tap_low[q][k]};
       end
     end
   end
