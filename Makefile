@@ -168,6 +168,15 @@ picture: $(PLACED)/checked
 picture-final: $(FINAL)/$(TOP).gds
 	$(call PICTURE,$(FINAL)/$(TOP).def,$(FINAL)/$(TOP).png)
 
+# Small pictures for the documents, committed
+doc/pictures/$(TOP)_placed.png: $(PLACED)/checked scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(PLACED)/$(TOP).def,$@)
+
+doc/pictures/$(TOP)_routed.png: $(FINAL)/$(TOP).gds scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(FINAL)/$(TOP).def,$@)
+
 # Our checks must refuse a bad placement and constraints that match nothing
 checks-test: $(PLACED)/checked
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --config $(CONFIG) \

@@ -10,6 +10,11 @@ foreach macro {fakeram7_256x32 fakeram_256x64} {
 }
 read_def $::env(DCAL_DEF)
 
+set picture_width 1800
+if {[info exists ::env(DCAL_PICTURE_WIDTH)]} {
+  set picture_width $::env(DCAL_PICTURE_WIDTH)
+}
+
 # Cells, macros, pins and signal wires; the supply grid would hide the rows
 proc draw {} {
   gui::fit
@@ -18,7 +23,7 @@ proc draw {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1800 $::env(DCAL_PICTURE)
+  save_image -width $::picture_width $::env(DCAL_PICTURE)
 }
 
 # The picture is drawn by the viewer, started hidden

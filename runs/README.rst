@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+30 ps setup uncertainty, from the placement check's report unless the stage says otherwise. Before the clock tree the
+lane ports have no meaningful slack (the forwarded clock has no latency yet), so the core_clk column is given apart
+from the worst of all paths. Area is standard-cell area without macros. DRC is the router's count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 11 11 11 10 9 8 10 8
+
+   * - Run
+     - Stage reached
+     - WNS core_clk (ps)
+     - WNS all (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - S1
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24,717 to 42,688
+   * - P1
+     - global placement
+     - -28.0
+     - -67.4
+     - -6,095
+     - -6.1
+     - 0.10
+     -
+     - 7,225
+     - 46,353
+   * - P2
+     - global placement
+     - -54.6
+     - -69.4
+     - -6,003
+     - -5.3
+     - 0.10
+     -
+     - 7,217
+     - 46,310
+   * - P3
+     - global placement
+     - -32.4
+     - -78.7
+     - -5,949
+     - -6.1
+     - 0.10
+     -
+     - 7,454
+     - 47,911
+   * - P4
+     - global placement
+     - +58.2
+     - -66.9
+     - -5,841
+     - -7.6
+     - 0.10
+     -
+     - 8,870
+     - 60,179
+   * - P5
+     - global placement
+     - +40.9
+     - -69.6
+     - -5,864
+     - -6.4
+     - 0.10
+     -
+     - 6,953
+     - 46,646
+
+Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5). The overflow is the global placer's final
+density overflow, not a routing figure. Hold before the tree is repaired after it.
