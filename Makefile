@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan place cts route final gds views ci-place early equivalence checks-test picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route final gds views ci ci-place early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -107,6 +107,10 @@ $(PLACED)/checked: $(STAMPS)/place_checks.sha
 	touch $@
 
 ci-place: place checks-test
+
+# Checks of every landing, the README's test command
+ci:
+	scripts/ci.sh
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
@@ -189,3 +193,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Checks and reports of the routed design, one fragment for each area
+include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Checks of every landing: function, placement, equivalence, early sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+threads=${NUM_CORES:-8}
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed"
+    else
+        failed=$((failed + 1))
+        echo "   FAILED, last lines of $out/$name.log:"
+        tail -25 "$out/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# Tools this run needs
+for tool in signoff make python3 verilator openroad; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "missing tool: $tool"
+        failed=$((failed + 1))
+    fi
+done
+
+step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function"
+step place make NUM_CORES="$threads" ci-place
+step equivalence make NUM_CORES="$threads" equivalence
+step early signoff run signoff/dcal.toml -j "$threads" --early build/dcal/place/dcal.def --out "$out/early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
