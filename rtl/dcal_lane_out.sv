@@ -42,10 +42,24 @@ module dcal_lane_out #(
     end
   end
 
+  // Forwarding hold
+  // The gate passes its first pulse one cycle after lane_en rises, so the hold is released from a register one
+  // cycle late as well. Released straight from lane_en, dac_ck rose within the dead cycle and the DAC took a word
+  // that no launch edge had refreshed.
+  logic stopped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stopped <= 1'b0;
+    end else begin
+      stopped <= ~lane_en;
+    end
+  end
+
   // dac_ck rises half a cycle after the launch edge, and stays low while the lane is off or in scan
   dcal_clk_fwd u_fwd (
       .gclk  (gclk),
-      .hold  (scan_mode | ~lane_en),
+      .hold  (scan_mode | stopped),
       .dac_ck(dac_ck)
   );
 
