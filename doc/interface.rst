@@ -140,7 +140,8 @@ to a read-only location and the other cases in the table of ERROR responses get 
    * - 0x0010
      - COARSE_DELAY
      - RW
-     - Bits 5:0 coarse delay ``D`` in samples, 36 to 44, reset ``36 + k0``.
+     - Bits 5:0 coarse delay ``D`` in samples, 36 to 44, reset ``36 + k0``. Bits 31:6 are ignored on write and
+       read 0.
    * - 0x0014
      - CAP_LAG
      - RW
@@ -200,9 +201,12 @@ disabled. While the datapath is disabled the tables are not read, every sample e
 the FIR still runs, so after the pipeline has drained the coarse lanes show 0x80 and the fine lanes show each phase's
 active offset. The table and capture windows can be accessed only while ENABLE is 0.
 
-Clearing ENABLE aborts a capture or LMS pass in progress (STATUS.ABORTED is set, CAP_VALID is cleared) and cancels an LMS
-commit that has not been swapped in, so that the shadow keeps the LMS values but the active set does not get them. A
-software commit that is pending stays pending. Setting ENABLE again starts no capture by itself.
+Clearing ENABLE aborts a capture or LMS pass in progress, or one that was requested (STATUS.ABORTED is set, CAP_VALID is
+cleared). With nothing running or requested, CAP_VALID and ABORTED keep their values. Clearing ENABLE also cancels an LMS
+commit that has not been swapped in and ends the LMS engine's ownership of the shadow set, so that the shadow keeps the
+LMS values but the active set does not get them. A cancelled commit alone does not set ABORTED, and PASS_COUNT, which
+counts LMS commits when they are made, keeps it. A software commit that is pending stays pending. Setting ENABLE again
+starts no capture by itself.
 
 Changing ``D mod 4`` reroutes the codes to other tables, so such a write is accepted only while ENABLE is 0. A write that
 keeps ``D mod 4`` is accepted at any time, and the coarse lanes then repeat or skip samples at the moment of the change.
@@ -268,13 +272,23 @@ resource, and each row gives the outcome.
    * - LMS pass ready to write while a software commit is pending
      - The engine waits for the swap and then writes and commits its own set, which is swapped at a later boundary.
    * - CMD.CAPTURE or CMD.CALIBRATE while ENABLE is 0, or while a capture or LMS pass is running or requested
-     - ERROR.
+     - ERROR. An LMS pass ends with its commit, so a request while that commit waits for its swap is accepted, and
+       its capture starts at a boundary after the swap.
+   * - CMD written with 0, or with several bits set
+     - 0 is accepted and does nothing. Several bits are taken together or, if any of them would get ERROR, not at
+       all.
    * - COARSE_DELAY write outside 36 to 44, or changing ``D mod 4`` while ENABLE is 1
      - ERROR, no change.
    * - ENABLE cleared during a capture, LMS pass or before an LMS commit's swap
      - Abort as in section Datapath enable.
    * - Shadow read while the LMS engine writes
      - The order is free: the read returns the old or the new value of that word.
+   * - ENABLE cleared while the LMS engine writes the shadow set
+     - The writes stop and no commit follows, so the active set is not touched. The shadow may then hold new values
+       for some taps and old values for others, and STATUS.ABORTED is set, so software must write the whole shadow
+       set again before it commits.
+   * - First AHB access with its address phase on the second hclk edge after core_rst_n rises
+     - The order is free: it gets ERROR or is served.
 
 Resets
 ------
@@ -304,7 +318,8 @@ their contents.
      - The sample taken on the first edge after the core domain leaves reset is cycle 0 of frame 0 and goes through the
        datapath with the fixed latency.
    * - hresetn low, alone
-     - The AHB front end is in reset and drives hreadyout 1, hresp OKAY and hrdata 0. The core domain keeps running,
+     - The AHB front end is in reset and, from the third hclk edge after the pin falls, drives hreadyout 1, hresp OKAY
+       and hrdata 0. The core domain keeps running,
        and its registers keep their values.
    * - hresetn falls during a transfer
      - A transfer whose data the front end had taken before the pin fell is completed in the core if the pin was still
