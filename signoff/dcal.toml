@@ -30,3 +30,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL declares the ports and drives scan_out low"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the hclk and core_clk trees"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves SEQ and NONSEQ transfers alike, so only htrans[1] marks a transfer"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_sync_core.first_stage"]
+reason = "core_rst_n is asynchronous at the pin and enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_rst_sync_core.second_stage"]
+reason = "the bridge's request and acknowledge, and the core reset seen by the AHB side, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.addr", "u_ahb_slave.wdata", "u_ahb_slave.write"]
+to = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write"]
+reason = "the transfer fields are held by the AHB side from before the request until the acknowledge, and the core side takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_bridge.failed"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
+reason = "the response is held by the core side until the request falls, and the AHB side takes it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.addr", "u_ahb_slave.hrdata"]
+to = ["scan_out"]
+reason = "these flops end scan chains; scan_out carries shift data only in the shift mode, where one scan clock drives both trees, and is cut in func"
