@@ -1,4 +1,4 @@
-include = "signoff/dcal.limits.toml"
+include = ["signoff/dcal.limits.toml", "signoff/dcal_power.toml"]
 design = "design.json"
 
 [files]
