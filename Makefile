@@ -122,7 +122,7 @@ equivalence: place
 # Clock tree
 cts: $(RESULTS)/4_cts.odb
 
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl,$(PLACED)/checked))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl,$(PLACED)/checked))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -130,7 +130,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG),$(RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/modes.tcl,$(RESULTS)/4_cts.odb))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-route

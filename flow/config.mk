@@ -1,6 +1,6 @@
 # Layout settings for OpenROAD-flow-scripts, by stage
 
-DCAL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DCAL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 export DESIGN_NAME     = dcal
 export DESIGN_NICKNAME = dcal
@@ -9,6 +9,7 @@ export PLATFORM        = asap7
 # Netlist and constraints, given by the top-level Makefile
 export VERILOG_FILES   = $(DCAL_NETLIST)
 export SDC_FILE        = $(DCAL_SDC)
+export DCAL_SHIFT_SDC  = $(dir $(DCAL_SDC))dcal_shift.sdc
 
 # Libraries and corners
 # LVT comes first, so flops, taps, fill and tree buffers are LVT and
@@ -62,14 +63,37 @@ export DCAL_SCAN_CHAINS              = 16
 # Clock tree
 # One balanced tree of LVT buffers with a skew bound of its own; the wide
 # rule goes on afterwards (flow/cts_post.tcl), and timing repair runs there
-# once the constraints have been read with the tree's latencies.
+# in both modes once the constraints have been read with the tree's
+# latencies. Copies of the clock muxes would move the root off the edge.
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-                                -max_skew 60 -apply_ndr none -sink_clustering_enable -repair_clock_nets
+                                -max_skew 60 -apply_ndr none -sink_clustering_enable -repair_clock_nets \
+                                -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DCAL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DCAL_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+export DCAL_CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Lane outputs
+# SLVT launch flops, inverters and port buffers on the data, and on the
+# forwarded clock an SLVT gate, a delay line and a port buffer. The flops
+# and the lane gate are the strongest of their kind, because the window at
+# the pins narrows with every picosecond between the lane gate and a pin:
+# the early side takes the smallest pin loads as well as the derate. Three
+# buffers behind the forwarding gate put dac_ck about 10 ps behind the data
+# at SS.
+export DCAL_LAUNCH_FLOP       = SDFHx4_ASAP7_75t_SL
+export DCAL_LANE_INVERTER     = INVx2_ASAP7_75t_SL
+export DCAL_LANE_PORT_BUFFER  = BUFx6f_ASAP7_75t_SL
+export DCAL_LANE_SCAN_BUFFER  = BUFx2_ASAP7_75t_L
+export DCAL_LANE_GATE         = ICGx8DC_ASAP7_75t_SL
+export DCAL_LANE_HOLD_BUFFER  = BUFx2_ASAP7_75t_SL
+export DCAL_LANE_CLOCK_DELAY  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+
+# Global route
+# Repair after global routing sees the shift constraints too.
+export PRE_GLOBAL_ROUTE_TCL   = $(DCAL_FLOW)/modes.tcl
 
 # Routing and finish
 export PRE_FINAL_REPORT_TCL  = $(DCAL_FLOW)/final_pre.tcl
