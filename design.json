@@ -35,7 +35,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -72,7 +72,8 @@
       "+test=ahb_errors",
       "+test=resets",
       "+test=hreset_mid",
-      "+test=disable_abort"
+      "+test=disable_abort",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,9 @@
 interface dcal_bench_if;
   logic        core_clk = 0;
   logic        hclk = 0;
+  logic        core_clk_pin = 0;
+  logic        hclk_pin = 0;
+  logic        scan_clk_pin = 0;
   logic        core_rst_n = 0;
   logic [63:0] smp_data = 0;
   logic        smp_valid = 0;
@@ -20,4 +23,5 @@ interface dcal_bench_if;
   logic [31:0] hwdata = 0;
   logic        hready_low = 0;
   logic        scan_mode = 0;
+  logic        scan_clock_on = 0;
 endinterface

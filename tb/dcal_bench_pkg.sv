@@ -255,6 +255,7 @@ package dcal_bench_pkg;
     virtual dcal_bench_if vif;
     dcal_ahb_master ahb;
     real core_period = 1.0;
+    real scan_period = 10.0;
     bit trace_lanes = 0;
 
     // Run selection
@@ -325,8 +326,9 @@ package dcal_bench_pkg;
     longint rate_last_output = -1;
     longint rate_samples = 0;
 
-    // Swaps whose frame is open, and captures in flight
+    // Swaps whose frame is open, captures in flight, and a shadow whose words the bench can't know
     dcal_candidate pending [$];
+    bit     shadow_open = 0;
     bit     current_live = 1;
     longint software_swap_frame = -1;
     longint capture_frame = -1;
@@ -339,9 +341,11 @@ package dcal_bench_pkg;
     longint window_last = -1;
     int window_checked = 0;
 
-    // Lane clock expectation
+    // Lane clock expectation, and the rising edges at which the top module checked lane timing
     longint lane_unsure_until = 0;
     bit     scan_hold = 0;
+    longint lane_edges_checked = 0;
+    logic [3:0] lane_seen = 0;
 
     // Bench copy of the core reset synchronizer
     logic sync_first = 0;
@@ -586,8 +590,8 @@ package dcal_bench_pkg;
     endfunction
 
     function bit fine_equal(bit [27:0] f0, bit [27:0] f1);
-      if (lane_clock[2] === 1'b1 && lane_f0 !== f0) return 0;
-      if (lane_clock[3] === 1'b1 && lane_f1 !== f1) return 0;
+      if (lane_seen[2] === 1'b1 && lane_f0 !== f0) return 0;
+      if (lane_seen[3] === 1'b1 && lane_f1 !== f1) return 0;
       return 1;
     endfunction
 
@@ -599,13 +603,14 @@ package dcal_bench_pkg;
       bit current_ok;
       int live_count;
       longint c;
-      if (scan_hold) return;
+      // In scan mode the launch flops still run on the core tree, so every lane is compared
+      lane_seen = scan_hold ? 4'b1111 : lane_clock;
       if (!core_up) begin
         if (reset_age < 2) return;
-        if (lane_clock[0] === 1'b1 && lane_c0 !== 16'h8080) mismatch($sformatf("C0 %h in reset", lane_c0));
-        if (lane_clock[1] === 1'b1 && lane_c1 !== 16'h8080) mismatch($sformatf("C1 %h in reset", lane_c1));
-        if (lane_clock[2] === 1'b1 && lane_f0 !== 28'h0) mismatch($sformatf("F0 %h in reset", lane_f0));
-        if (lane_clock[3] === 1'b1 && lane_f1 !== 28'h0) mismatch($sformatf("F1 %h in reset", lane_f1));
+        if (lane_seen[0] === 1'b1 && lane_c0 !== 16'h8080) mismatch($sformatf("C0 %h in reset", lane_c0));
+        if (lane_seen[1] === 1'b1 && lane_c1 !== 16'h8080) mismatch($sformatf("C1 %h in reset", lane_c1));
+        if (lane_seen[2] === 1'b1 && lane_f0 !== 28'h0) mismatch($sformatf("F0 %h in reset", lane_f0));
+        if (lane_seen[3] === 1'b1 && lane_f1 !== 28'h0) mismatch($sformatf("F1 %h in reset", lane_f1));
         return;
       end
 
@@ -613,8 +618,8 @@ package dcal_bench_pkg;
       if (c >= 9 && (c - 9) % FRAME_CYCLES == 0) frame_begin((c - 9) / FRAME_CYCLES);
 
       model.lanes(c, model.active, c0, c1, f0, f1);
-      if (lane_clock[0] === 1'b1 && lane_c0 !== c0) mismatch($sformatf("C0 %h, model %h", lane_c0, c0));
-      if (lane_clock[1] === 1'b1 && lane_c1 !== c1) mismatch($sformatf("C1 %h, model %h", lane_c1, c1));
+      if (lane_seen[0] === 1'b1 && lane_c0 !== c0) mismatch($sformatf("C0 %h, model %h", lane_c0, c0));
+      if (lane_seen[1] === 1'b1 && lane_c1 !== c1) mismatch($sformatf("C1 %h, model %h", lane_c1, c1));
 
       // Fine lanes against the active set and every set that may have been swapped in
       current_ok = fine_equal(f0, f1);
@@ -644,7 +649,7 @@ package dcal_bench_pkg;
           end
       end
       if (current_ok) checked_cycles++;
-      if (current_ok && c >= window_first && c <= window_last && lane_clock === 4'b1111) window_checked++;
+      if (current_ok && c >= window_first && c <= window_last && lane_seen === 4'b1111) window_checked++;
       count_rate(c, current_ok || live_count > 0);
 
       if (c >= 9 && (c - 9) % FRAME_CYCLES == FRAME_CYCLES - 1) frame_end((c - 9) / FRAME_CYCLES);
@@ -868,19 +873,23 @@ package dcal_bench_pkg;
       case (addr)
         ID_ADDR, STATUS_ADDR, COUNT_ADDR, FRAME_ADDR: return write ? ERROR : OKAY;
         CTRL_ADDR, LAG_ADDR, STEP_ADDR: return OKAY;
+        // Several CMD bits are taken together, or not at all when one of them gets ERROR
         CMD_ADDR: begin
+          int result;
           if (!write) return OKAY;
-          if (data[0]) return lms_in_flight() ? EITHER : OKAY;
+          result = OKAY;
+          if (data[0] && lms_in_flight()) result = EITHER;
           if (data[1] || data[2]) begin
             if (!model.enable || capture_frame >= 0) return ERROR;
-            return lms_in_flight() ? EITHER : OKAY;
+            if (lms_in_flight()) result = EITHER;
           end
-          return OKAY;
+          return result;
         end
+        // Bits 31:6 are ignored
         DELAY_ADDR: begin
           if (!write) return OKAY;
-          if (data > 44 || data < 36) return ERROR;
-          if (model.enable && (data % 4) != (model.delay % 4)) return ERROR;
+          if (data[5:0] > 44 || data[5:0] < 36) return ERROR;
+          if (model.enable && (data[5:0] % 4) != (model.delay % 4)) return ERROR;
           return OKAY;
         end
         default: ;
@@ -929,7 +938,7 @@ package dcal_bench_pkg;
         return model.cap_known;
       end
       kind = coef_kind(addr, q, k);
-      if (lms_in_flight() && (kind == 1 || kind == 2)) return 0;
+      if ((lms_in_flight() || shadow_open) && (kind == 1 || kind == 2)) return 0;
       case (kind)
         1: value = 32'(model.shadow.tap[q][k]);
         2: value = 32'(model.shadow.ofs[q]);
@@ -1003,7 +1012,7 @@ package dcal_bench_pkg;
       lanes_change = 0;
       if (write && predicted != ERROR && size == 3'd2) begin
         if (addr == CTRL_ADDR && data[0] != model.enable) quiet = 1;
-        if (addr == DELAY_ADDR && data != 32'(model.delay)) quiet = 1;
+        if (addr == DELAY_ADDR && data[5:0] != 6'(model.delay)) quiet = 1;
         if (addr == CTRL_ADDR && data[7:4] != model.lane_en) lanes_change = 1;
       end
       if (quiet) quiet_begin();
@@ -1079,6 +1088,24 @@ package dcal_bench_pkg;
       for (longint m = first - 2; m <= last; m++)
         if (32'(m % FRAME_CYCLES) == data) return;
       mismatch($sformatf("FRAME %0d outside input cycles %0d..%0d", data, first, last));
+    endtask
+
+    // Runs the transfer list back to back and checks each transfer in order against the register map
+    task automatic run_checked_list(input string why);
+      ahb.run_list();
+      for (int i = 0; i < ahb.list_length; i++) begin
+        int expected;
+        bit [31:0] value;
+        expected = predict(ahb.list_write[i], ahb.list_addr[i], ahb.list_wdata[i], ahb.list_size[i]);
+        if (ahb.list_status[i] == LOST || (expected != EITHER && ahb.list_status[i] != expected))
+          mismatch($sformatf("%s: transfer %0d to %h got response %0d, expected %0d", why, i, ahb.list_addr[i],
+                             ahb.list_status[i], expected));
+        if (ahb.list_status[i] != OKAY || ahb.list_size[i] != 3'd2) continue;
+        if (ahb.list_write[i]) apply_write(ahb.list_addr[i], ahb.list_wdata[i]);
+        else if (expected_read(ahb.list_addr[i], value) && ahb.list_rdata[i] !== value)
+          mismatch($sformatf("%s: transfer %0d read %h from %h, expected %h", why, i, ahb.list_rdata[i],
+                             ahb.list_addr[i], value));
+      end
     endtask
 
     // Bulk access
@@ -1226,6 +1253,15 @@ package dcal_bench_pkg;
       if (model.commit_pending) mismatch("software commit still pending in the model");
     endtask
 
+    // First frame a capture requested in frame now can take: the datapath must be enabled for the whole frame before
+    function longint capture_start(longint now);
+      if (enabled_since > now * FRAME_CYCLES) begin
+        if (enabled_since % FRAME_CYCLES < 64) stop_failed("bench: ENABLE was set too close to a frame boundary");
+        return (enabled_since + FRAME_CYCLES - 1) / FRAME_CYCLES + 1;
+      end
+      return now + 1;
+    endfunction
+
     // Requests a capture or calibration in the middle of a frame and returns the captured frame
     task automatic request_capture(input bit calibrate, output longint frame);
       longint now;
@@ -1233,8 +1269,7 @@ package dcal_bench_pkg;
       bit [31:0] unused;
       wait_position(40, 300);
       now = frame_now();
-      frame = now + 1;
-      if (enabled_since > now * FRAME_CYCLES) frame = (enabled_since + FRAME_CYCLES - 1) / FRAME_CYCLES + 1;
+      frame = capture_start(now);
       access(1, CMD_ADDR, calibrate ? CMD_CALIBRATE : CMD_CAPTURE, AUTO, status, unused);
       if (frame_now() != now) stop_failed("bench: a capture request left its frame window");
       if (status == OKAY) begin
@@ -1485,6 +1520,27 @@ package dcal_bench_pkg;
       read_id();
     endtask
 
+    // scan_mode changes only while core_clk, hclk and scan_clk are all low, so that neither clock tree sees a short
+    // pulse. scan_clk runs in scan mode when asked, and stops low before scan_mode falls.
+    task automatic switch_scan_mode(input bit value, input bit run_scan_clock);
+      realtime hclk_fall;
+      if (vif.scan_clock_on) begin
+        vif.scan_clock_on = 0;
+        #(scan_period * 1.2);
+      end
+      forever begin
+        @(negedge vif.hclk_pin);
+        hclk_fall = $realtime;
+        @(negedge vif.core_clk_pin);
+        if ($realtime - hclk_fall < 1.5 && vif.scan_clk_pin === 1'b0) break;
+      end
+      #(0.01);
+      scan_hold = value;
+      vif.scan_mode = value;
+      #(1.0);
+      if (value && run_scan_clock) vif.scan_clock_on = 1;
+    endtask
+
     task automatic set_enable(input bit enable);
       write_reg(CTRL_ADDR, {model.ctrl_word()[31:1], enable});
     endtask
@@ -1505,8 +1561,10 @@ package dcal_bench_pkg;
       if (fail_count == 0 && ahb.fault_count == 0 && checked_cycles < 100)
         mismatch($sformatf("only %0d output cycles checked", checked_cycles));
       if (model.unknown_reads != 0) mismatch($sformatf("bench read %0d unloaded table words", model.unknown_reads));
+      if (lane_edges_checked < 400) mismatch($sformatf("lane timing checked at only %0d dac_ck edges", lane_edges_checked));
       note($sformatf("%0d output cycles checked, %0d transfers, %0d ERROR responses", checked_cycles,
                      ahb.transfer_count, ahb.error_count));
+      note($sformatf("lane timing checked at %0d dac_ck rising edges", lane_edges_checked));
       if (fail_count != 0 || ahb.fault_count != 0)
         stop_failed($sformatf("%0d mismatches, %0d bus faults", fail_count, ahb.fault_count));
       $display("BENCH PASS");
@@ -2059,6 +2117,16 @@ package dcal_bench_pkg;
       write_reg(DELAY_ADDR, 36 + k0 + 4);
       write_reg(DELAY_ADDR, 36 + k0);
 
+      // Bits 31:6 of COARSE_DELAY are ignored, so bits 5:0 alone decide the response and the delay
+      write_expect(DELAY_ADDR, 32'hFFFF_FFC0 | 32'(36 + k0 + 4), OKAY, status);
+      check_reg(DELAY_ADDR, 36 + k0 + 4);
+      wait_cycles(200);
+      write_expect(DELAY_ADDR, 32'h0000_0040 | 32'd35, ERROR, status);
+      write_expect(DELAY_ADDR, 32'h8000_0000 | 32'(36 + k0 + 1), ERROR, status);
+      write_expect(DELAY_ADDR, 32'h0000_0040 | 32'(36 + k0), OKAY, status);
+      check_reg(DELAY_ADDR, 36 + k0);
+      wait_cycles(200);
+
       // Commit pending: shadow writes refused, a second commit accepted without effect
       begin
         longint swap_frame;
@@ -2078,12 +2146,59 @@ package dcal_bench_pkg;
         check_shadow("writes while pending");
       end
 
+      // CMD written with 0 is accepted and starts nothing
+      write_expect(CMD_ADDR, 32'h0, OKAY, status);
+      wait_frames(2);
+      wait_position(40, 300);
+      check_reg(STATUS_ADDR, 32'h0);
+      check_counts();
+
+      // Several CMD bits: none is taken when one of them gets ERROR
+      set_enable(0);
+      write_expect(CMD_ADDR, CMD_COMMIT | CMD_CAPTURE, ERROR, status);
+      check_status_bit(ST_PENDING, 0, "COMMIT written with a refused CAPTURE");
+      set_enable(1);
+      wait_frames(1);
+      check_counts();
+
+      // COMMIT and CAPTURE together: the swap at the next boundary and the capture of the first whole enabled frame
+      begin
+        longint now;
+        longint frame;
+        dcal_set set;
+        set = random_set(4000);
+        write_shadow(set, 0);
+        wait_position(40, 300);
+        now = frame_now();
+        access(1, CMD_ADDR, CMD_COMMIT | CMD_CAPTURE, OKAY, status, data);
+        if (frame_now() != now) stop_failed("bench: COMMIT and CAPTURE left their frame window");
+        frame = capture_start(now);
+        if (status == OKAY) begin
+          model.commit();
+          software_swap_frame = now + 1;
+          capture_frame = frame;
+          capture_calibrate = 0;
+          capture_done = 0;
+        end
+        write_expect(CMD_ADDR, CMD_COMMIT | CMD_CAPTURE, ERROR, status);
+        wait_capture();
+        wait_position(40, 300);
+        check_reg(STATUS_ADDR, 32'h10);
+        check_counts();
+        check_active("COMMIT and CAPTURE in one write");
+        set_enable(0);
+        check_capture("COMMIT and CAPTURE in one write");
+        set_enable(1);
+      end
+
       // Capture requests that meet
       begin
         longint frame;
         request_capture(0, frame);
         write_expect(CMD_ADDR, CMD_CAPTURE, ERROR, status);
         write_expect(CMD_ADDR, CMD_CALIBRATE, ERROR, status);
+        write_expect(CMD_ADDR, CMD_COMMIT | CMD_CAPTURE, ERROR, status);
+        check_status_bit(ST_PENDING, 0, "COMMIT written with a refused CAPTURE");
         wait_frames(1);
         wait_position(100, 200);
         check_status_bit(ST_CAP_BUSY, 1, "capture running");
@@ -2135,6 +2250,59 @@ package dcal_bench_pkg;
         if (!seen) mismatch("STATUS never showed LMS_OWNS_SHADOW during four passes");
         if (!busy_seen) mismatch("STATUS never showed LMS_BUSY during four passes");
         check_shadow("refused writes while the engine owned the shadow");
+      end
+
+      // A capture requested while the LMS commit waits for its swap is accepted, and takes the frame after the swap
+      begin
+        bit hit;
+        hit = 0;
+        for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+          longint frame;
+          longint swap_frame;
+          bit [31:0] status_word;
+          request_capture(1, frame);
+          wait_capture();
+          while (lms_in_flight()) begin
+            longint now;
+            @(posedge vif.core_clk);
+            if (frame_position() < 20 || frame_position() > 380) continue;
+            now = frame_now();
+            read_status(status_word);
+            if (status_word[ST_PENDING] && !status_word[ST_LMS_BUSY] && frame_now() == now) begin
+              hit = 1;
+              swap_frame = now + 1;
+              access(1, CMD_ADDR, CMD_CAPTURE, OKAY, status, data);
+              if (frame_now() != now) stop_failed("bench: the capture request left the frame of the pending commit");
+              break;
+            end
+            wait_cycles(40);
+          end
+          settle_pass($sformatf("the LMS pass before a capture request, attempt %0d", attempt), 8);
+          if (hit && status == OKAY) begin
+            bit [31:0] word;
+            if (frame_now() != swap_frame) stop_failed("bench: the LMS swap was settled too late");
+            capture_frame = swap_frame + 1;
+            capture_calibrate = 0;
+            capture_done = 0;
+            wait_capture();
+            wait_position(40, 300);
+            check_reg(STATUS_ADDR, 32'h10);
+            check_counts();
+            set_enable(0);
+            read_reg(CAP_REF_BASE + 16'h0100, word);
+            if (word !== model.cap_ref[32][31:0]) begin
+              bit [63:0] taken;
+              taken = model.cap_ref[32];
+              model.capture(swap_frame, model.cap_lag);
+              note($sformatf("CAP_REF[32] reads %h; frame %0d gives %h, frame %0d gives %h", word, swap_frame + 1,
+                             taken[31:0], swap_frame, model.cap_ref[32][31:0]));
+              model.capture(swap_frame + 1, model.cap_lag);
+            end
+            check_capture("a capture requested while the LMS commit waited for its swap");
+            set_enable(1);
+          end
+        end
+        if (!hit) mismatch("STATUS never showed the LMS commit waiting for its swap");
       end
 
       // Back-to-back transfers mixing OKAY and ERROR
@@ -2200,11 +2368,11 @@ package dcal_bench_pkg;
       write_expect(CMD_ADDR, CMD_CALIBRATE, ERROR, status);
       check_reg(STATUS_ADDR, 32'h10);
 
-      // scan_mode holds every lane clock low
+      // scan_mode holds every lane clock low, here with scan_clk stopped and so both trees
       wait_cycles(20);
-      lane_unsure_until = edge_count + 4;
-      scan_hold = 1;
-      vif.scan_mode = 1;
+      switch_scan_mode(1, 0);
+      #(60.0);
+      switch_scan_mode(0, 0);
       wait_cycles(60);
     endtask
 
@@ -2395,6 +2563,48 @@ package dcal_bench_pkg;
       measure_latency();
     endtask
 
+    // ENABLE was cleared around the LMS engine's writes. Every shadow word must hold its old or its new value and
+    // the active set is untouched. Either the writes were stopped (ABORTED set, CAP_VALID cleared, no commit), or
+    // the commit had been made and is now cancelled (PASS_COUNT has it, STATUS shows only CAP_VALID).
+    task automatic judge_lms_abort(input dcal_set old_set, input dcal_set new_set, input string why,
+                                   output int new_words, output int differing);
+      dcal_set read_set;
+      bit [31:0] counts;
+      bit [31:0] status_word;
+      shadow_open = 1;
+      read_shadow(read_set);
+      shadow_open = 0;
+      read_reg(COUNT_ADDR, counts);
+      read_status(status_word);
+      new_words = 0;
+      differing = 0;
+      for (int q = 0; q < 4; q++) begin
+        for (int k = 0; k <= taps; k++) begin
+          int old_value;
+          int new_value;
+          int value;
+          old_value = (k < taps) ? old_set.tap[q][k] : old_set.ofs[q];
+          new_value = (k < taps) ? new_set.tap[q][k] : new_set.ofs[q];
+          value = (k < taps) ? read_set.tap[q][k] : read_set.ofs[q];
+          if (old_value != new_value) differing++;
+          if (value == new_value && old_value != new_value) new_words++;
+          else if (value != old_value)
+            mismatch($sformatf("%s: shadow word %0d of phase %0d reads %0d, old %0d, new %0d", why, k, q, value,
+                               old_value, new_value));
+        end
+      end
+      if (counts[15:0] == 16'(model.pass_count + 1)) begin
+        if (new_words != differing) mismatch($sformatf("%s: committed with %0d of %0d words written", why, new_words, differing));
+        if (status_word !== 32'h10) mismatch($sformatf("%s: STATUS %h after a cancelled commit, expected 10", why, status_word));
+        model.pass_count++;
+      end else if (counts[15:0] == 16'(model.pass_count)) begin
+        if (status_word !== 32'h20) mismatch($sformatf("%s: STATUS %h after stopped writes, expected 20", why, status_word));
+      end else mismatch($sformatf("%s: PASS_COUNT %0d, model %0d", why, counts[15:0], model.pass_count));
+      if (counts[31:16] != 16'(model.swap_count)) mismatch($sformatf("%s: SWAP_COUNT %0d, model %0d", why, counts[31:16], model.swap_count));
+      model.shadow = read_set;
+      check_active(why);
+    endtask
+
     task automatic run_disable_abort();
       bit [31:0] counts;
       int status;
@@ -2514,6 +2724,10 @@ package dcal_bench_pkg;
               check_active("an LMS commit cancelled by ENABLE");
               read_status(status_word);
               if (status_word[ST_PENDING]) mismatch($sformatf("STATUS %h: commit still pending after cancel", status_word));
+
+              // A cancelled commit alone sets no ABORTED, the finished capture stays valid, and PASS_COUNT keeps it
+              if (status_word !== 32'h10) mismatch($sformatf("STATUS %h after a cancelled LMS commit, expected 10", status_word));
+              check_counts();
               note("ENABLE cleared with the LMS commit pending: the shadow kept the LMS set, the active set did not get it");
               break;
             end
@@ -2522,6 +2736,58 @@ package dcal_bench_pkg;
           if (!hit) settle_pass("an LMS pass that swapped before the cancel", 8);
         end
         if (!hit) mismatch("STATUS never showed the LMS commit pending");
+      end
+
+      // ENABLE cleared while the LMS engine writes the shadow set. The pass takes a fixed number of cycles after its
+      // capture, so the clearing write is moved by halves between one that came too early and one that came too late.
+      begin
+        int early;
+        int late;
+        int partial_count;
+        early = 420;
+        late = 680;
+        partial_count = 0;
+        if (!model.enable) set_enable(1);
+        for (int attempt = 0; attempt < 8 && late - early > 2 && partial_count == 0; attempt++) begin
+          int aim;
+          int new_words;
+          int differing;
+          longint base;
+          dcal_set old_set;
+          dcal_set new_set;
+          aim = (early + late) / 2;
+          old_set = model.shadow.copy();
+          request_capture(1, frame);
+          wait_capture();
+          base = (frame + 1) * FRAME_CYCLES;
+          foreach (pending[i]) if (pending[i].kind == LMS_SWAP && !pending[i].computed) compute_candidate(pending[i]);
+          if (pending.size() == 0) stop_failed("bench: no LMS pass to abort");
+          new_set = pending[0].shadow;
+          while (model.cycle < base + aim) @(posedge vif.core_clk);
+          set_enable(0);
+          judge_lms_abort(old_set, new_set, $sformatf("ENABLE cleared %0d cycles after the capture", aim), new_words,
+                          differing);
+          note($sformatf("ENABLE cleared %0d cycles after the capture: %0d of %0d changed shadow words written",
+                         aim, new_words, differing));
+          if (new_words == 0) early = aim;
+          else if (new_words == differing) late = aim;
+          else begin
+            partial_count++;
+            late = aim;
+          end
+
+          // The engine no longer owns the shadow, so software can write it again
+          write_shadow(old_set, 0);
+          check_shadow("a shadow written again after stopped LMS writes");
+          wait_position(40, 300);
+          set_enable(1);
+        end
+        note($sformatf("the first LMS write comes between clearing writes %0d and %0d cycles after the capture, %0d partial sets seen",
+                       early, late, partial_count));
+        wait_frames(2);
+        wait_position(40, 300);
+        check_counts();
+        check_active("stopped LMS writes");
       end
 
       // A software commit stays pending through ENABLE cleared, and swaps with the datapath off
@@ -2549,6 +2815,81 @@ package dcal_bench_pkg;
       read_status(data);
       if (data[ST_CAP_BUSY] || data[ST_LMS_BUSY] || data[ST_PENDING])
         mismatch($sformatf("STATUS %h: something started after ENABLE was set again", data));
+    endtask
+
+    // Scan capture (scan_mode 1, scan_en 0): both trees run on scan_clk alone while hclk keeps toggling
+    task automatic run_scan_mode();
+      dcal_set set;
+      setup(8'h70, 8'h8F, 0);
+      stream_mode = RANDOM;
+      valid_percent = 90;
+      write_reg(LAG_ADDR, 32'h21);
+      wait_cycles(300);
+
+      switch_scan_mode(1, 1);
+      note("scan_mode 1, scan_clk running");
+      wait_cycles(30);
+      check_frame_reg();
+      check_reg(ID_ADDR, model.id_word());
+      check_reg(LAG_ADDR, 32'h21);
+
+      // Back-to-back transfers on scan_clk edges. The coarse delay changes inside the list, so the stream is quiet.
+      quiet_begin();
+      ahb.clear_list();
+      ahb.add(1, LAG_ADDR, 32'h5C);
+      ahb.add(0, LAG_ADDR, 0);
+      ahb.add(1, STEP_ADDR, 32'h0000_0A13);
+      ahb.add(0, STEP_ADDR, 0);
+      ahb.add(0, ID_ADDR, 0);
+      ahb.add(1, 16'h0024, 32'h1);
+      ahb.add(1, LAG_ADDR, 32'hA3);
+      ahb.add(0, CTRL_ADDR, 0);
+      ahb.add(0, LAG_ADDR, 0);
+      ahb.add(1, DELAY_ADDR, 32'(36 + k0 + 4));
+      ahb.add(0, DELAY_ADDR, 0);
+      ahb.add(0, FRAME_ADDR, 0);
+      run_checked_list("scan mode");
+      quiet_end();
+      wait_cycles(60);
+      write_reg(DELAY_ADDR, 36 + k0);
+      check_frame_reg();
+
+      // A shadow load and a software commit, swapped at a boundary of the scan_clk frame. Taps before k0 stay 0,
+      // so the latency measured afterwards is still that of the unit tap.
+      set = random_set(6000);
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < k0; k++) set.tap[q][k] = 0;
+      write_shadow(set, 0);
+      check_shadow("writes in scan mode");
+      commit_and_wait();
+      check_active("a swap in scan mode");
+      check_counts();
+
+      // Table words with the datapath disabled
+      set_enable(0);
+      for (int j = 0; j < 4; j++) begin
+        bit [15:0] addr;
+        addr = TABLE_BASE + 16'(j * 16'h400 + (8'h78 + j) * 4);
+        write_reg(addr, table_image(j, 8'h78 + j));
+        check_reg(addr, model.table_word[j][8'h78 + j]);
+      end
+      set_enable(1);
+      wait_cycles(100);
+
+      // Back to functional mode
+      switch_scan_mode(0, 0);
+      note("scan_mode 0");
+      check_reg(LAG_ADDR, model.cap_lag);
+      check_frame_reg();
+      ahb.clear_list();
+      ahb.add(1, LAG_ADDR, 32'h3E);
+      ahb.add(0, LAG_ADDR, 0);
+      ahb.add(0, STEP_ADDR, 0);
+      ahb.add(0, COUNT_ADDR, 0);
+      run_checked_list("functional mode after scan");
+      wait_cycles(400);
+      measure_latency();
+      check_active("functional mode after scan");
     endtask
 
     function new(virtual dcal_bench_if bus);
@@ -2615,6 +2956,7 @@ package dcal_bench_pkg;
         "resets": run_resets();
         "hreset_mid": run_hreset_mid();
         "disable_abort": run_disable_abort();
+        "scan_mode": run_scan_mode();
         default: stop_failed({"unknown test ", test_name});
       endcase
       finish_run();
