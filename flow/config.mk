@@ -24,11 +24,12 @@ export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Until the outline is frozen here, it comes from the synthesized area at the
-# starting utilization (flow/outline.tcl writes DIE_AREA and CORE_AREA).
-ifeq ($(DIE_AREA),)
--include $(DCAL_OUTLINE)
-endif
+# The outline is frozen with the RTL: the frozen netlist's 6,304 um2 of cells
+# and 4,213 um2 of macros at 53% give a core of 174.96 x 115.20 um inside a
+# 2.16 um margin (flow/outline.tcl derives it and writes the same figures to
+# the build's outline.mk).
+export DIE_AREA  = 0 0 179.280 119.520
+export CORE_AREA = 2.160 2.160 177.120 117.360
 export DCAL_UTILIZATION  = 53
 export DCAL_WEST_STRIP   = 16
 export DCAL_CHANNEL      = 14

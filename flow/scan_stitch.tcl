@@ -158,15 +158,17 @@ proc port_net {port} {
 }
 
 # Stitching, north to south in each strip
-# Flops are grouped by clock domain within a chain; where a chain passes from
-# one tree to the other, a latch open on the low phase of the launching clock
-# keeps the shift safe against the skew between the trees.
+# Flops are grouped by clock domain within a chain, hclk ahead of core_clk, so
+# that no chain ends on an hclk flop, which in func would drive a scan_out pin
+# timed on core_clk. Where a chain passes from one tree to the other, a latch
+# open on the low phase of the launching clock keeps the shift safe against
+# the skew between the trees.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set lockups 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered [lsort -command {apply {{a b} {
-    set domain [string compare [lindex $a 2] [lindex $b 2]]
+    set domain [string compare [lindex $b 2] [lindex $a 2]]
     if {$domain != 0} { return $domain }
     return [expr {[lindex $b 1] - [lindex $a 1]}]
   }}} [lindex $chains $chain]]

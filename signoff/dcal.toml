@@ -65,9 +65,3 @@ scheme = "qualified"
 from = ["u_regs.rsp_rdata", "u_bridge.failed"]
 to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
 reason = "the response is held by the core side until the request falls, and the AHB side takes it when its synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.addr", "u_ahb_slave.hrdata"]
-to = ["scan_out"]
-reason = "these flops end scan chains; scan_out carries shift data only in the shift mode, where one scan clock drives both trees, and is cut in func"
