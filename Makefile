@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan place cts route final gds views ci ci-place early equivalence checks-test picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route final gds views ci ci-place signoff early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -89,7 +89,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # and legalization, then our checks and a DEF for the early sign-off
 place: $(PLACED)/checked
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_post.tcl,$(RESULTS)/2_floorplan.odb,$(DONT_USE_CELLS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SDC) $(CONFIG) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_post.tcl,$(RESULTS)/2_floorplan.odb,$(DONT_USE_CELLS)))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -112,6 +112,13 @@ ci-place: place checks-test
 ci:
 	scripts/ci.sh
 
+# Whole sign-off from a clean checkout: layout to GDS and views, the sign-off
+# command, then our own checks of the routed design and their bad-input tests
+signoff: views
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
+	$(MAKE) clock-report vt-util scan-sim reset-sim
+	$(MAKE) clock-report-test vt-util-test sim-checks-test checks-test
+
 early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
@@ -122,7 +129,7 @@ equivalence: place
 # Clock tree
 cts: $(RESULTS)/4_cts.odb
 
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl,$(PLACED)/checked))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl,$(PLACED)/checked))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -130,7 +137,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/modes.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SDC) $(CONFIG) flow/modes.tcl,$(RESULTS)/4_cts.odb))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-route
@@ -139,7 +146,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 final: $(FINAL)/$(TOP).gds
 gds: final
 
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_route.odb))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_route.odb))
 
 $(FINAL)/$(TOP).gds: $(STAMPS)/final.sha
 	$(ORFS) do-finish

@@ -98,8 +98,11 @@ set_output_delay {*}$core 0 $scan_outputs
 # Until the chains are stitched in the layout, scan_in drives nothing and scan_out is tied low, so a cut would match
 # no path. It is written only once scan_in reaches a scan input.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
-    # scan_in feeds only the scan inputs of the chains, which scan_en keeps unselected here.
-    set_false_path -from $scan_inputs
+    # scan_in feeds only the scan inputs of the chains, which scan_en keeps unselected here. A chain may start on an
+    # hclk flop, so the path from a port timed on core_clk is a crossing and keeps a bound of one period.
+    set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+    # Hold means nothing on an input that func never reads.
+    set_false_path -hold -from $scan_inputs
     # scan_out is read only by the tester during shift.
     set_false_path -to $scan_outputs
 }

@@ -483,6 +483,15 @@ middle of the window. If the offset scales with the cell delays, it is about -8 
 forwarded clocks keep the 30 and 8 ps of uncertainty of the other clocks. The lanes use about 200 SLVT cells, far below
 the limit of 35% of the block.
 
+As built, each lane bit is an SDFHx4 SLVT launch flop, an INVx2 SLVT and a BUFx6f SLVT port buffer in the row of its
+pin, and the scan path leaves each launch flop through a small buffer of its own, so every launch flop drives the same
+load. The lane gate is an ICGx8DC SLVT beside the lane's dac_ck pin, and the forwarded clock passes the NOR2 forwarding
+gate, three BUFx2 SLVT and a BUFx6f SLVT. The gate's hold input has a buffer of its own, because the timer gives the
+gate's output the slower of its two input edges. The measured window is narrower than the estimate above, 6 to 9 ps at
+SS, because the early analysis also takes the smallest pin capacitances and rising and falling data edges differ. One
+delay buffer moves a lane clock by about 16 ps, so the clock side is set by the length of the delay chain and the
+offsets land at about -11 ps at SS and -5 ps at FF (run records, first full pass).
+
 The four lane gates hang on the east leaves of the core tree. Their lane clocks therefore differ by the tree skew
 between the lane regions, at most 80 ps, plus the difference between forwarding paths that are built alike, which
 leaves 20 ps of the 100 ps limit between lane clocks to those paths. Our own script reports every bit's offset and the
@@ -505,6 +514,11 @@ The IR budget follows from the power estimate at TT:
 The grid from the bumps to the worst cell may therefore show at most 14 mV / 59 mA = 0.24 ohm on each rail, and a bump
 carries about 4.5 mA on average. The west half draws about 30 mW because it holds all eight macros, so the M8 and M9
 straps there are at least as dense as over the logic.
+
+As built, a macro grid on M5 at a 2.16 um pitch joins every macro's M4 supply pins to M6, the core's M5 straps stand
+5.4 um apart, M6 straps 5.4 um and M7 straps 10.8 um, and M8 and M9 carry straps of 1.6 um every 8 um over the whole
+die, macros included. A 16 um pad therefore sits over two M9 straps of its rail. The M6 to M7 vias use a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um, as the kit's rules need.
 
 A bump modelled as one source point crowds its current into a single node, and at this density that alone is estimated
 at a drop of 2 to 2.6% (DR12). The IR analysis therefore feeds each bump as points on every M9 strap under its 16 um

@@ -80,6 +80,48 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      - 6,953
      - 46,646
+   * - R1
+     - route, GDS
+     - +74 (registers)
+     - -17.9 (lane ports)
+     - -1,436 (lanes)
+     - +1.9 (shift -29.6)
+     -
+     - 0
+     -
+     -
+   * - R2
+     - route, GDS
+     - +133 (registers)
+     - +0.4 (lane ports, FF)
+     - 0
+     - +8.9
+     -
+     - 0
+     -
+     - 48,186
+   * - F1
+     - whole sign-off
+     - see record
+     - +0.6 (lane ports)
+     - 0
+     - +3.5
+     -
+     - 0
+     - 7,154
+     - 48,416
+   * - F2
+     - whole sign-off
+     - see record
+     - +0.8 (lane ports, FF)
+     - 0
+     - +3.7
+     -
+     - 0
+     - 7,216
+     - 48,524
 
-Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5). The overflow is the global placer's final
+Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2).
+From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
+the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -31,7 +31,7 @@ for tool in signoff make python3 verilator openroad; do
     fi
 done
 
-step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,bench,mutants --out "$out/function"
+step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,bench,coverage,mutants --out "$out/function"
 step reset make reset-sim
 step place make NUM_CORES="$threads" ci-place
 step equivalence make NUM_CORES="$threads" equivalence
