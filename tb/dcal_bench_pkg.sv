@@ -263,6 +263,7 @@ package dcal_bench_pkg;
     int seed = 1;
     int max_errors = 8;
     bit [31:0] rng_state = 32'h2545_F491;
+    bit [31:0] filler_state = 32'h6C07_8965;
 
     // Model and run state
     dcal_model model;
@@ -364,6 +365,15 @@ package dcal_bench_pkg;
       return low + int'(random32() % 32'(high - low + 1));
     endfunction
 
+    // Inputs driven before the core reset is released come from a stream of their own. A random start state can
+    // add a clock edge at time 0, and that edge must not shift the stimulus of the cycles after reset.
+    function bit [31:0] filler32();
+      filler_state ^= filler_state << 13;
+      filler_state ^= filler_state >> 17;
+      filler_state ^= filler_state << 5;
+      return filler_state;
+    endfunction
+
     function void mismatch(string text);
       fail_count++;
       $display("MISMATCH [%s] cycle %0d at %0.3f ns: %s", test_name, model.cycle, $realtime, text);
@@ -450,6 +460,40 @@ package dcal_bench_pkg;
       dac_offset[3] = -7.0;
     endfunction
 
+    // Shadow set that cancels the fine DACs. Each fine output also leaks a fraction of the previous sample's output,
+    // so a phase needs one more tap than the phase earlier it to undo that leak. The sweep runs round the phases a
+    // few times because phase 0 leaks from phase 3 of the cycle earlier. Taps beyond TAPS are dropped, which costs
+    // nothing at six taps while phase 0 has no fractional delay.
+    function dcal_set dac_solution();
+      real response [4][MAX_TAPS];
+      real constant [4];
+      dcal_set set;
+      for (int q = 0; q < 4; q++) begin
+        constant[q] = 0.0;
+        for (int j = 0; j < MAX_TAPS; j++) response[q][j] = 0.0;
+      end
+      for (int sweep = 0; sweep < 4; sweep++)
+        for (int q = 0; q < 4; q++) begin
+          int earlier;
+          real scale;
+          real leak;
+          earlier = (q + 3) % 4;
+          scale = dac_gain[q] * (1.0 - dac_frac[q]);
+          leak = dac_gain[q] * dac_frac[q];
+          for (int j = 0; j < MAX_TAPS; j++)
+            response[q][j] = ((j == 0 ? 1.0 : 0.0) - (j > 0 ? leak * response[earlier][j - 1] : 0.0)) / scale;
+          constant[q] = -(dac_offset[q] + leak * constant[earlier]) / scale;
+        end
+
+      set = new;
+      for (int q = 0; q < 4; q++) begin
+        for (int k = 0; k < MAX_TAPS; k++)
+          set.tap[q][k] = (k >= k0 && k < taps) ? $rtoi($floor(response[q][k - k0] * 1024.0 * 256.0 + 0.5)) : 0;
+        set.ofs[q] = $rtoi($floor(constant[q] * 256.0 + 0.5));
+      end
+      return set;
+    endfunction
+
     function bit [31:0] table_image(int phase, int code);
       bit [31:0] word;
       word = random32();
@@ -497,8 +541,8 @@ package dcal_bench_pkg;
       valid = 1;
       for (int p = 0; p < 4; p++) sample[p] = neutral_sample(p);
       if (!core_up) begin
-        for (int p = 0; p < 4; p++) sample[p] = int'(random32() & 16'hFFFF);
-        valid = random32() & 1;
+        for (int p = 0; p < 4; p++) sample[p] = int'(filler32() & 16'hFFFF);
+        valid = filler32() & 1;
       end else if (mode == RANDOM) begin
         valid = random_range(0, 99) < valid_percent;
         for (int p = 0; p < 4; p++) sample[p] = random_sample();
@@ -530,6 +574,9 @@ package dcal_bench_pkg;
       if (core_up && obs_pipe_cycle[slot] == model.cycle + 1) begin
         drive_obs = obs_pipe[slot];
         drive_obs_valid = obs_pipe_valid[slot];
+      end else if (!core_up) begin
+        drive_obs = {filler32(), filler32()};
+        drive_obs_valid = 0;
       end else begin
         drive_obs = {random32(), random32()};
         drive_obs_valid = 0;
@@ -1884,6 +1931,8 @@ package dcal_bench_pkg;
       real first_rms;
       dcal_set previous;
       dcal_set active_before;
+      dcal_set solution;
+      dcal_set start;
       bit [31:0] counts;
       setup(8'h70, 8'h8F, 0);
       fine_dac_mismatch();
@@ -1910,10 +1959,16 @@ package dcal_bench_pkg;
       check_capture("the fourth pass");
       set_enable(1);
 
-      // Updates below one LSB accumulate in the shadow's fraction bits. Phase 1's fine DAC gains 0.5%, about
-      // 5 LSB of its main tap, and at the reset step each pass asks for a sixth of what is left.
-      dac_gain[1] = dac_gain[1] * 1.005;
+      // Updates below one LSB accumulate in the shadow's fraction bits. The passes start from the DAC solution with
+      // phase 1's main tap 10 LSB too high, so they must pull that tap down by a fraction of an LSB each time, and
+      // by more than one LSB together, whatever the passes before left in the shadow.
+      solution = dac_solution();
+      start = solution.copy();
+      start.tap[1][k0] += 10 * 256;
       write_reg(STEP_ADDR, {19'h0, 5'd6, 3'b000, 5'd8});
+      write_shadow(start, 0);
+      commit_and_wait();
+      check_active("the sub-LSB start");
       active_before = model.active.copy();
       for (int pass = 1; pass <= 5; pass++) begin
         int largest;
@@ -1930,8 +1985,9 @@ package dcal_bench_pkg;
           end
         main_change = model.shadow.tap[1][k0] - previous.tap[1][k0];
         check_shadow($sformatf("fine pass %0d", pass));
-        note($sformatf("fine pass %0d: main tap of phase 1 moved %0d/256 LSB to %0d, active %0d, largest change %0d/256, error %0.2f LSB rms",
-                       pass, main_change, model.shadow.tap[1][k0], model.active.tap[1][k0], largest, rms));
+        note($sformatf("fine pass %0d: main tap of phase 1 moved %0d/256 LSB to %0d (solution %0d), active %0d, largest change %0d/256, error %0.2f LSB rms",
+                       pass, main_change, model.shadow.tap[1][k0], solution.tap[1][k0], model.active.tap[1][k0],
+                       largest, rms));
         if (largest >= 256) mismatch($sformatf("bench: fine pass %0d moved a tap by %0d/256, not below one LSB", pass, largest));
         if (main_change >= 0) mismatch($sformatf("fine pass %0d did not move the main tap of phase 1 down", pass));
       end
@@ -2901,6 +2957,8 @@ package dcal_bench_pkg;
       void'($value$plusargs("max_errors=%d", max_errors));
       rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
       if (rng_state == 0) rng_state = 1;
+      filler_state = 32'h6C07_8965 ^ (32'(seed) * 32'h85EB_CA6B);
+      if (filler_state == 0) filler_state = 1;
       build_dacs();
       model = new(6);
       for (int i = 0; i < 16; i++) obs_pipe_cycle[i] = -100;
