@@ -77,13 +77,15 @@ Testbench runs are named by their ``+test=`` argument.
      - high
      - SLVT launch flops and BUFx6f port buffers (window -18.7 to -3.3 ps at SS), clock side built about 11 ps slower
        than the data, equal launch-flop loads.
-     - Lane skew script on the routed, extracted database at SS and FF, per bit, and sign-off timing of the lane ports
+     - Clock report (``make clock-report``) on the routed, extracted database at SS and FF, per bit, and sign-off
+       timing of the lane ports (runs R2, F1 to F3). The window as built is 6 to 9 ps wide at SS, narrower than
+       estimated, and is met with a few ps to spare.
    * - DR10
      - The stage budget of 845 ps took the clock-to-output at TT and left out skew and clock OCV, so a stage between
        regions filled to it fails at SS by 50 to 126 ps.
      - medium
      - About 720 ps between regions and 790 ps inside one. FIR 1 only carries the residual.
-     - Placed timing at SS of the first netlist, with scan flops, clock gates, OCV and uncertainty
+     - Placed timing at SS of the first netlist, with scan flops, clock gates, OCV and uncertainty (runs P1 to P5)
    * - DR11
      - Pin-facing macro pairs need 14 um channels, so the rows are about 62 and 95 um long, and a macro flush with the
        west edge puts its registers more than 20 um from their pins.
@@ -91,14 +93,14 @@ Testbench runs are named by their ``+test=`` argument.
      - A 16 um cell strip on the west edge, both rows east of it, LMS engine east of the capture row, observation pins
        north of the capture row.
      - Floorplan check in CI (keep-outs, pin sides, macro orientation, channel widths), placed design of the first
-       netlist
+       netlist (run P5)
    * - DR12
      - All eight macros sit in the west half (about 30 mW), and a single source point per bump reads 2 to 2.6% drop,
        over the 2% limit.
      - low
      - Each bump is fed as points on the M9 straps under its 16 um pad, and M8 and M9 are at least as dense over the
        macro rows as over the logic.
-     - Sign-off IR run with the bump array as sources, drop map kept with the run record
+     - Sign-off IR run with the bump array as sources (runs F2, F3, 1.0% drop), drop maps in the run record
    * - DR13
      - LMS updates smaller than one coefficient LSB are lost, because the shadow holds no fraction. Near convergence
        every pass asks for less than half an LSB (0.05% of gain), the update rounds to 0, and the tap stops short of

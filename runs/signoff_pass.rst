@@ -1,0 +1,62 @@
+F3: whole sign-off run, SIGNOFF PASS
+====================================
+
+F3 ran the sign-off command whole on the layout of commit ``1364832`` (``signoff run signoff/dcal.toml -j 12 --record``),
+after two fixes that F2 called for: scan_in has a bounded crossing in func, and the testbench's stimulus no longer
+depends on the start state. All 28 checks that apply passed, and the run's figures are in runs/signoff.csv. The verdict
+lines are in ``signoff_F3.txt``; the last of them reads::
+
+    SIGNOFF PASS dcal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Not applicable, by the command's own reasons: frozen (no ECO), antenna (the kit has no antenna rules), rebuilt (no
+committed view), levels (a flat block), faults (none listed) and record (this run wrote the file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F2
+     - F3
+   * - Worst setup slack, all modes and corners
+     - +0.8 ps
+     - +0.7 ps (lane port at FF)
+   * - Worst hold slack
+     - +3.7 ps
+     - +3.7 ps
+   * - Power at TT, workload
+     - 67.0 mW
+     - 67.1 mW
+   * - Static IR drop (worst net)
+     - 1.02%
+     - 1.00% (7.0 mV)
+   * - Placed cells, cell area
+     - 48,524, 7,216 um2
+     - 48,497, 7,194 um2
+   * - Gate simulation
+     - 20 of 22
+     - 22 of 22
+   * - Mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Our own scripts on the same layout, each of which is also shown failing on its bad input (``make clock-report-test
+vt-util-test sim-checks-test checks-test``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make clock-report``
+     - PASS at SS and FF: lane offsets -12.3 to -10.0 ps (SS) and -6.5 to -3.3 ps (FF), lane clocks within 8.1 ps,
+       core_clk insertion 248 ps and skew 21 ps at SS (146 ps and 13 ps at FF)
+   * - ``make vt-util``
+     - PASS: SLVT 2.4% of cells, starting utilization 52.3%
+   * - ``make scan-sim``
+     - PASS: 16 chains of 352 to 353 flops shifted in four states and from a random two-state start
+   * - ``make reset-sim``
+     - PASS: 9 checks, no control output unknown after either reset
+
+The IR maps of F3 are doc/pictures/dcal_ir_VDD.png and dcal_ir_VSS.png (green no drop, yellow half the limit, red the
+limit). The macros have typical-only views, so their timing, power and IR figures are estimates. DRC ran on 44 of the
+die's 216 windows, which is the command's sample for a die of this size.
