@@ -130,7 +130,8 @@ to a read-only location and the other cases in the table of ERROR responses get 
      - CMD
      - WO
      - Write 1 to start. Bit 0 COMMIT (software commit of the shadow set). Bit 1 CAPTURE (one capture, no update).
-       Bit 2 CALIBRATE (one capture, LMS pass and commit). Reads as 0.
+       Bit 2 CALIBRATE (one capture, LMS pass and commit). CAPTURE and CALIBRATE together request one calibration.
+       Bits 31:3 are ignored. Reads as 0.
    * - 0x000C
      - STATUS
      - RO
@@ -273,7 +274,7 @@ resource, and each row gives the outcome.
      - The engine waits for the swap and then writes and commits its own set, which is swapped at a later boundary.
    * - CMD.CAPTURE or CMD.CALIBRATE while ENABLE is 0, or while a capture or LMS pass is running or requested
      - ERROR. An LMS pass ends with its commit, so a request while that commit waits for its swap is accepted, and
-       its capture starts at a boundary after the swap.
+       its capture starts at the first boundary after the swap.
    * - CMD written with 0, or with several bits set
      - 0 is accepted and does nothing. Several bits are taken together or, if any of them would get ERROR, not at
        all.
