@@ -130,8 +130,18 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,194
      - 48,497
+   * - F4
+     - make signoff, clean checkout, PASS
+     - see record
+     - +0.7 (lane ports)
+     - 0
+     - +3.7
+     -
+     - 0
+     - 7,194
+     - 48,497
 
-Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3, with the verdict in ``signoff_F3.txt``).
+Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

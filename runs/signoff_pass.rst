@@ -51,7 +51,7 @@ vt-util-test sim-checks-test checks-test``):
      - PASS at SS and FF: lane offsets -12.3 to -10.0 ps (SS) and -6.5 to -3.3 ps (FF), lane clocks within 8.1 ps,
        core_clk insertion 248 ps and skew 21 ps at SS (146 ps and 13 ps at FF)
    * - ``make vt-util``
-     - PASS: SLVT 2.4% of cells, starting utilization 52.3%
+     - PASS: SLVT 617 of 48,497 cells (1.3%), starting utilization 52.3%
    * - ``make scan-sim``
      - PASS: 16 chains of 352 to 353 flops shifted in four states and from a random two-state start
    * - ``make reset-sim``
@@ -60,3 +60,8 @@ vt-util-test sim-checks-test checks-test``):
 The IR maps of F3 are doc/pictures/dcal_ir_VDD.png and dcal_ir_VSS.png (green no drop, yellow half the limit, red the
 limit). The macros have typical-only views, so their timing, power and IR figures are estimates. DRC ran on 44 of the
 die's 216 windows, which is the command's sample for a die of this size.
+
+F4 repeated the whole sequence as ``make signoff`` on a clean checkout of commit ``c77f983`` with an empty home folder:
+synthesis, layout, views, the whole sign-off and our scripts with their bad-input tests. It rebuilt a byte-identical
+DEF and ended ``SIGNOFF PASS dcal: 29 passed`` (record now compared with runs/signoff.csv and passing), and every one of
+our scripts passed and failed on its bad input as intended. The verdict lines are in ``signoff_F4.txt``.
