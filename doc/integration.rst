@@ -1,14 +1,14 @@
 DCAL integration notes
 ======================
 
-The ASIC carries two DCAL instances, one per RF output channel. Each is a hard block of 180 x 120 um with eight SRAM
+The ASIC carries two DCAL instances, one per RF output channel. Each is a hard block of 179.28 x 119.52 um with eight SRAM
 macros inside. It takes four samples per cycle from its waveform core and the observation receiver's errors on the west
 edge, and drives the coarse and fine DACs of its channel on the east edge. Both instances are the same block, built
 once. What the block shows at its ports and registers is specified in *DCAL interface*, and the design behind it in
 *DCAL specification*.
 
-Figures marked "from the routed run" are measured on the routed, extracted database when the block is signed off, and
-are not yet available. Every other figure here is a target or an estimate, and is marked as such.
+Measured figures come from the routed, extracted database of the signed-off layout (run F4 of the run records) and
+say so. Every other figure here is a target or an estimate, and is marked as such.
 
 Clocks
 ------
@@ -38,9 +38,9 @@ Clocks
      - 1.0 GHz
      - Outputs. Each is the lane's clock for its DAC and must be taken from this port, not from the PLL.
 
-Inside the block the core_clk tree is held to 80 ps of skew and 350 ps of insertion delay at SS (targets). The measured
-insertion delay, which the chip needs to balance core_clk against the waveform core and the receiver, comes from the
-routed run and is given in the timing abstract.
+Inside the block the core_clk tree is held to 80 ps of skew and 350 ps of insertion delay at SS (targets). Measured,
+the insertion delay is 248 ps at SS and 146 ps at FF, and the skew 21 ps and 13 ps. The chip needs the insertion delay to
+balance core_clk against the waveform core and the receiver, and the timing views carry it.
 
 Resets and start-up
 -------------------
@@ -113,8 +113,9 @@ of core_clk, the chip's routing from DCAL to the DACs and the DAC's own window c
 route each lane's data and clock with matched delay. The block's timing assumes 10 fF on every lane pin and on every
 dac_ck. A lane disabled through CTRL.LANE_EN holds its dac_ck low, as does scan_mode.
 
-The measured offsets of every lane, at SS and FF, and the spread of the lane clocks come from the routed run and go into
-the data sheet of the east interface.
+Measured, every data edge lies 10.0 to 12.3 ps ahead of its dac_ck edge at SS and 3.3 to 6.5 ps ahead at FF, and the
+lane clocks lie within 8.1 ps of each other at SS and 3.9 ps at FF. The *DCAL east interface data sheet* gives the
+figures by lane.
 
 AHB window
 ----------
@@ -154,7 +155,8 @@ Scan
      - Serial outputs of the 16 chains.
 
 Each instance has 16 chains, balanced to within one flop, so the two instances bring 32 chains to the chip's test
-controller. The chain lengths come from the stitched netlist and are not yet known. The block is timed in two modes,
+controller. The chains as stitched hold 352 or 353 flops each (5,645 flops), four of them with a lockup latch, so a
+load takes 353 scan_clk cycles, 3.5 us at 100 MHz. The block is timed in two modes,
 ``func`` and ``shift``. In shift, scan_in and scan_out have 4 ns of input and output delay on the 10 ns scan_clk.
 Capture cycles (scan_en at 0 with scan_clk running) have no timing mode of their own in the block.
 
@@ -167,8 +169,9 @@ M7, so the chip should route no signal over the block. The IR run assumes one al
 A chip that places the array differently over an instance must have the run repeated with the real bump positions.
 
 Each instance is estimated at 41 mW at TT and 1.0 GHz (15 mW of logic, an estimate, and 26 mW for the eight macros,
-assumed figures), which is 59 mA on each rail, and 82 mW for both instances. The power of the testbench's workload on
-the final netlist comes from the routed run.
+assumed figures), which is 59 mA on each rail, and 82 mW for both instances. Measured on the final netlist with the
+testbench's workload at TT, one instance draws 67.1 mW, 48.6 mW of it in the macros (from their Liberty and the assumed
+figures, so an estimate), and the static drop is 7.0 mV (1.0%) on the worse rail.
 
 The static IR drop inside the block is held to 2% of the supply (14 mV at 0.7 V) on VDD and on VSS, from the bump pads
 to the cells. This is the block's share only. The package and the chip's delivery to the bumps add their own drop, so
@@ -177,7 +180,8 @@ the chip's budget must take the block's 2% out of its total and hold the rest fo
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. None is built yet.
+``make views`` builds every view from the routed database. The SDC files source the sign-off command's helper for port
+budgets against the mean clock arrival (``/opt/signoff/sdc.tcl``), which the chip's timing environment must provide.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +217,13 @@ The Makefile builds every view from the routed database. None is built yet.
      - FF
    * - Data-to-clock offset, C0, C1, F0, F1, worst bit
      - ±35 ps
-     - from the routed run
-     - from the routed run
+     - -12.3 ps
+     - -6.5 ps
    * - Spread of the four lane clocks
      - 100 ps
-     - from the routed run
-     - from the routed run
-   * - core_clk insertion delay to the launch flops
+     - 8.1 ps
+     - 3.9 ps
+   * - core_clk insertion delay, worst register or macro
      - 350 ps (SS)
-     - from the routed run
-     - from the routed run
+     - 248 ps
+     - 146 ps

@@ -351,6 +351,10 @@ As a 3:2 rectangle this is 174 x 116 um. We round it up to a die of 180 x 120 um
 which leaves about 3 um at the short edges and 2 um at the long ones for the core margin. Over the whole die the
 starting utilization is 10,713 / 21,600 = 50%. The outline is fixed at RTL freeze.
 
+As frozen, the outline comes from the synthesized netlist instead of the planned count: 6,304 um2 of cells and 4,213 um2
+of macros at 53% give a core of 174.96 x 115.20 um (20,155 um2), and with a 2.16 um margin the die is 179.28 x 119.52 um
+(21,428 um2). The placed design starts at 52.3% of the core.
+
 The sample path runs from west to east along the northern half, and capture and LMS work sit in the southern half.
 The macros stand in two rows, each made of pin-facing pairs: the west macro of a pair in MY, the east one in R0, and a
 channel of at least 14 um between them. The channel holds the level or capture registers and the macros' hold buffers,
