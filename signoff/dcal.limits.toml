@@ -109,3 +109,9 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, frozen with the RTL: 179.28 x 119.52 um, 3:2 with west and east as the short edges
+[[goal]]
+figure = "die_area_um2"
+min = 21427.0
+max = 21428.0
