@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan place cts route final gds views ci ci-place signoff early equivalence checks-test picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -142,13 +142,27 @@ $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SDC) $(CON
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-route
 
+# Post-route ECO: timing repair on the extracted, routed design and
+# incremental routing. Routing's own result stays in 5_3_fillcell.odb, and
+# the final stage reads the ECO's through 5_route.odb.
+eco: $(RESULTS)/5_4_eco.odb
+
+$(eval $(call stamp,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/modes.tcl flow/eco.tcl,$(RESULTS)/5_route.odb,$(DONT_USE_CELLS)))
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha
+	rm -f $@
+	$(call ORFS_RUN,flow/eco.tcl,5_4_eco) > /dev/null
+	grep "^ECO" $(ORFS_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
+	test -f $@
+
 # Final database, DEF and GDS
 final: $(FINAL)/$(TOP).gds
 gds: final
 
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_route.odb))
+$(eval $(call stamp,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_4_eco.odb))
 
 $(FINAL)/$(TOP).gds: $(STAMPS)/final.sha
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	@mkdir -p $(FINAL)

@@ -96,6 +96,12 @@ export DCAL_LANE_CLOCK_DELAY  = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP
 # Repair after global routing sees the shift constraints too.
 export PRE_GLOBAL_ROUTE_TCL   = $(DCAL_FLOW)/modes.tcl
 
+# Post-route ECO
+# The routed design is extracted as sign-off extracts it, so the repair aims
+# at zero slack; the flow's own margins cover estimates that are gone here.
+export DCAL_ECO_SETUP_MARGIN = 0
+export DCAL_ECO_HOLD_MARGIN  = 0
+
 # Routing and finish
 export PRE_FINAL_REPORT_TCL  = $(DCAL_FLOW)/final_pre.tcl
 export SKIP_REPORT_METRICS   = 1
