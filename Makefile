@@ -116,7 +116,7 @@ ci:
 # command, then our own checks of the routed design and their bad-input tests
 signoff: views
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
-	$(MAKE) clock-report vt-util scan-sim reset-sim
+	$(MAKE) clock-report vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test vt-util-test sim-checks-test checks-test
 
 early: place

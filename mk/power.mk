@@ -1,6 +1,6 @@
 # Bump feed points, drop maps, Vt mix and starting utilization
 
-.PHONY: bumps ir-map vt-util vt-util-test
+.PHONY: bumps ir-map vt-util vt-util-test units
 
 POWER_SETTINGS = signoff/$(TOP)_power.toml
 SIGNOFF_DIR   ?= build/signoff/$(TOP)
@@ -41,3 +41,14 @@ vt-util-test:
 	! python3 scripts/vt_util.py --def tests/cases/vt_heavy.def --netlist tests/cases/vt_heavy.v \
 		--report $(BUILD)/vt_heavy.txt
 	grep -q "^FAIL SLVT" $(BUILD)/vt_heavy.txt
+
+# Cells, area and power of each unit: the synthesized netlist, and the
+# routed one with the sign-off run's power of each instance
+UNIT_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+units: $(FINAL)/$(TOP).gds
+	python3 scripts/unit_area.py --netlist $(NETLIST) --liberty $(UNIT_LIBS) --report $(BUILD)/units_synth.txt
+	python3 scripts/unit_area.py --netlist $(FINAL)/$(TOP).v --liberty $(UNIT_LIBS) \
+		--power $(SIGNOFF_DIR)/power/instances.tsv --report $(BUILD)/units_final.txt
