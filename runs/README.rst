@@ -140,8 +140,29 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,194
      - 48,497
+   * - E1
+     - post-route ECO on F4's layout, no change
+     - +97.0 (flow's timing)
+     - see record
+     - 0
+     - +8.7 (flow's timing)
+     -
+     - 0
+     - 7,194
+     - 48,497
+   * - E2
+     - ECO trial, 12 ps hold margin, not used
+     - +97.0 (flow's timing)
+     - see record
+     - 0
+     - +14.0 (flow's timing)
+     -
+     - 0
+     -
+     - 49,883
 
-Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``).
+Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
+``eco_stage.rst`` (E1, E2).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.
