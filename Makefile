@@ -171,18 +171,6 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
 	cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
 
-# Hand-off views: LEF, Liberty at both corners, netlist, SPEF and SDC
-views: $(VIEWS)/$(TOP).lef
-
-$(eval $(call stamp,views,$(FINAL)/$(TOP).odb $(SDC) $(CONFIG) flow/views.tcl,$(FINAL)/$(TOP).gds))
-
-$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
-	@mkdir -p $(VIEWS)
-	$(call ORFS_RUN,flow/views.tcl,7_views_wc) DCAL_VIEW_CORNER=WC
-	$(call ORFS_RUN,flow/views.tcl,7_views_bc) DCAL_VIEW_CORNER=BC
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
-	cp $(SDC) $(VIEWS)/
-
 # Layout pictures of the placed and the final design
 PICTURE = DCAL_DEF=$(1) DCAL_PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
 	$(PICTURE_TOOL) -exit -no_splash -threads $(NUM_CORES) scripts/picture.tcl
