@@ -129,4 +129,15 @@ module dcal_cdc_bridge (
     end
   end
 
+  // Transfer fields steady
+  // The core side takes the fields once, but nothing else stops them changing while it still
+  // uses them. The AHB side holds them while its request is up, and takes no new transfer while
+  // in reset, so they also stay steady for the whole access of a request that an AHB reset took
+  // down before its acknowledge.
+  assert property (@(posedge h_clk) request |-> $stable({h_write, h_addr, h_wdata}))
+  else $error("dcal_cdc_bridge: transfer fields changed under a request");
+
+  assert property (@(posedge core_clk) busy |-> $stable({h_write, h_addr, h_wdata}))
+  else $error("dcal_cdc_bridge: transfer fields changed during the core's access");
+
 endmodule
