@@ -63,17 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=datapath",
-      "+test=swap",
-      "+test=lms",
-      "+test=tables",
-      "+test=ahb_errors",
-      "+test=resets",
-      "+test=hreset_mid",
-      "+test=disable_abort",
-      "+test=scan_mode"
+      "+test=workload +hclk_phase_ns=0.371 +hclk_drift_ps=4",
+      "+test=latency +hclk_phase_ns=0.623",
+      "+test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=-4",
+      "+test=swap +hclk_phase_ns=0.129 +hclk_drift_ps=4",
+      "+test=lms +hclk_phase_ns=0.451 +hclk_drift_ps=-4",
+      "+test=tables +hclk_phase_ns=0.953 +hclk_drift_ps=4",
+      "+test=ahb_errors +hclk_phase_ns=0.207 +hclk_drift_ps=-4",
+      "+test=resets +hclk_phase_ns=0.709 +hclk_drift_ps=4",
+      "+test=reset_short +hclk_phase_ns=0.013 +hclk_drift_ps=4",
+      "+test=hreset_mid +hclk_phase_ns=0.293 +hclk_drift_ps=-4",
+      "+test=disable_abort +hclk_phase_ns=0.547 +hclk_drift_ps=4",
+      "+test=scan_mode +hclk_phase_ns=0.789"
     ]
   },
   "spec": "doc/spec.rst",

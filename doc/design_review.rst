@@ -3,7 +3,7 @@ DCAL design review
 
 The plan was checked against the requirements by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only
-faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR16 from a
+faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR17 from a
 second reading of the plan. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
@@ -130,3 +130,16 @@ Testbench runs are named by their ``+test=`` argument.
      - Clearing ENABLE aborts the capture and the LMS pass and cancels an LMS commit that has not been swapped. A
        capture starts only after a whole enabled frame.
      - ``+test=disable_abort``
+   * - DR17
+     - core_rst_n has no minimum low time. A reset of two core cycles clears the acknowledge of a write that the AHB
+       side has half seen. With the request still up, a bridge that simply restarts performs the write again, and
+       its second acknowledge, still in the AHB side's synchronizer, ends the next transfer, a table read, before its
+       data is back, so the read returns old data with OKAY.
+     - medium
+     - None needed as built. After its reset the core side answers a request that is already up with ERROR and
+       performs only a request that rises after it has seen the request line low, so nothing is performed twice. The
+       AHB side raises its next request at least five hclk cycles after the last one fell, and only while its
+       synchronized acknowledge is low, so a late acknowledge cannot end it. The rule is in *DCAL interface*,
+       section Resets.
+     - ``+test=reset_short``: resets of 1, 2, 3 and 5 cycles at every core cycle of a register write followed by a
+       table read and by a shadow read, judged by the model's rule

@@ -311,7 +311,15 @@ their contents.
        gets ERROR. The AHB side keeps running.
    * - core_rst_n falls while an AHB access is in the bridge
      - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
-       that met the reset may or may not have been made; every register is reset anyway.
+       that met the reset may or may not have been made, and every register is reset anyway.
+   * - core_rst_n low for a few core_clk cycles only, at any step of an access
+     - There is no minimum low time. A pulse that the synchronizer misses does nothing. Otherwise the access is
+       either performed once with its own address and data, or ends with ERROR (performed once or not at all), and
+       a read that ends OKAY returns its own word. The core side never performs an access twice, because after its
+       reset it answers a request that is already up with ERROR, and performs only requests that rise after it has
+       seen the request line low. The AHB side raises its next request at least five hclk cycles after the last one
+       fell, and only while its synchronized acknowledge is low, so an acknowledge raised for the earlier access has
+       fallen by then and cannot end the next one.
    * - First AHB access after core_rst_n rises
      - The AHB side sees the release on the second or third hclk edge after the pin rises. An access whose address
        phase comes before that gets ERROR, and every access from the third hclk edge on is served.

@@ -34,6 +34,38 @@ package dcal_model_pkg;
     return ((sample >> 8) & 8'hFF) ^ 8'h80;
   endfunction
 
+  // A register write followed at once by a read on the bus, met by a short core reset. Each access is performed
+  // once, before or after the reset, or not at all when it ends with ERROR, and the write is performed before the
+  // read. The register then holds its reset value or the written bits, and a read that ends OKAY returns its word
+  // as it was before the reset or, for a word that the reset clears, that word's reset value. A read that saw the
+  // word from before the reset places the write before the reset as well. A reset that the core did not see
+  // changes nothing. Returns an empty string for a legal outcome, else what is wrong with it.
+  function automatic string short_reset_fault(bit reset_seen, bit write_error, bit [31:0] written,
+                                              bit [31:0] register_after, bit [31:0] register_reset, bit read_error,
+                                              bit [31:0] read_data, bit [31:0] word_before, bit [31:0] word_reset,
+                                              bit word_kept);
+    if (!reset_seen) begin
+      if (write_error || read_error) return "ERROR without a core reset";
+      if (register_after != written) return $sformatf("register holds %h, written %h", register_after, written);
+      if (read_data != word_before) return $sformatf("read gave %h, its word is %h", read_data, word_before);
+      return "";
+    end
+    if (register_after != written && register_after != register_reset)
+      return $sformatf("register holds %h, neither the written %h nor its reset value %h", register_after, written,
+                       register_reset);
+    if (read_error) return "";
+    if (read_data == word_before) begin
+      if (!word_kept && register_after == written && written != register_reset)
+        return "the read was performed before the reset, yet the write ahead of it holds after the reset";
+      return "";
+    end
+    if (word_kept) return $sformatf("read gave %h, its word is %h", read_data, word_before);
+    if (read_data != word_reset)
+      return $sformatf("read gave %h, neither its word %h nor the word's reset value %h", read_data, word_before,
+                       word_reset);
+    return "";
+  endfunction
+
   // One coefficient set, in shadow (20-bit) or active (12-bit) units
   class dcal_set;
     int tap [4][MAX_TAPS];

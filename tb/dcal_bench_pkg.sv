@@ -54,6 +54,26 @@ package dcal_bench_pkg;
   localparam int MAX_LIST = 64;
   localparam int WAIT_LIMIT = 200;
 
+  // One trial of the short core reset sweep, kept until its effects are read back
+  class dcal_reset_trial;
+    int          variant;
+    int          length_index;
+    int          start;
+    int          low_cycles;
+    bit [15:0]   register;
+    bit [31:0]   written;
+    bit [31:0]   register_bits;
+    bit [31:0]   register_reset;
+    bit [15:0]   word_addr;
+    bit [31:0]   word_before;
+    bit [31:0]   word_reset;
+    int          resets_before;
+    bit          reset_seen;
+    int          write_status;
+    int          read_status;
+    bit [31:0]   read_data;
+  endclass
+
   // AHB-Lite master: pipelined transfer lists and a protocol monitor
   class dcal_ahb_master;
     virtual dcal_bench_if vif;
@@ -271,6 +291,7 @@ package dcal_bench_pkg;
     int k0 = 2;
     longint edge_count = 0;
     bit core_up = 0;
+    int core_resets = 0;
     int reset_age = -8;
     bit checks_on = 0;
     int fail_count = 0;
@@ -594,6 +615,7 @@ package dcal_bench_pkg;
       if (!sync_second) begin
         if (core_up) begin
           core_up = 0;
+          core_resets++;
           reset_age = 0;
           core_reset_seen();
         end else reset_age++;
@@ -2361,6 +2383,42 @@ package dcal_bench_pkg;
         if (!hit) mismatch("STATUS never showed the LMS commit waiting for its swap");
       end
 
+      // CMD bits 31:3 are ignored. Alone they start nothing, and with CAPTURE and CALIBRATE both set they request
+      // one calibration: one capture, one LMS pass and its commit.
+      begin
+        longint now;
+        longint frame;
+        bit [31:0] status_before;
+        bit [31:0] status_word;
+        wait_position(40, 300);
+        read_status(status_before);
+        write_expect(CMD_ADDR, 32'hFFFF_FFF8, OKAY, status);
+        wait_frames(2);
+        wait_position(40, 300);
+        check_reg(STATUS_ADDR, status_before);
+        check_counts();
+
+        wait_position(40, 300);
+        now = frame_now();
+        frame = capture_start(now);
+        access(1, CMD_ADDR, 32'hFFFF_FFF8 | CMD_CAPTURE | CMD_CALIBRATE, OKAY, status, data);
+        if (frame_now() != now) stop_failed("bench: CAPTURE and CALIBRATE left their frame window");
+        if (status == OKAY) begin
+          capture_frame = frame;
+          capture_calibrate = 1;
+          capture_done = 0;
+        end
+        wait_capture();
+        settle_pass("CAPTURE and CALIBRATE in one write", 8);
+        wait_frames(2);
+        wait_position(40, 300);
+        read_status(status_word);
+        if (status_word !== 32'h10)
+          mismatch($sformatf("STATUS %h two frames after CAPTURE and CALIBRATE in one write, expected 10", status_word));
+        check_counts();
+        check_active("CAPTURE and CALIBRATE in one write");
+      end
+
       // Back-to-back transfers mixing OKAY and ERROR
       ahb.clear_list();
       ahb.add(0, ID_ADDR, 0);
@@ -2537,6 +2595,206 @@ package dcal_bench_pkg;
       measure_latency();
     endtask
 
+    // A register write and, right behind it on the bus, a read, with core_rst_n low for low_cycles core_clk cycles
+    // from the falling core_clk edge start cycles after the write's address phase (no reset for a start below 0).
+    // Returns when both have ended and the AHB side has seen the release, with the span of the pair in cycles.
+    task automatic short_reset_pair(input bit [15:0] register, input bit [31:0] written, input bit [15:0] word_addr,
+                                    input int start, input int low_cycles, output int write_status,
+                                    output int read_status, output bit [31:0] read_data, output real span);
+      realtime first;
+      realtime last;
+      fork
+        begin
+          ahb.clear_list();
+          ahb.add(1, register, written);
+          ahb.add(0, word_addr, 0);
+          ahb.run_list();
+          last = $realtime;
+        end
+        begin
+          ahb.after_address(0.0);
+          first = ahb.address_time;
+          if (start >= 0) begin
+            repeat (start + 1) @(negedge vif.core_clk);
+            #(core_period / 8.0);
+            vif.core_rst_n = 0;
+            repeat (low_cycles) @(negedge vif.core_clk);
+            #(core_period / 8.0);
+            vif.core_rst_n = 1;
+            wait_hclk(3);
+          end
+        end
+      join
+      write_status = ahb.list_status[0];
+      read_status = ahb.list_status[1];
+      read_data = ahb.list_rdata[1];
+      span = (last - first) / core_period;
+      if (write_status == LOST || read_status == LOST)
+        mismatch($sformatf("transfer lost without hresetn (reset start %0d, %0d cycles low)", start, low_cycles));
+    endtask
+
+    // The outcome of a short reset trial from its effects read back. Letters: E ERROR, B performed before the
+    // reset, A performed after it, D ERROR and performed after it; e ERROR, o the word from before the reset, r
+    // the word's reset value.
+    function string judge_reset_trial(dcal_reset_trial trial, int last_start, int register_status,
+                                      bit [31:0] register_after, int word_status, bit [31:0] word_after);
+      string fault;
+      string write_letter;
+      string read_letter;
+      if (register_status != OKAY || word_status != OKAY)
+        mismatch($sformatf("read-back after a short core reset got ERROR (start %0d, %0d cycles low)", trial.start,
+                           trial.low_cycles));
+      else if (trial.variant == 1 && word_after !== trial.word_reset)
+        mismatch($sformatf("shadow %h reads %h after a short core reset, reset value %h (start %0d, %0d cycles low)",
+                           trial.word_addr, word_after, trial.word_reset, trial.start, trial.low_cycles));
+
+      fault = short_reset_fault(trial.reset_seen, trial.write_status != OKAY, trial.register_bits, register_after,
+                                trial.register_reset, trial.read_status != OKAY, trial.read_data, trial.word_before,
+                                trial.word_reset, trial.variant == 0);
+      if (fault != "")
+        mismatch($sformatf("%h written %h then %h read, core_rst_n low %0d cycles from start %0d: %s",
+                           trial.register, trial.written, trial.word_addr, trial.low_cycles, trial.start, fault));
+      apply_write(trial.register, register_after);
+
+      if (trial.write_status != OKAY) write_letter = (register_after == trial.register_bits) ? "D" : "E";
+      else write_letter = (register_after == trial.register_bits) ? "A" : "B";
+      if (trial.read_status != OKAY) read_letter = "e";
+      else read_letter = (trial.read_data == trial.word_before) ? "o" : "r";
+
+      // The sweep must begin before the write is performed and end after both are
+      if (trial.start == 0 && write_letter == "B")
+        mismatch("bench: the first reset start came after the write was performed");
+      if (trial.start == last_start && {write_letter, read_letter} != "Bo")
+        mismatch($sformatf("bench: the last reset start met the pair (%s%s)", write_letter, read_letter));
+      return {write_letter, read_letter};
+    endfunction
+
+    // Short core resets swept over every core_clk cycle of a write and the read right behind it. The read is of a
+    // table word, which the reset keeps, or of a shadow tap, which it clears. Every value in play is distinct, and
+    // the last read before each pair is of another location, so a stale or foreign word shows. A trial is judged
+    // once the next list has read its register and word back.
+    task automatic run_reset_short();
+      bit [15:0] pool_addr [32];
+      int low_lengths [4] = '{1, 2, 3, 5};
+      string outcomes [2][4];
+      dcal_reset_trial last;
+      int write_status;
+      int read_status;
+      bit [31:0] read_data;
+      real span;
+      int last_start;
+      int count;
+      setup(8'h70, 8'h8F, 0);
+      set_enable(0);
+      wait_cycles(40);
+
+      // Table words of codes that the datapath does not read here
+      ahb.clear_list();
+      for (int i = 0; i < 32; i++) begin
+        pool_addr[i] = TABLE_BASE + 16'h0C00 + 16'((8'h20 + i) * 4);
+        ahb.add(1, pool_addr[i], 32'h3C00_0000 | (32'(i) << 16) | 32'(16'h5A5A ^ 16'(i * 16'h0111)));
+      end
+      run_checked_list("short reset pool");
+
+      // The pair without a reset sets the sweep, from the address phase to two hclk cycles after both have ended
+      short_reset_pair(LAG_ADDR, 32'h9600_0055, pool_addr[0], -1, 0, write_status, read_status, read_data, span);
+      if (write_status != OKAY || read_status != OKAY || read_data !== model.table_word[3][8'h20])
+        mismatch("write and read without a reset");
+      apply_write(LAG_ADDR, 32'h55);
+      last_start = $rtoi(span) + 8;
+      note($sformatf("write and read take %0.1f core_clk cycles from the address phase, reset starts swept to %0d",
+                     span, last_start));
+
+      count = 0;
+      last = null;
+      for (int variant = 0; variant < 2; variant++) begin
+        foreach (low_lengths[l]) begin
+          outcomes[variant][l] = "";
+          for (int start = 0; start <= last_start; start++) begin
+            dcal_reset_trial trial;
+            int index;
+            trial = new;
+            trial.variant = variant;
+            trial.length_index = l;
+            trial.start = start;
+            trial.low_cycles = low_lengths[l];
+
+            // CAP_LAG and LMS_STEP in turn, neither written with its reset value
+            if (count % 2 == 0) begin
+              trial.register = LAG_ADDR;
+              trial.written = 32'h9600_0000 | (32'(count) << 8) | 32'(8'h80 | 8'(count));
+              trial.register_bits = trial.written & 32'hFF;
+              trial.register_reset = 0;
+            end else begin
+              trial.register = STEP_ADDR;
+              trial.written = 32'h96A0_E0E0 | (32'(5'h11 + count % 8) << 8) | 32'(5'h10 | count % 16);
+              trial.register_bits = trial.written & 32'h1F1F;
+              trial.register_reset = 32'h0308;
+            end
+            if (variant == 0) begin
+              trial.word_addr = pool_addr[count % 16];
+              trial.word_before = model.table_word[3][8'h20 + count % 16];
+              trial.word_reset = trial.word_before;
+            end else begin
+              trial.word_addr = shadow_tap_addr(count % 4, k0);
+              trial.word_before = 32'(sext(longint'(20'h8_0000 | 20'(count * 20'h0_0935)), 20));
+              trial.word_reset = 32'(256 * 1024);
+            end
+
+            // The last trial's shadow word and register, this trial's shadow word, and a read of another location
+            ahb.clear_list();
+            if (last != null && last.variant == 1) ahb.add(0, last.word_addr, 0);
+            if (variant == 1) ahb.add(1, trial.word_addr, trial.word_before);
+            if (last != null) ahb.add(0, last.register, 0);
+            else ahb.add(0, pool_addr[16], 0);
+            ahb.run_list();
+            for (int i = 0; i < ahb.list_length; i++)
+              if (ahb.list_status[i] != OKAY)
+                mismatch($sformatf("transfer to %h between short resets got ERROR", ahb.list_addr[i]));
+            if (variant == 1) apply_write(trial.word_addr, trial.word_before);
+            index = ahb.list_length - 1;
+            if (last != null)
+              outcomes[last.variant][last.length_index] = {outcomes[last.variant][last.length_index], " ",
+                  judge_reset_trial(last, last_start, ahb.list_status[index], ahb.list_rdata[index],
+                                    ahb.list_status[0], ahb.list_rdata[0])};
+            else if (ahb.list_rdata[index] !== model.table_word[3][8'h30])
+              mismatch("table word before the first short reset");
+
+            trial.resets_before = core_resets;
+            short_reset_pair(trial.register, trial.written, trial.word_addr, start, low_lengths[l],
+                             trial.write_status, trial.read_status, trial.read_data, span);
+            trial.reset_seen = core_resets != trial.resets_before;
+            last = trial;
+            count++;
+          end
+        end
+      end
+
+      // The last trial, and every pool word, which the resets must have kept
+      ahb.clear_list();
+      ahb.add(0, last.word_addr, 0);
+      ahb.add(0, last.register, 0);
+      ahb.run_list();
+      outcomes[last.variant][last.length_index] = {outcomes[last.variant][last.length_index], " ",
+          judge_reset_trial(last, last_start, ahb.list_status[1], ahb.list_rdata[1], ahb.list_status[0],
+                            ahb.list_rdata[0])};
+      ahb.clear_list();
+      for (int i = 0; i < 32; i++) ahb.add(0, pool_addr[i], 0);
+      run_checked_list("table words after the short resets");
+
+      foreach (low_lengths[l]) begin
+        note($sformatf("table read, core_rst_n low %0d cycles, starts 0 to %0d:%s", low_lengths[l], last_start,
+                       outcomes[0][l]));
+        note($sformatf("shadow read, core_rst_n low %0d cycles, starts 0 to %0d:%s", low_lengths[l], last_start,
+                       outcomes[1][l]));
+      end
+      note($sformatf("%0d short core resets", count));
+
+      set_enable(1);
+      wait_cycles(400);
+      measure_latency();
+    endtask
+
     // hresetn falls inside a write at a given time after its address phase
     task automatic write_through_hreset(input bit [15:0] addr, input bit [31:0] data, input real fall_after,
                                         input bit clear_data, input bit lands, input string why);
@@ -2615,6 +2873,93 @@ package dcal_bench_pkg;
       #(0.5);
       ahb.set_hresetn(1);
       check_reg(CTRL_ADDR, model.ctrl_word());
+
+      // hresetn falling while a table access is in the core, swept over every hclk edge from the address phase to
+      // one edge after the access ends and over four core_clk cycles after each edge. The words are those loaded at
+      // setup, all but codes 0x80 and 0x81, and each trial has its own.
+      begin
+        bit [15:0] sweep_addr [$];
+        int sweep_phase [$];
+        int sweep_code [$];
+        realtime first;
+        int last_edge;
+        int trial;
+        for (int j = 0; j < 4; j++)
+          for (int code = 8'h70; code <= 8'h8F; code++)
+            if (code != 8'h80 && code != 8'h81) begin
+              sweep_addr.push_back(TABLE_BASE + 16'(j * 16'h400 + code * 4));
+              sweep_phase.push_back(j);
+              sweep_code.push_back(code);
+            end
+        set_enable(0);
+
+        // The window: a table write right after a read, as in the trials
+        check_reg(sweep_addr[0], model.table_word[sweep_phase[0]][sweep_code[0]]);
+        ahb.clear_list();
+        ahb.add(1, sweep_addr[0], model.table_word[sweep_phase[0]][sweep_code[0]]);
+        fork
+          ahb.run_list();
+          begin
+            ahb.after_address(0.0);
+            first = ahb.address_time;
+          end
+        join
+        last_edge = $rtoi(($realtime - first) / 4.0 + 0.5) + 1;
+        note($sformatf("a table write after a read ends %0d hclk edges after its address phase", last_edge - 1));
+
+        trial = 0;
+        for (int write = 1; write >= 0; write--) begin
+          string outcomes;
+          outcomes = "";
+          for (int fall_edge = 0; fall_edge <= last_edge; fall_edge++) begin
+            outcomes = {outcomes, " "};
+            for (int offset = 0; offset < 4; offset++) begin
+              bit [15:0] addr;
+              bit [31:0] data;
+              bit lands;
+              if (trial >= sweep_addr.size()) stop_failed("bench: too few words for the hresetn sweep");
+              addr = sweep_addr[trial];
+              data = 32'hE100_0000 | (32'(trial) << 16) | 32'(16'h1D2E ^ 16'(trial * 16'h0707));
+              ahb.clear_list();
+              ahb.add(write, addr, data);
+              fork
+                ahb.run_list();
+                begin
+                  ahb.after_address(0.0);
+                  repeat (fall_edge) @(posedge vif.hclk);
+                  #(0.3 + core_period * real'(offset));
+                  ahb.set_hresetn(0);
+                end
+              join
+
+              // A write whose data was taken at the edge after its address phase lands if the next edge still saw
+              // hresetn high
+              status = ahb.list_status[0];
+              lands = write && (fall_edge >= 2 || status == OKAY);
+              if (status == ERROR) mismatch($sformatf("table access to %h cut by hresetn got ERROR", addr));
+              if (lands) apply_write(addr, data);
+              wait_hclk(4);
+              @(posedge vif.hclk);
+              #(0.5);
+              ahb.set_hresetn(1);
+              check_reg(addr, model.table_word[sweep_phase[trial]][sweep_code[trial]]);
+
+              // O ended OKAY before the fall, L lost and landed, N lost and not made
+              outcomes = {outcomes, status == OKAY ? "O" : lands ? "L" : "N"};
+              trial++;
+            end
+          end
+          note($sformatf("table %s with hresetn falling after edges 0 to %0d of the address phase:%s",
+                         write ? "writes" : "reads", last_edge, outcomes));
+        end
+
+        // No other word changed
+        ahb.clear_list();
+        foreach (sweep_addr[i]) ahb.add(0, sweep_addr[i], 0);
+        run_checked_list("table words after the hresetn sweep");
+        set_enable(1);
+      end
+
       wait_cycles(300);
       measure_latency();
     endtask
@@ -3012,6 +3357,7 @@ package dcal_bench_pkg;
         "tables": run_tables();
         "ahb_errors": run_ahb_errors();
         "resets": run_resets();
+        "reset_short": run_reset_short();
         "hreset_mid": run_hreset_mid();
         "disable_abort": run_disable_abort();
         "scan_mode": run_scan_mode();

@@ -4,6 +4,7 @@
 module dcal_tb;
   import dcal_bench_pkg::*;
 
+  localparam real GRID_START = 0.030;
   real core_period = 1.0;
   real scan_period = 10.0;
   dcal_bench bench;
@@ -52,8 +53,9 @@ module dcal_tb;
 
   // The bench's drive values reach the design every 100 ps, on a grid clear of the clock edges. Verilator 5.046
   // does not always re-evaluate logic after a write through a virtual interface, so the design never reads one.
+  // The grid starts 30 ps after a core_clk edge, and the hclk set-up below keeps every hclk edge off it.
   initial begin
-    #(0.031);
+    #(GRID_START);
     forever begin
       core_rst_n = bus.core_rst_n;
       smp_data = bus.smp_data;
@@ -85,10 +87,51 @@ module dcal_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // hclk at 250 MHz, its edges away from core_clk's
+  // hclk at 250 MHz, with a start phase and a slow drift against core_clk chosen per run
+  real hclk_phase = 0.37;
+  real hclk_drift_ps = 0.0;
+
+  // True where some hclk edge (the phase plus a multiple of the half period) falls on the start plus a multiple
+  // of the step. That happens exactly where the phase less the start is a multiple of their greatest common divisor.
+  function automatic bit hclk_meets(longint phase_ps, longint half_ps, longint start_ps, longint step_ps);
+    longint common;
+    longint other;
+    common = half_ps;
+    other = step_ps;
+    while (other != 0) begin
+      longint rest;
+      rest = common % other;
+      common = other;
+      other = rest;
+    end
+    return (phase_ps - start_ps) % common == 0;
+  endfunction
+
   initial begin
-    #(0.37);
-    forever #(2.0) hclk = ~hclk;
+    real half;
+    real clock_period;
+    longint phase_ps;
+    longint half_ps;
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
+    void'($value$plusargs("hclk_drift_ps=%f", hclk_drift_ps));
+    if (!$value$plusargs("period_ns=%f", clock_period)) clock_period = 1.0;
+    half = (4.0 + hclk_drift_ps / 1000.0) / 2.0;
+    phase_ps = longint'(hclk_phase * 1000.0);
+    half_ps = longint'(half * 1000.0);
+
+    // An hclk edge in the time step of a core_clk edge or of a grid copy would test the simulator's event order
+    // rather than the design, so the phase and the drift must keep every hclk edge off both, for the whole run
+    if (hclk_drift_ps > 36.0 || hclk_drift_ps < -36.0 || real'(half_ps) - half * 1000.0 > 0.001 ||
+        half * 1000.0 - real'(half_ps) > 0.001 ||
+        hclk_meets(phase_ps, half_ps, 0, longint'(clock_period * 500.0)) ||
+        hclk_meets(phase_ps, half_ps, longint'(GRID_START * 1000.0), 100)) begin
+      $display("BENCH FAIL: hclk phase %0.3f ns with a drift of %0.1f ps is refused", hclk_phase, hclk_drift_ps);
+      $error("dcal_tb: hclk phase or drift refused");
+      $finish;
+    end
+
+    #(hclk_phase);
+    forever #(half) hclk = ~hclk;
   end
 
   // scan_clk at 100 MHz while a run asks for it. It stops only when low.
