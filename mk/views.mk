@@ -8,7 +8,15 @@ VIEW_NAMES     = func_wc shift_wc func_bc shift_bc
 VIEW_LOGS      = $(ORFS_DIR)/logs/asap7/$(TOP)/base
 ABSTRACT_CHECK = $(BUILD)/abstract_check
 
-views: $(VIEWS)/abstract_check.txt
+views: $(VIEWS)/abstract_check.txt $(VIEWS)/$(TOP)_scan_chains.txt
+
+# Scan chains for the tester: every element of each chain in shift order,
+# from scan_in to scan_out, traced in the routed netlist, and the table of
+# lengths, lockup latches and inversions
+$(VIEWS)/$(TOP)_scan_chains.txt: $(VIEWS)/$(TOP).lef scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(FINAL)/$(TOP).v --report $(VIEWS)/$(TOP)_scan_table.txt --order $@.new \
+		|| { cat $(VIEWS)/$(TOP)_scan_table.txt; exit 1; }
+	mv $@.new $@
 
 # Views
 # GDS, LEF and netlist, the SPEF of each corner, and a timing model and
