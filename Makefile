@@ -116,8 +116,8 @@ ci:
 # command, then our own checks of the routed design and their bad-input tests
 signoff: views
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
-	$(MAKE) clock-report vt-util scan-sim reset-sim units
-	$(MAKE) clock-report-test vt-util-test sim-checks-test checks-test
+	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
+	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
