@@ -65,3 +65,45 @@ F4 repeated the whole sequence as ``make signoff`` on a clean checkout of commit
 synthesis, layout, views, the whole sign-off and our scripts with their bad-input tests. It rebuilt a byte-identical
 DEF and ended ``SIGNOFF PASS dcal: 29 passed`` (record now compared with runs/signoff.csv and passing), and every one of
 our scripts passed and failed on its bad input as intended. The verdict lines are in ``signoff_F4.txt``.
+
+F5: sign-off after the closure changes
+--------------------------------------
+
+F5 ran ``make signoff`` on a clean checkout of commit ``c76dd38`` with an empty home folder, after the testbench gained
+the short core resets, the hresetn sweep and the hclk phases and drift (twelve runs), the bridge gained its assertions
+on the transfer fields, the flow gained the post-route ECO stage, and the views gained the block constraints, a model
+for each mode and corner and the check of the timing abstract. The ECO stage found nothing to change, and the DEF is
+byte for byte that of F4. The run took 19 minutes on 8 threads and ended::
+
+    SIGNOFF PASS dcal: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in the clean checkout, which has no lock folder beside it. Run in the project it
+passes, with the outline goal of 21,427 to 21,428 um2 in, and the goals check of F5 met that goal (21,427.5 um2). Every
+figure stayed within 2% of runs/signoff.csv, so the record check passed without a new record. The figures that F4 gave
+are unchanged, apart from the testbench's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F4
+     - F5
+   * - Testbench runs, gate simulations
+     - 11, 22 of 22
+     - 12, 24 of 24
+   * - Power at TT, workload
+     - 67.1 mW
+     - 67.1 mW
+   * - Mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The control survivor is still 104, the core side of the bridge reloading the write flag of a request. No legal stimulus
+shows it, because the AHB side holds the fields for as long as the core side uses them, and the bridge now asserts that
+in every run (``make assertion-test`` shows both assertions firing on patched copies).
+
+Our own scripts passed on the same layout: the clock report at SS and FF, the Vt and utilization check, the scan shift
+in both simulators, the reset check, the unit report, and inside ``make views`` the check of the timing abstract
+(``abstract_F5.txt``). Each of the bad-input tests failed as intended, ``assertion-test`` and ``abstract-check-test``
+included. The lane path report was added after F5 and was run on the same layout (``make lane-paths``, PASS at SS and
+FF, every lane port within 0.01 ps of the timer). The verdict lines are in ``signoff_F5.txt``.
