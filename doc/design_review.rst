@@ -75,11 +75,14 @@ Testbench runs are named by their ``+test=`` argument.
      - OCV on both unshared lane paths (about 120 ps each with LVT at SS) and the 30 and 8 ps uncertainty leave a
        data-to-clock window of -15 to -7 ps, so a matched lane fails by 7 ps on every bit.
      - high
-     - SLVT launch flops and BUFx6f port buffers (window -18.7 to -3.3 ps at SS), clock side built about 11 ps slower
-       than the data, equal launch-flop loads.
-     - Clock report (``make clock-report``) on the routed, extracted database at SS and FF, per bit, and sign-off
-       timing of the lane ports (runs R2, F1 to F3). The window as built is 6 to 9 ps wide at SS, narrower than
-       estimated, and is met with a few ps to spare.
+     - SLVT launch flops and BUFx6f port buffers (estimated window -18.7 to -3.3 ps at SS), clock side built about
+       11 ps slower than the data, equal launch-flop loads. As built the window of a bit at SS is -16.6 to -7.5 ps in
+       C0 and -16.1 to -8.9 ps in F1, because the early analysis also takes the smallest pin loads (up to 5.9 ps on
+       the setup side). The smallest margin is FF setup, 0.8 ps in F1, since the offset shrinks with the cell delays
+       while the window stays near -12 ps (*DCAL specification*, Clocks in the layout).
+     - Lane path report (``make lane-paths``) and clock report (``make clock-report``) on the routed, extracted
+       database at SS and FF, per bit, and sign-off timing of the lane ports (runs R2, F1 to F5). Three layout
+       changes that widen the window were tried (runs L1 to L3) and not taken.
    * - DR10
      - The stage budget of 845 ps took the clock-to-output at TT and left out skew and clock OCV, so a stage between
        regions filled to it fails at SS by 50 to 126 ps.

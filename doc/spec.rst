@@ -106,69 +106,113 @@ Units
 -----
 
 Each unit is a module in its own file. ``TAPS`` is a parameter, planned at 6 and allowed from 4 to 8, and it is set once
-at the first synthesis to bring the cell count nearest 50,000. The cell counts below are the plan's estimates for
-``TAPS = 6``. The full design was synthesized at ``TAPS`` 6, 7 and 8 with the synthesis settings that the layout
-uses (no full-adder cells, see the run records): 43,886, 50,411 and 56,739 cells, macros included, before scan and
-layout. Placement, the clock tree and repair add 6,000 to 8,000 cells, so ``TAPS = 6`` comes nearest 50,000, and it is
-the value built.
+at the first synthesis to bring the cell count nearest 50,000. The full design was synthesized at ``TAPS`` 6, 7 and 8
+with the synthesis settings that the layout uses (no full-adder cells, see the run records): 43,886, 50,411 and 56,739
+cells, macros included, before scan and layout. Placement, the clock tree and repair add 4,000 to 8,000 cells, so
+``TAPS = 6`` comes nearest 50,000, and it is the value built.
+
+The table gives each unit's size in the frozen netlist at ``TAPS = 6``, as ``make units`` counts it
+(``scripts/unit_area.py``). Registers keep their unit's name through synthesis but the logic between them does not, so
+each unnamed cell is counted with the unit of the nearest register or macro that it feeds. The last column is the
+first estimate, from before synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 42 12
+   :widths: 19 20 33 10 9 9
 
    * - Unit
      - Module
      - Function
      - Cells
+     - Area (um2)
+     - Estimate
    * - Coarse-code units (4)
      - dcal_coarse_unit
      - code select for each table, table read, residual ``x - L``, saturation to 14 bits
+     - 1,093
+     - 197
      - 2,400
    * - Coarse delay
      - dcal_coarse_delay
      - delay of the 32 code bits by ``D`` samples
+     - 450
+     - 79
      - 1,500
    * - FIR (4 phases)
      - dcal_fir, dcal_fir_phase
      - Booth partial products of all taps of one phase, with the offset and rounding rows, in one compressor tree, then
        one carry-propagate adder and saturation to 14 bits
+     - 13,379
+     - 1,944
      - 16,000
    * - Coefficient bank
      - dcal_coef_bank
      - active set (4 x TAPS taps and 4 offsets, 12 bits), shadow set (the same values at 20 bits), frame counter, swap
+     - 3,445
+     - 494
      - 2,400
    * - Capture
      - dcal_capture
      - 512 observation words with obs_valid, 512 residual words, lag CAP_LAG
+     - 645
+     - 112
      - 1,500
    * - LMS engine
      - dcal_lms
      - one capture word per cycle, 4 x TAPS products and 4 offset sums into 35-bit accumulators, shift, saturating
        write of the shadow set, commit
+     - 22,522
+     - 3,166
      - 14,000
    * - Lane outputs (4)
      - dcal_lane_out
      - transport stage, launch flops, lane clock gate, forwarding gate
+     - 380
+     - 71
      - 1,200
    * - AHB front end and bridge
      - dcal_ahb_slave, dcal_cdc_bridge
      - AHB-Lite slave on hclk, four-phase request and acknowledge into core_clk
+     - 511
+     - 71
      - 1,200
    * - Register file
      - dcal_regs
      - control and status, table, coefficient and capture windows, on core_clk
+     - 1,213
+     - 161
      - 2,500
    * - Wrappers
      - dcal_sram_256x32, dcal_sram_256x64, dcal_clk_gate, dcal_clk_mux, dcal_clk_fwd, dcal_sync, dcal_rst_sync
-     - kit cells and macros
+     - kit cells, and the logic at the macros' pins
+     - 43
+     - 3
      - 100
+   * - Port logic
+     -
+     - buffers and ties on outputs with no register behind them (scan_out before stitching, ID bits)
+     - 245
+     - 14
+     -
+   * - Standard cells, frozen netlist
+     -
+     -
+     - 43,920
+     - 6,312
+     - 42,800
    * - Added in layout
      -
-     - clock tree, hold and repair buffers
+     - scan, clock trees, hold and repair buffers, port buffers, lane cells
+     - 4,577
+     - 882
      - 8,000
 
-The total is about 50,800. The coefficient bank grew from the planned 2,000 cells when the shadow values gained their
-8 fraction bits (DR13), which adds 4 x (TAPS + 1) x 8 = 224 flops and their write enables.
+The layout row is the routed netlist (48,497 cells, 7,194 um2) less the frozen one, with resized cells counted at their
+new size. The LMS engine came out 60% over its estimate. Each of its 24 products is registered in carry-save form (two
+26-bit words) before it reaches its accumulator, and each accumulator is split into a low and a high part with a
+registered carry, because the full-width adders missed timing at SS (run P5 of the run records). The coefficient bank
+grew when the shadow values gained their 8 fraction bits (DR13), which adds 4 x (TAPS + 1) x 8 = 224 flops and their
+write enables.
 
 The next two sections define the datapath for the RTL, the reference model and the testbench.
 
@@ -454,47 +498,312 @@ lane clock share the tree down to that gate. dac_ck is the inverse of the gated 
 disabled (CTRL.LANE_EN) or scan_mode is 1. The DAC samples on the rising edge of dac_ck, half a cycle after the data
 changed, in the middle of the eye.
 
-Behind the lane gate the data passes the launch flop and a port buffer, and the clock passes the forwarding gate and a
-port buffer. Let ``a`` be the delay of either unshared path and ``s`` the offset, the data's arrival at its pin less the
-arrival of the dac_ck falling edge that comes from the same core_clk edge. The limit is 35 ps either way. The setup
-check takes late data and an early clock, each 5% off by OCV, and adds 30 ps of uncertainty. The hold check takes early
-data and a late clock and adds 8 ps:
+Behind the lane gate each data bit passes an SDFHx4 SLVT launch flop, an INVx2 SLVT and
+a BUFx6f SLVT port buffer in the row of its pin. The scan path leaves each launch flop
+through a small buffer of its own, so every launch flop drives the same load. The
+forwarded clock passes the NOR2x1 forwarding gate, three BUFx2 SLVT and a BUFx6f SLVT,
+and the gate's hold input has a buffer of its own. The lane gate is an ICGx8DC SLVT
+beside the lane's dac_ck pin.
 
-   ``s + 0.10 a + 30 <= 35`` and ``s - 0.10 a - 8 >= -35``, so ``-27 + 0.10 a <= s <= 5 - 0.10 a``
+Data and lane clock share the tree down to the output pin of the lane gate. That pin is
+also the common point the timer takes when it removes reconvergence pessimism: the
+credit equals the late less the early arrival there (34.46 ps in lane C0 at SS).
+Everything behind it is unshared, the wires from the gate to each launch flop and to the
+forwarding gate included.
 
-The window is centred on -11 ps, it is ``32 - 0.20 a`` wide, and it closes at ``a = 160`` ps (DR9).
+Let ``C`` be the delay from the lane gate's output to the falling edge of dac_ck at its
+pin, and ``D`` the delay to one data edge at its pin, both taken from the late analysis
+without derate. ``C'`` and ``D'`` are the same delays in the early analysis without
+derate. The offset ``s = D - C`` is what the clock report gives for each bit. The setup
+check takes late data against an early clock, each 5% off, and 30 ps of uncertainty. The
+hold check takes early data against a late clock and 8 ps:
 
-.. list-table::
+   ``s <= 35 - 30 - 0.05 (D + C') - (C - C')``
+
+   ``s >= -35 + 8 + 0.05 (C + D') + (D - D')``
+
+``C'`` and ``D'`` are shorter than ``C`` and ``D`` before any derate, because the early
+analysis takes the smallest pin capacitance of each Liberty range (about three quarters
+of the largest) and the sharper edges that follow from it. At the forwarding gate the
+early analysis also takes the sharper of the edges from its two inputs, which is the
+hold buffer's, while the late analysis keeps the slower edge of the loaded lane clock.
+``C - C'`` therefore costs the setup side and ``D - D'`` the hold side, on top of the
+derate.
+
+Take lane C0 at SS (layout of runs F4 and F5). The clock side is ``C = 85.76`` ps: 0.49 of wire to the
+forwarding gate, 10.98 in the NOR2x1, 17.92, 16.38 and 17.78 in the three BUFx2, 20.76 in
+the BUFx6f and 1.22 of wire to the pin, 83.81 ps in cells and 1.95 ps in wires. The early
+analysis gives ``C' = 80.98`` ps. The latest bit, c0_data[5] rising, has ``D = 74.31``
+ps: 0.94 of wire to the flop, 42.69 in the SDFHx4, 8.60 in the INVx2, 20.66 in the
+BUFx6f and 1.41 in the other wires. Its offset is ``74.31 - 85.76 = -11.45`` ps, and
+the upper end of the window is ``5 - 0.05 (74.31 + 80.98) - (85.76 - 80.98) = -7.54`` ps,
+3.91 ps away. The earliest bit, c0_data[8] falling, has ``D = 73.46`` and ``D' = 70.88``
+ps, so its offset is -12.30 ps and the lower end is
+``-27 + 0.05 (85.76 + 70.88) + (73.46 - 70.88) = -16.59`` ps, 4.29 ps away.
+
+For one bit, c0_data[0], the 70 ps between the limits thus go as follows: 38 ps to the
+two uncertainties, 15.6 ps to the derate on the two unshared paths, 7.4 ps to the early
+pin loads and 0.3 ps to the difference between rising and falling data, which leaves
+8.6 ps. Across the bits of a lane the offsets also spread, by 0.9 ps in C0 and 2.3 ps in
+F1, with the wire from the gate to each flop and from each port buffer to its pin. The
+two margins of a lane therefore add up to 8.2 ps in C0 and to 5.0 ps in F1.
+
+The fine lanes fare worst. Their gates drive 29 flops against 17, so the lane clock
+arrives with a slower edge (32 against 21 ps at SS). The launch flops and the
+forwarding gate are slower behind it, and the early analysis, which sees a sharper
+edge, gains more on the clock side (``C - C'`` 5.9 against 4.5 to 4.8 ps).
+
+.. list-table:: Lane window at SS, layout of runs F4 and F5 (ps)
    :header-rows: 1
-   :widths: 40 14 23 23
+   :widths: 40 15 15 15 15
 
-   * - Lane cells
-     - ``a`` at SS
-     - Window at SS
-     - Window at FF
-   * - LVT
-     - 120 ps
-     - -15 to -7 ps
-     -
-   * - SLVT launch flops (SDFHx1), BUFx6f port buffers on data and clock
-     - 83 ps
-     - -18.7 to -3.3 ps
-     - -21 to -1 ps (``a`` about 60 ps)
+   * -
+     - C0
+     - C1
+     - F0
+     - F1
+   * - ``C``, clock side (cells + wires)
+     - 85.76 (83.81 + 1.95)
+     - 85.15 (83.56 + 1.59)
+     - 88.00 (86.21 + 1.79)
+     - 87.72 (85.96 + 1.75)
+   * - ``C'``, clock side, early
+     - 80.98
+     - 80.65
+     - 82.06
+     - 81.85
+   * - Setup side, latest bit
+     - c0_data[5] rise
+     - c1_data[15] rise
+     - f0_data[27] rise
+     - f1_data[23] rise
+   * - ``D`` (cells + wires)
+     - 74.31 (71.95 + 2.36)
+     - 74.72 (72.26 + 2.46)
+     - 77.54 (74.06 + 3.48)
+     - 77.70 (74.08 + 3.62)
+   * - Offset ``s = D - C``
+     - -11.45
+     - -10.43
+     - -10.45
+     - -10.02
+   * - 35 less 30 ps setup uncertainty
+     - 5.00
+     - 5.00
+     - 5.00
+     - 5.00
+   * - Derate ``0.05 (D + C')``
+     - 7.76
+     - 7.77
+     - 7.98
+     - 7.98
+   * - Early pin loads ``C - C'``
+     - 4.78
+     - 4.50
+     - 5.93
+     - 5.87
+   * - Upper end of the window
+     - -7.55
+     - -7.27
+     - -8.91
+     - -8.85
+   * - Setup margin
+     - 3.91
+     - 3.16
+     - 1.54
+     - 1.17
+   * - Hold side, earliest bit
+     - c0_data[8] fall
+     - c1_data[8] fall
+     - f0_data[14] fall
+     - f1_data[14] fall
+   * - ``D``, ``D'``
+     - 73.46, 70.88
+     - 73.51, 70.93
+     - 75.67, 72.82
+     - 75.37, 72.51
+   * - Offset ``s = D - C``
+     - -12.30
+     - -11.64
+     - -12.32
+     - -12.35
+   * - -35 plus 8 ps hold uncertainty
+     - -27.00
+     - -27.00
+     - -27.00
+     - -27.00
+   * - Derate ``0.05 (C + D')``
+     - 7.83
+     - 7.80
+     - 8.04
+     - 8.01
+   * - Early pin loads ``D - D'``
+     - 2.57
+     - 2.58
+     - 2.86
+     - 2.86
+   * - Lower end of the window
+     - -16.59
+     - -16.62
+     - -16.10
+     - -16.13
+   * - Hold margin
+     - 4.29
+     - 4.98
+     - 3.78
+     - 3.78
 
-With LVT cells a perfectly matched lane (``s = 0``) fails by 7 ps on every bit. The lane cells are therefore SLVT,
-every launch flop drives the same load, and the clock side is built about 11 ps slower than the data at SS, in the
-middle of the window. If the offset scales with the cell delays, it is about -8 ps at FF, still well inside. The
-forwarded clocks keep the 30 and 8 ps of uncertainty of the other clocks. The lanes use about 200 SLVT cells, far below
-the limit of 35% of the block.
+.. list-table:: Lane window at FF, layout of runs F4 and F5 (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-As built, each lane bit is an SDFHx4 SLVT launch flop, an INVx2 SLVT and a BUFx6f SLVT port buffer in the row of its
-pin, and the scan path leaves each launch flop through a small buffer of its own, so every launch flop drives the same
-load. The lane gate is an ICGx8DC SLVT beside the lane's dac_ck pin, and the forwarded clock passes the NOR2 forwarding
-gate, three BUFx2 SLVT and a BUFx6f SLVT. The gate's hold input has a buffer of its own, because the timer gives the
-gate's output the slower of its two input edges. The measured window is narrower than the estimate above, 6 to 9 ps at
-SS, because the early analysis also takes the smallest pin capacitances and rising and falling data edges differ. One
-delay buffer moves a lane clock by about 16 ps, so the clock side is set by the length of the delay chain and the
-offsets land at about -11 ps at SS and -5 ps at FF (run records, first full pass).
+   * -
+     - C0
+     - C1
+     - F0
+     - F1
+   * - ``C``, clock side (cells + wires)
+     - 49.01 (46.96 + 2.05)
+     - 48.47 (46.83 + 1.64)
+     - 49.92 (48.04 + 1.87)
+     - 49.78 (47.94 + 1.84)
+   * - ``C'``, clock side, early
+     - 46.62
+     - 46.20
+     - 47.06
+     - 46.95
+   * - Setup side, latest bit
+     - c0_data[0] fall
+     - c1_data[15] fall
+     - f0_data[27] fall
+     - f1_data[23] fall
+   * - ``D`` (cells + wires)
+     - 44.13 (41.34 + 2.79)
+     - 44.24 (41.59 + 2.64)
+     - 46.28 (42.47 + 3.81)
+     - 46.48 (42.51 + 3.97)
+   * - Offset ``s = D - C``
+     - -4.89
+     - -4.23
+     - -3.64
+     - -3.30
+   * - 35 less 30 ps setup uncertainty
+     - 5.00
+     - 5.00
+     - 5.00
+     - 5.00
+   * - Derate ``0.05 (D + C')``
+     - 4.54
+     - 4.52
+     - 4.67
+     - 4.67
+   * - Early pin loads ``C - C'``
+     - 2.39
+     - 2.26
+     - 2.86
+     - 2.83
+   * - Upper end of the window
+     - -1.93
+     - -1.78
+     - -2.52
+     - -2.50
+   * - Setup margin
+     - 2.95
+     - 2.44
+     - 1.11
+     - 0.80
+   * - Hold side, earliest bit
+     - c0_data[8] rise
+     - c1_data[8] rise
+     - f0_data[14] rise
+     - f1_data[14] rise
+   * - ``D``, ``D'``
+     - 42.48, 41.26
+     - 42.51, 41.29
+     - 43.52, 42.21
+     - 43.39, 42.07
+   * - Offset ``s = D - C``
+     - -6.53
+     - -5.96
+     - -6.39
+     - -6.38
+   * - -35 plus 8 ps hold uncertainty
+     - -27.00
+     - -27.00
+     - -27.00
+     - -27.00
+   * - Derate ``0.05 (C + D')``
+     - 4.51
+     - 4.49
+     - 4.61
+     - 4.59
+   * - Early pin loads ``D - D'``
+     - 1.22
+     - 1.22
+     - 1.31
+     - 1.32
+   * - Lower end of the window
+     - -21.27
+     - -21.30
+     - -21.08
+     - -21.09
+   * - Hold margin
+     - 14.74
+     - 15.34
+     - 14.69
+     - 14.70
+
+The entries are rounded to 0.01 ps, so a sum done by hand can differ from the table by
+0.01. At FF the window of a bit is about 18.6 ps wide and again centred near -12 ps, but
+the offset is a difference of cell delays and shrinks with them, from about -11 ps at
+SS to about -5 ps at FF. FF setup is therefore the smallest margin of the block (0.80 ps
+in F1), while FF hold keeps 15 ps.
+
+The plan's estimate of -18.7 to -3.3 ps at SS (DR9) took one unshared delay of 83 ps for both paths and counted
+only the derate on it. It left out the early pin loads (4.5 to 5.9 ps on the setup side and 2.6 to
+2.9 ps on the hold side at SS), the spread of the bits within a lane, and the fact that
+the clock side is built 11 ps longer than the data side on purpose.
+
+The sign-off command extracts the parasitics itself and times the same ports within
+0.12 ps of the figures above (run F5, slack check):
+
+.. list-table:: Lane margins at the ports, layout of runs F4 and F5 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner, check
+     - C0
+     - C1
+     - F0
+     - F1
+   * - SS setup, derivation / sign-off
+     - 3.91 / 3.85
+     - 3.16 / 3.27
+     - 1.54 / 1.56
+     - 1.17 / 1.28
+   * - SS hold, derivation / sign-off
+     - 4.29 / 4.40
+     - 4.98 / 5.05
+     - 3.78 / 3.73
+     - 3.78 / 3.77
+   * - TT setup / hold, sign-off
+     - 3.06 / 11.19
+     - 2.57 / 11.78
+     - 1.17 / 10.99
+     - 0.86 / 11.00
+   * - FF setup, derivation / sign-off
+     - 2.95 / 2.87
+     - 2.44 / 2.45
+     - 1.11 / 1.04
+     - 0.80 / 0.73
+   * - FF hold, derivation / sign-off
+     - 14.74 / 14.79
+     - 15.34 / 15.38
+     - 14.69 / 14.66
+     - 14.70 / 14.70
+
+``make lane-paths`` writes this derivation for every bit from the routed, extracted
+database at SS and FF, and stops when its sum does not give the timer's slack.
 
 The four lane gates hang on the east leaves of the core tree. Their lane clocks therefore differ by the tree skew
 between the lane regions, at most 80 ps, plus the difference between forwarding paths that are built alike, which
@@ -518,6 +827,76 @@ The IR budget follows from the power estimate at TT:
 The grid from the bumps to the worst cell may therefore show at most 14 mV / 59 mA = 0.24 ohm on each rail, and a bump
 carries about 4.5 mA on average. The west half draws about 30 mW because it holds all eight macros, so the M8 and M9
 straps there are at least as dense as over the logic.
+
+Measured on the routed netlist with the testbench's workload at TT (run F5, ``make units`` on the sign-off power
+report), the block draws 67.1 mW rather than the planned 41 mW. The logic takes 18.5 mW, close to its estimate of
+15 mW. The macros take 48.6 mW, because the sign-off power check adds the specification's assumed 26.0 mW to the
+22.6 mW that the fakeram Liberty views already state for their reads and writes, so the macro share is an estimate
+and likely high. The current is then 96 mA on each rail, and the grid above holds the drop to 1.0%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit, routed netlist
+     - Cells
+     - Area (um2)
+     - Power (mW)
+   * - FIR (4 phases)
+     - 13,816
+     - 2,064
+     - 5.51
+   * - LMS engine
+     - 23,787
+     - 3,464
+     - 4.42
+   * - Clock trees
+     - 321
+     - 61
+     - 3.39
+   * - Coarse-code units (4)
+     - 1,416
+     - 257
+     - 1.29
+   * - Coefficient bank
+     - 3,642
+     - 578
+     - 1.10
+   * - Lane outputs (4)
+     - 715
+     - 124
+     - 0.92
+   * - Capture
+     - 1,027
+     - 168
+     - 0.80
+   * - Coarse delay
+     - 469
+     - 95
+     - 0.37
+   * - Port logic, register file, AHB side, wrappers and scan enable tree
+     - 3,304
+     - 385
+     - 0.73
+   * - Standard cells
+     - 48,497
+     - 7,194
+     - 18.55
+   * - Macros, as their Liberty views state
+     - 8
+     - 4,128
+     - 22.58
+   * - Macros, the specification's assumed figures
+     -
+     -
+     - 26.00
+   * - Block
+     -
+     -
+     - 67.13
+
+The cells added in layout (hold and repair buffers) are counted with the unit whose registers they feed, the same rule
+as for the frozen netlist's units.
 
 As built, a macro grid on M5 at a 2.16 um pitch joins every macro's M4 supply pins to M6, the core's M5 straps stand
 5.4 um apart, M6 straps 5.4 um and M7 straps 10.8 um, and M8 and M9 carry straps of 1.6 um every 8 um over the whole
