@@ -1,13 +1,13 @@
 DCAL east interface data sheet
 ==============================
 
-DCAL drives four source-synchronous DAC lanes from its east edge. Each lane's data leaves its launch flops on the rising
-edge of core_clk at the lane's clock gate, and the lane clock dac_ck is the inverse of that gated clock, so the DAC takes
-the data on the rising edge of dac_ck, half a cycle after it changed. The lanes run at 1.0 GHz.
+DCAL drives four source-synchronous DAC lanes from its east edge at 1.0 GHz. Each lane's data leaves its launch flops
+on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
+takes the data on the rising edge of dac_ck, half a cycle after it changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 14 52
+   :widths: 10 20 14 56
 
    * - Lane
      - Data
@@ -30,53 +30,34 @@ the data on the rising edge of dac_ck, half a cycle after it changed. The lanes 
      - dac_ck[3]
      - fine words of phases 2 and 3
 
-Pins run north to south C0, C1, F0, F1, with each dac_ck in the middle of its group. Every data and clock pin is driven
-by a BUFx6f SLVT cell and is specified for a load of 10 fF. A lane clock is held low while its lane is disabled
-(CTRL.LANE_EN) or in scan mode, and its first rising edge after a lane is enabled comes half a cycle after the first
-launch.
+Pins are on M4 and run north to south C0, C1, F0, F1, with each dac_ck in the middle of its lane (*DCAL integration
+notes*, section Pins). Every data and clock pin is driven by a BUFx6f SLVT cell and is specified for a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - Lane pins
+   * - Core reset, and the pipeline's length after it
+     - coarse lanes 0x80 (midscale), fine lanes 0. dac_ck runs.
+   * - Lane disabled (CTRL.LANE_EN bit at 0)
+     - dac_ck held low, data holds its last word. The first rising edge of dac_ck after the lane is enabled comes
+       half a cycle after the first new launch.
+   * - scan_mode at 1
+     - every dac_ck held low. The launch flops are on the scan chains, so the data pins toggle during shift.
 
 Timing at the pins
 ------------------
 
 The offset is a data edge's arrival at its pin less the arrival of the dac_ck falling edge that comes from the same
-core_clk edge. The specification allows ±35 ps, and the four lane clocks must lie within 100 ps of each other. Values are
-from the routed, extracted layout of commit ``aa1908f`` (our clock report, one corner per session, no OCV derate).
+core_clk edge, and the specification allows ±35 ps at SS and FF. The slacks are those of the sign-off timing of that
+window, with 5% OCV, 30 ps setup and 8 ps hold uncertainty on every clock, the forwarded ones included, and credit for
+the core_clk tree that data and dac_ck share. Arrivals count from the core_clk pin. A DAC that samples on the rising
+edge at a 50% duty cycle sees data settled for 500 ps less the offset before that edge, and held for 500 ps plus the
+offset after it, before core_clk's duty-cycle error and what the package and board add between DCAL and the DAC.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 20 20 20 30
+.. include:: east_figures.rst
 
-   * - Lane
-     - dac_ck fall, SS (ps)
-     - Offset at SS (ps)
-     - dac_ck fall, FF (ps)
-     - Offset at FF (ps)
-   * - C0
-     - 322.8
-     - -12.3 to -11.5
-     - 190.5
-     - -6.5 to -4.9
-   * - C1
-     - 322.3
-     - -11.6 to -10.4
-     - 190.1
-     - -6.0 to -4.2
-   * - F0
-     - 315.2
-     - -12.3 to -10.5
-     - 186.7
-     - -6.4 to -3.6
-   * - F1
-     - 314.7
-     - -12.3 to -10.0
-     - 186.6
-     - -6.4 to -3.3
-
-The four lane clocks lie within 8.1 ps of each other at SS and 3.9 ps at FF. The clock arrivals count from the core_clk
-pin. With OCV (5%) and the 30 ps setup and 8 ps hold uncertainty, the sign-off timing leaves +0.7 ps of setup and
-+3.7 ps of hold at the worst lane pin, so the ±35 ps window is met at every corner with a margin of a few picoseconds.
-
-A DAC sampling on the rising edge of dac_ck therefore sees every data bit settled at least 465 ps before and held at
-least 465 ps after that edge at the block's pins, less what the package and the board add between DCAL and the DAC. The
-lane constraints for chip timing are the output delays of constraints/dcal_func.sdc (section DAC lanes), and the timing
-views (``make views``: Liberty at SS and FF, LEF, SPEF, netlist) carry them.
+The chip times the DACs with the functional timing models of the block (*DCAL integration notes*, section DAC lane
+interface). The ±35 ps window is checked flat on the block, because a model cannot carry the shared clock path.
