@@ -7,8 +7,19 @@ edge, and drives the coarse and fine DACs of its channel on the east edge. Both 
 once. What the block shows at its ports and registers is specified in *DCAL interface*, and the design behind it in
 *DCAL specification*.
 
-Measured figures come from the routed, extracted database of the signed-off layout (run F4 of the run records) and
-say so. Every other figure here is a target or an estimate, and is marked as such.
+Measured figures come from the routed, extracted database of the signed-off layout (run F5 of the run records) and
+say so. Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM
+macros' typical-only views (every path through a macro, the power and the IR drop) are estimates.
+
+Pins
+----
+
+Sample data and control enter on the west edge, the DAC lanes leave on the east edge, clocks, reset and the scan
+inputs are on the north edge and the scan outputs on the south edge. West and east pins are on M4, north and south
+pins on M5. The table is generated from the routed DEF (``make pin-map``), and the LEF in the views carries every pin
+shape.
+
+.. include:: pins.rst
 
 Clocks
 ------
@@ -38,15 +49,36 @@ Clocks
      - 1.0 GHz
      - Outputs. Each is the lane's clock for its DAC and must be taken from this port, not from the PLL.
 
-Inside the block the core_clk tree is held to 80 ps of skew and 350 ps of insertion delay at SS (targets). Measured,
-the insertion delay is 248 ps at SS and 146 ps at FF, and the skew 21 ps and 13 ps. The chip needs the insertion delay to
-balance core_clk against the waveform core and the receiver, and the timing views carry it.
+Inside the block the core_clk tree is held to 80 ps of skew and 350 ps of insertion delay at SS (targets). The chip
+balances the two instances, the waveform core and the receiver against these arrivals, measured from the core_clk pin
+to the register and macro clock pins (our clock report, one corner per session):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - core_clk tree
+     - SS
+     - FF
+   * - Mean arrival at the 5,561 clock pins
+     - 231.9 ps
+     - 136.6 ps
+   * - Earliest and latest arrival
+     - 227.1 to 248.3 ps
+     - 132.7 to 146.0 ps
+   * - Skew
+     - 21.2 ps
+     - 13.4 ps
+
+The latest pin at both corners is a macro's, so those two figures are estimates. The timing models carry the tree in
+their arcs, so a chip that times with them needs no latency of its own for DCAL.
 
 Resets and start-up
 -------------------
 
 core_rst_n resets the core domain and hresetn the AHB front end. Either may be applied alone, and the other domain keeps
-working (*DCAL interface*, section Resets). The clocks must run during reset.
+working (*DCAL interface*, section Resets). The clocks must run during reset. core_rst_n has no minimum low time, and
+an AHB access that meets a short core reset is either performed once or ends with ERROR.
 
 A start-up goes as follows:
 
@@ -117,6 +149,21 @@ Measured, every data edge lies 10.0 to 12.3 ps ahead of its dac_ck edge at SS an
 lane clocks lie within 8.1 ps of each other at SS and 3.9 ps at FF. The *DCAL east interface data sheet* gives the
 figures by lane.
 
+The functional timing models carry two arcs for every lane. ``core_clk -> c0_data[i]`` (and likewise for the other
+lanes) is a rising-edge clock-to-output arc that includes the block's core_clk tree and the launch flop.
+``core_clk -> dac_ck[n]`` is a negative-unate combinational arc, so the rising core_clk edge gives the falling dac_ck
+edge. The chip times a DAC with a generated clock on the instance's dac_ck pin (``-source`` its core_clk pin,
+``-divide_by 1 -invert -combinational``), or on the DAC's clock pin, and checks the DAC's own setup and hold against
+the rising dac_ck edge, half a cycle after the launch. At SS, for example, with 5% derates and a BUFx4 driving core_clk,
+the model puts the latest c0 data edge 327.3 ps after the core_clk edge at the pin and the falling dac_ck[0] edge 291.2
+to 339.2 ps after it.
+
+The ±35 ps window itself cannot be checked on the models. A lane's data and its dac_ck share the core_clk tree as far
+as the lane's clock gate, and flat timing takes the derate on that shared path out of the check (34.5 ps at SS and
+20.3 ps at FF). Two arcs of a model share nothing that the chip's timer can see, so a window check on the model
+reports each lane about 35 ps (SS) or 21 ps (FF) worse than it is. The window is the block's own figure, met in flat
+timing, and the pessimism does not matter in the DAC's half-cycle check.
+
 AHB window
 ----------
 
@@ -155,75 +202,213 @@ Scan
      - Serial outputs of the 16 chains.
 
 Each instance has 16 chains, balanced to within one flop, so the two instances bring 32 chains to the chip's test
-controller. The chains as stitched hold 352 or 353 flops each (5,645 flops), four of them with a lockup latch, so a
-load takes 353 scan_clk cycles, 3.5 us at 100 MHz. The block is timed in two modes,
+controller. Chain n runs from scan_in[n] to scan_out[n]. The chains as stitched hold 352 or 353 flops each (5,645
+flops), so a load takes 353 scan_clk cycles, 3.5 us at 100 MHz. Every scan flop shifts its inverted output, so a chain
+with an odd number of inversions on its way delivers the complement of what entered it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Output
+   * - 0, 1, 2
+     - 352
+     - one each
+     - as shifted in
+   * - 3, 4, 6 to 15
+     - 353
+     - none
+     - inverted
+   * - 5
+     - 353
+     - one
+     - inverted
+
+The lockup latches sit where a chain passes between the hclk tree and the core_clk tree. The views hold the order of every
+chain (``dcal_scan_chains.txt``, chain, position from scan_in, kind and instance) and this table
+(``dcal_scan_table.txt``), both traced in the routed netlist. The block is timed in two modes,
 ``func`` and ``shift``. In shift, scan_in and scan_out have 4 ns of input and output delay on the 10 ns scan_clk.
 Capture cycles (scan_en at 0 with scan_clk running) have no timing mode of their own in the block.
 
 Power
 -----
 
-VDD and VSS reach the block from the package's bump array over it, one 16 um bump per rail every 40 um in both
-directions, with VDD and VSS offset by half a pitch. The block's own mesh is on M8 and M9, and its signals use M1 to
-M7, so the chip should route no signal over the block. The IR run assumes one alignment of the array over the block.
-A chip that places the array differently over an instance must have the run repeated with the real bump positions.
+VDD and VSS reach the block from the package's bump array over it. The block's own mesh is on M8 and M9, and its
+signals use M1 to M7, so the chip should route no signal over the block. The IR analysis assumes this array, with
+positions relative to the block's lower left corner:
 
-Each instance is estimated at 41 mW at TT and 1.0 GHz (15 mW of logic, an estimate, and 26 mW for the eight macros,
-assumed figures), which is 59 mA on each rail, and 82 mW for both instances. Measured on the final netlist with the
-testbench's workload at TT, one instance draws 67.1 mW, 48.6 mW of it in the macros (from their Liberty and the assumed
-figures, so an estimate), and the static drop is 7.0 mV (1.0%) on the worse rail.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Rail
+     - Bump centres (um)
+     - Count
+   * - VDD
+     - x = 10, 50, 90, 130, 170 and y = 10, 50, 90
+     - 15
+   * - VSS
+     - x = 30, 70, 110, 150 and y = 30, 70, 110
+     - 12
+
+Each bump is a 16 um square pad, the pitch is 40 um in both directions, and the VSS array is offset from the VDD array
+by half a pitch in x and in y. Each pad feeds the M9 straps of its rail that run under it (two straps, every 8 um).
+A chip that places the array differently over an instance must have the IR run repeated with the real bump positions
+(``make bumps`` writes the feed points from them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Power at TT, 0.7 V, 1.0 GHz, testbench workload (run F5)
+     - One instance
+     - Both instances
+   * - Standard cells
+     - 18.5 mW
+     - 37.1 mW
+   * - Eight macros (estimate)
+     - 48.6 mW
+     - 97.2 mW
+   * - Total (estimate)
+     - 67.1 mW
+     - 134.2 mW
+   * - Current on each rail (estimate)
+     - 95.9 mA
+     - 191.8 mA
+
+The macro figure is the sum of what the fakeram Liberty views state (22.6 mW) and the specification's assumed figures
+(4 mW for each 256x64 macro and 2.5 mW for each 256x32 macro, 26.0 mW), which the sign-off power check adds together,
+so it is an estimate and likely high. On average a VDD bump carries 6.4 mA and a VSS bump 8.0 mA.
 
 The static IR drop inside the block is held to 2% of the supply (14 mV at 0.7 V) on VDD and on VSS, from the bump pads
-to the cells. This is the block's share only. The package and the chip's delivery to the bumps add their own drop, so
-the chip's budget must take the block's 2% out of its total and hold the rest for the levels above.
+to the cells, and measures 1.0% (7.0 mV) on the worse rail (run F5, an estimate like the power behind it). This is
+the block's share only. The package and the chip's delivery to the bumps add their own drop, so the chip's budget
+must take the block's 2% out of its total and hold the rest for the levels above.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database. The SDC files source the sign-off command's helper for port
-budgets against the mean clock arrival (``/opt/signoff/sdc.tcl``), which the chip's timing environment must provide.
+``make views`` builds every view from the routed database into ``build/dcal/views``. They read with nothing outside
+that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
-     - Content
-   * - GDS
-     - the merged layout, cells and macros included
-   * - LEF
-     - abstract with the outline, pins by edge and blockages on M1 to M9
-   * - Liberty
-     - timing model at SS and FF, from the routed run
-   * - Netlist
-     - the final Verilog netlist with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - the constraints of the modes ``func`` and ``shift``
-   * - Timing abstract
-     - port timing at SS and FF, with the lane output constraints (±35 ps against each dac_ck, same-edge check) and
-       the core_rst_n pin constraint
-   * - Data sheet
-     - one page on the east interface with the measured skews, as in the table below
+   * - File
+     - Content and use
+   * - ``dcal.gds``
+     - the merged layout, cells and macros included, for the chip's GDS merge and DRC
+   * - ``dcal.lef``
+     - abstract with the outline, pins by edge and blockages on M1 to M9, for the chip's floorplan and routing
+   * - ``dcal.v``
+     - the final netlist with the scan chains stitched, for chip-level simulation, flat timing and ATPG
+   * - ``dcal_wc.spef``, ``dcal_bc.spef``
+     - parasitics extracted from the routed layout, with the netlist for flat timing. ASAP7 has one set of extraction
+       rules, so both come from the same rules, one file for each corner as every other view
+   * - ``dcal_func_wc.lib``, ``dcal_func_bc.lib``
+     - timing model of the functional mode at SS and FF, one cell ``dcal``, for chip timing
+   * - ``dcal_shift_wc.lib``, ``dcal_shift_bc.lib``
+     - timing model of scan shift at SS and FF (scan_clk, scan_in and scan_out only)
+   * - ``dcal_func_wc.sdc`` and the three others
+     - block constraints of each mode at each corner, see below
+   * - ``abstract_check.txt``
+     - the timing models checked against flat timing of the routed design, see below
+   * - ``dcal_scan_chains.txt``, ``dcal_scan_table.txt``
+     - the order of every scan chain and the table of chains, for the tester
 
-.. list-table:: East interface figures for the data sheet
+The *DCAL east interface data sheet* is the one-page data sheet of the DAC lanes.
+
+Each timing model is written in a session of its own, with one corner and one mode loaded, from the routed database
+and the corner's SPEF. The ports' driving cell is left out when a model is written, so the chip's own driver on
+core_clk and hclk adds its delay once. The setup and hold arcs of the inputs already hold the block's 5% derates, and
+the clock-to-output and dac_ck arcs are nominal and take the chip's derates. Path exceptions are not part of a
+model, so the chip must apply the block constraints, or its own equivalent, for the cuts on scan_in and scan_out in
+the functional mode and for the hclk and core_clk crossings.
+
+``dcal_MODE_CORNER.sdc`` holds what sign-off applies to the block in that mode at that corner: clocks, the four
+forwarded lane clocks, case analysis, uncertainty, derates, port drivers and loads, port budgets, the lane output
+constraints and every exception with its reason. They are written from the routed database by
+``flow/block_sdc.tcl``, and say so in their first lines. In the project's own constraints a port budget counts from
+the mean arrival of its clock at the block's registers. In the block constraints that arrival is added in, so every
+budget counts from the clock port and the figures differ between corners. For example, the 450 ps of the sample
+inputs become ``-max 693.4`` at SS and ``-max 593.4`` at FF. An output budget also includes the clock path that its
+launching register shares with the reference register, so outputs of one bus can carry two or three figures. On the
+netlist and SPEF the block constraints time the block flat as sign-off does, and with a model in a one-cell wrapper
+they give the boundary timing that the chip sees. Read them after the ASAP7 and SRAM libraries, because the port
+drivers and the SRAM derates name cells of those libraries.
+
+``make views`` also checks the models (``scripts/abstract_check.tcl``). For each mode and corner it takes the worst
+setup and hold slack of each port group three times: flat on the routed database with the project's constraints,
+flat with the block constraints, and on the model in a one-cell wrapper with the block constraints. It fails when a
+step cannot run, when a group has no timed path in a view, when the block constraints differ from the project's by
+more than 2 ps, or when a functional model lacks an arc from core_clk to a lane data pin or a dac_ck pin. In run F5
+the block constraints agree with the project's within 0.1 ps everywhere, and the models agree with flat timing within
+0.7 ps for the sample, observation, AHB and scan groups. The four lane groups differ by 20 to 36 ps, all of it the
+common clock path credit that a model cannot carry (see DAC lane interface):
+
+.. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 21 21 21 21
 
-   * - Figure
-     - Limit
-     - SS
-     - FF
-   * - Data-to-clock offset, C0, C1, F0, F1, worst bit
-     - ±35 ps
-     - -12.3 ps
-     - -6.5 ps
-   * - Spread of the four lane clocks
-     - 100 ps
-     - 8.1 ps
-     - 3.9 ps
-   * - core_clk insertion delay, worst register or macro
-     - 350 ps (SS)
-     - 248 ps
-     - 146 ps
+   * - Group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - smp
+     - 283.5 / 283.5
+     - 53.3 / 53.3
+     - 388.5 / 388.6
+     - 17.8 / 17.7
+   * - obs
+     - 243.7 / 243.0
+     - 43.0 / 43.4
+     - 326.2 / 325.8
+     - 13.0 / 13.3
+   * - AHB inputs
+     - 2033.3 / 2033.4
+     - 27.3 / 27.3
+     - 2191.2 / 2191.2
+     - 9.7 / 9.7
+   * - AHB outputs
+     - 2167.9 / 2167.8
+     - 94.2 / 94.3
+     - 2273.1 / 2272.9
+     - 45.3 / 45.2
+   * - c0
+     - 3.9 / -31.1
+     - 4.3 / -30.3
+     - 3.0 / -17.5
+     - 14.7 / -5.7
+   * - c1
+     - 3.2 / -31.8
+     - 5.0 / -29.7
+     - 2.4 / -18.1
+     - 15.3 / -5.1
+   * - f0
+     - 1.5 / -34.0
+     - 3.8 / -31.4
+     - 1.1 / -19.7
+     - 14.7 / -6.1
+   * - f1
+     - 1.2 / -34.4
+     - 3.8 / -31.5
+     - 0.8 / -20.1
+     - 14.7 / -6.2
+   * - scan_in (shift)
+     - 5781.4 / 5780.8
+     - 43.1 / 43.1
+     - 5868.3 / 5867.8
+     - 16.8 / 17.0
+   * - scan_out (shift)
+     - 5630.3 / 5629.7
+     - 50.0 / 49.7
+     - 5798.8 / 5798.5
+     - 22.3 / 22.3
+
+Each cell is the worst slack in ps, flat and then on the model. ``make checks-test`` shows the check failing on
+``tests/cases/dcal_lane_arcs_missing.lib``, a model without the arcs of lane C0.
