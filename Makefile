@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff early equivalence checks-test picture picture-final clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -115,9 +115,14 @@ ci:
 # Whole sign-off from a clean checkout: layout to GDS and views, the sign-off
 # command, then our own checks of the routed design and their bad-input tests
 signoff: views
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test
+
+# The same with the release bars of the sign-off command, under which
+# nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
