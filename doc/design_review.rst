@@ -81,8 +81,8 @@ Testbench runs are named by their ``+test=`` argument.
        the setup side). The smallest margin is FF setup, 0.8 ps in F1, since the offset shrinks with the cell delays
        while the window stays near -12 ps (*DCAL specification*, Clocks in the layout).
      - Lane path report (``make lane-paths``) and clock report (``make clock-report``) on the routed, extracted
-       database at SS and FF, per bit, and sign-off timing of the lane ports (runs R2, F1 to F5). Three layout
-       changes that widen the window were tried (runs L1 to L3) and not taken.
+       database at SS and FF, per bit, and sign-off timing of the lane ports (runs R2, F1 to F5). Layout changes that
+       widen the window were tried (runs L1 to L4b) and not taken.
    * - DR10
      - The stage budget of 845 ps took the clock-to-output at TT and left out skew and clock OCV, so a stage between
        regions filled to it fails at SS by 50 to 126 ps.

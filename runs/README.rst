@@ -190,6 +190,26 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,186
      - 48,380
+   * - L4a
+     - route, L3 cells after the tree, not taken
+     - +145.2
+     - +3.6 (lane ports)
+     - 0
+     - +8.7
+     - 1 edge, cleared
+     - 0
+     - 7,214
+     - 48,339
+   * - L4b
+     - route, the same after the tree's repair, not taken
+     - +111.7
+     - +3.9 (lane ports)
+     - 0
+     - +8.3
+     - 1 edge, cleared
+     - 0
+     - 7,186
+     - 48,413
    * - F5
      - make signoff, clean checkout, PASS
      - see record
@@ -212,7 +232,7 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
-``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L3, slacks from the sign-off command's slack check on those
+``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
 layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstract check ``abstract_F5.txt``),
 ``drc_samples.rst`` (D1).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and

@@ -190,3 +190,69 @@ Failed or not checked: the whole sign-off (DRC, LVS, IR, equivalence, gate simul
 simulation, the Vt check and the views were not run on L1 to L3, and the area and cell count of L1 and L2 were not
 read. The SLVT count of L3 (663 of 48,380 cells) was read from the database. The timing-session estimates made ahead
 of each build came within 0.4 ps of the built margins for L1 and L3 and within 1 ps for L2.
+
+L4: the L3 cells swapped in after the clock tree, not taken
+-----------------------------------------------------------
+
+L4 builds the lane structure of F5 up to and through the clock tree, so that the tree builder sees the same design,
+and only then swaps the lane cells into the structure of L3, with every other cell locked while the swapped cells are
+legalized. L4a swapped them before the repair that follows the tree. Its repair then took another path from its first
+pass, so L4b swapped them after that repair and its legalization, which left the whole tree step identical to F5's
+apart from the swap (11.7 um2 of cells moved, 0.6 um at most). Both were built from commit ``c76dd38`` in a separate
+work tree and judged like L1 to L3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F5
+     - L4a
+     - L4b
+   * - Lane setup, worst, SS / TT / FF (ps)
+     - 1.28 / 0.86 / 0.73
+     - 3.59 / 4.56 / 4.18
+     - 3.89 / 4.51 / 4.21
+   * - Lane hold, worst, SS / TT / FF (ps)
+     - 3.73 / 10.99 / 14.66
+     - 3.79 / 10.27 / 13.14
+     - 3.81 / 10.29 / 13.15
+   * - Other setup, func, SS / TT / FF (ps)
+     - 119.2 / 299.1 / 326.2
+     - 145.2 / 302.0 / 328.3
+     - 111.7 / 300.1 / 326.9
+   * - Other hold, func, SS / TT / FF (ps)
+     - 26.5 / 15.5 / 8.5
+     - 26.8 / 15.6 / 8.7
+     - 26.6 / 15.5 / 8.3
+   * - Hold, shift, SS / TT / FF (ps)
+     - 26.5 / 16.3 / 8.5
+     - 29.1 / 16.6 / 8.7
+     - 29.3 / 16.0 / 8.3
+   * - core_clk skew, SS / FF (ps)
+     - 21.2 / 13.4
+     - 19.5 / 14.0
+     - 20.6 / 14.6
+   * - core_clk insertion delay, SS / FF (ps)
+     - 248.3 / 146.0
+     - 245.4 / 145.2
+     - 246.4 / 145.5
+   * - Lane clock spread, SS / FF (ps)
+     - 8.1 / 3.9
+     - 6.5 / 3.1
+     - 6.4 / 3.1
+   * - Global route overflow at the end, DRC
+     - 0, 0
+     - 2 (one gcell edge), 0
+     - 1 (one gcell edge), 0
+   * - Cells, standard-cell area (um2), SLVT cells
+     - 48,497, 7,194.5, 617
+     - 48,339, 7,214.2, 699
+     - 48,413, 7,186.3, 522
+
+The lane margins grew at both corners in both builds, but neither meets the rule that nothing else gets worse. In
+L4b setup at SS fell by 7.5 ps, hold at FF by 0.2 ps in both modes and shift hold at TT by 0.3 ps, and the core_clk
+skew at FF rose by 1.2 ps. L4a raised the skew at FF by 0.6 ps, the cell area by 20 um2 and the SLVT count by 82. The
+global route and its repair diverge from F5 as soon as the lane nets change, even with the tree identical, and that
+moves other figures by tenths of a picosecond to a few picoseconds either way. C0 gains little in L4 (3.92 ps at SS
+in L4b against 3.91), because the launch flop of c0_data[13] stays three rows from its pin when every other cell is
+locked. The changes were not taken into the flow.
