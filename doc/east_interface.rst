@@ -57,6 +57,9 @@ the core_clk tree that data and dac_ck share. Arrivals count from the core_clk p
 edge at a 50% duty cycle sees data settled for 500 ps less the offset before that edge, and held for 500 ps plus the
 offset after it, before core_clk's duty-cycle error and what the package and board add between DCAL and the DAC.
 
+The figures below come from the routed, extracted database of release 1.0 (run REL1 of the run records, built from
+commit 2264979), made by ``make east-sheet`` from that run's clock reports and sign-off timing.
+
 .. include:: east_figures.rst
 
 The chip times the DACs with the functional timing models of the block (*DCAL integration notes*, section DAC lane

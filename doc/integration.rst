@@ -7,9 +7,10 @@ edge, and drives the coarse and fine DACs of its channel on the east edge. Both 
 once. What the block shows at its ports and registers is specified in *DCAL interface*, and the design behind it in
 *DCAL specification*.
 
-Measured figures come from the routed, extracted database of the signed-off layout (run F5 of the run records) and
-say so. Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM
-macros' typical-only views (every path through a macro, the power and the IR drop) are estimates.
+Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
+and figures equal those of run F5) and say so. Every other figure here is a target or an estimate, and is marked as
+such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
+drop) are estimates.
 
 Pins
 ----
@@ -263,7 +264,7 @@ A chip that places the array differently over an instance must have the IR run r
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT, 0.7 V, 1.0 GHz, testbench workload (run F5)
+   * - Power at TT, 0.7 V, 1.0 GHz, testbench workload (run REL1)
      - One instance
      - Both instances
    * - Standard cells
@@ -284,7 +285,7 @@ The macro figure is the sum of what the fakeram Liberty views state (22.6 mW) an
 so it is an estimate and likely high. On average a VDD bump carries 6.4 mA and a VSS bump 8.0 mA.
 
 The static IR drop inside the block is held to 2% of the supply (14 mV at 0.7 V) on VDD and on VSS, from the bump pads
-to the cells, and measures 1.0% (7.0 mV) on the worse rail (run F5, an estimate like the power behind it). This is
+to the cells, and measures 1.0% (7.0 mV) on the worse rail (run REL1, an estimate like the power behind it). This is
 the block's share only. The package and the chip's delivery to the bumps add their own drop, so the chip's budget
 must take the block's 2% out of its total and hold the rest for the levels above.
 
@@ -345,7 +346,7 @@ drivers and the SRAM derates name cells of those libraries.
 setup and hold slack of each port group three times: flat on the routed database with the project's constraints,
 flat with the block constraints, and on the model in a one-cell wrapper with the block constraints. It fails when a
 step cannot run, when a group has no timed path in a view, when the block constraints differ from the project's by
-more than 2 ps, or when a functional model lacks an arc from core_clk to a lane data pin or a dac_ck pin. In run F5
+more than 2 ps, or when a functional model lacks an arc from core_clk to a lane data pin or a dac_ck pin. In run REL1
 the block constraints agree with the project's within 0.1 ps everywhere, and the models agree with flat timing within
 0.7 ps for the sample, observation, AHB and scan groups. The four lane groups differ by 20 to 36 ps, all of it the
 common clock path credit that a model cannot carry (see DAC lane interface):
