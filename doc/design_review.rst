@@ -4,7 +4,8 @@ DCAL design review
 The plan was checked against the requirements by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR17 from a
-second reading of the plan. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
+second reading of the plan. DR18 to DR23 come from the review of the ECO 1 plan (*DCAL ECO 1 plan*), which was given
+only the change as asked for, the interface and that plan. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -146,3 +147,55 @@ Testbench runs are named by their ``+test=`` argument.
        section Resets.
      - ``+test=reset_short``: resets of 1, 2, 3 and 5 cycles at every core cycle of a register write followed by a
        table read and by a shadow read, judged by the model's rule
+   * - DR18
+     - The plan wrote the flag update as ``sat & ~(write ? wdata[3:0] : 0)``, which does not limit the clear to a write
+       of SAT. Written so, a write of 0x4 to CMD (CALIBRATE) clears a saturation of lane 2 taken during the capture,
+       and firmware trusts the capture.
+     - medium
+     - The plan now states that only a performed write to SAT clears, as the RTL patch and the gate-level change
+       already did (the clear is gated by the decode of 0x0024).
+     - ECO testbench: writes with bits 3:0 set to every other writable register leave SAT as it was; ``make
+       eco1-mutants`` (a clear by any write)
+   * - DR19
+     - The kit's scan flop has no reset pin, so a synchronous reset sits in the D logic, and an OR into
+       ``rsp_rdata[3:0]`` or an AND into ``rsp_error`` placed after it would override a reset that meets a read of
+       SAT.
+     - none
+     - No change: ``rsp_rdata`` and ``rsp_error`` have no reset in the register file. They hold the last response,
+       and the bridge ends an access that meets a core reset with ERROR. The edited netlist and the patched RTL
+       agree in that cycle too.
+     - eqcheck and sign-off equiv and rtl on the ECO's netlist against the patched RTL
+   * - DR20
+     - The reset value of the coarse delay is 38, so ``D mod 4 = 2``, where ``(p + D) mod 4`` and ``(p - D) mod 4`` are
+       equal. A lane select turned the wrong way passes every test at 36, 38, 40 and 44, and the proofs then prove
+       the netlist equal to a wrong RTL. At D = 37 lane 3 must set bit 3 and the wrong select sets bit 1. The limits
+       were also loose: 8191 and -8192 must not flag, 8192 and -8193 must.
+     - medium
+     - The ECO testbench runs every lane at a coarse delay of each residue mod 4, with differences of 8191, 8192,
+       -8192 and -8193, a saturating zero sample of a cycle without smp_valid, and ENABLE cleared with saturations
+       in flight.
+     - ECO testbench; ``make eco1-mutants`` (select turned, each limit moved by one)
+   * - DR21
+     - Each new cell takes the place of fill or decap cells, and the gaps are filled again, while the targets allowed
+       no removed cell and 16 added cells beyond the 58 of the ECO.
+     - medium
+     - Fill and decap cells carry no logic, and sign-off's check of a frozen layout leaves them out (a trial on the
+       1.0 layout with fill cells removed and renamed reported no change). The plan says so, and the figures count
+       logic cells only.
+     - Sign-off frozen and goals on the ECO's layout, and the ECO's log
+   * - DR22
+     - The hold budget claimed two gates on every new D path, but ``~run_s2`` and the reset reach the new flops through
+       one gate, and it left out the SI behind each new register and the D of ``rsp_rdata[3:0]``. With hold
+       buffers at all of them the ECO would own more nets than the target allowed.
+     - low
+     - The new paths end at 29 pins, the repair may add one buffer at each, and the targets were raised before the
+       layout ECO first ran: 87 cells added (58 and 29) and 189 nets rerouted (120, 29 and 40).
+     - Hold at FF in both modes in the ECO's sign-off; the ECO's log; ``make scan-sim``
+   * - DR23
+     - The plan took each new register's clock from its chain neighbour, which is chosen for the balance of the
+       chains. Such a flop can be far away, or behind a clock gate or on hclk, and a flag on a gated leaf would miss
+       one-cycle saturations while the gate is off.
+     - low
+     - The clock and scan enable come from the nearest flop of the core units on a leaf reached from the core_clk
+       mux through buffers only, apart from the chain neighbour. The ECO's log lists each new register's clock net.
+     - Sign-off crossings and clocks on the ECO's layout, and the ECO's log

@@ -159,6 +159,12 @@ to a read-only location and the other cases in the table of ERROR responses get 
      - FRAME
      - RO
      - Bits 8:0 the frame counter when the read was performed.
+   * - 0x0024
+     - SAT
+     - RW1C
+     - Bits 3:0 SAT_LANE, one sticky flag per input lane (release 1.1 on). Bit ``p`` is set when the residual of a
+       sample of lane ``p`` was saturated to 14 bits, and stays set until software writes 1 to it. Writing 0 leaves a
+       bit as it is. Bits 31:4 read 0 and are ignored on write. Reset 0. Release 1.0 answers this address with ERROR.
    * - 0x1000 + 0x400j + 4a
      - TABLE[j][a]
      - RW
@@ -211,6 +217,31 @@ starts no capture by itself.
 
 Changing ``D mod 4`` reroutes the codes to other tables, so such a write is accepted only while ENABLE is 0. A write that
 keeps ``D mod 4`` is accepted at any time, and the coarse lanes then repeat or skip samples at the moment of the change.
+
+Saturation flags
+----------------
+
+A residual is saturated when the sample less its level (section Arithmetic of the specification) lies outside -8192
+to 8191, so that the fine lane gets -8192 or 8191 in its place. This happens when a level table no longer matches the
+coarse DAC or when the input goes beyond the range that the table covers. The fine DAC cannot correct such a sample,
+and a capture taken meanwhile misleads the LMS pass, so firmware reads SAT before it trusts a capture and clears
+it after.
+
+Every sample that passes through the tables counts, the zero samples of a cycle without smp_valid included, because
+the DACs put them out too. While ENABLE is 0 the tables are not read and no sample sets a flag. The bit is that of
+the input lane ``p`` (bits ``16p+15:16p`` of smp_data), whatever the coarse delay, so a sample of lane 2 always sets
+bit 2.
+
+Setting and clearing are ordered by input cycle. Take a write to SAT performed in the core cycle in which the input
+register takes input cycle ``w``, which is the cycle whose frame position a FRAME read performed at that point
+returns. The write clears the flags of samples from input cycles up to ``w - 5``. A saturated sample of input cycle
+``w - 4`` or later sets its bit again, so a saturation that meets a clearing write in the same cycle leaves the bit
+set and no saturation is lost. A read of SAT performed in input cycle ``r`` shows the samples from input cycles up
+to ``r - 5``.
+
+For example, with lane 1 saturating on every sample, a write of 0x2 is answered OKAY and a read right after it still
+shows bit 1. With lane 1 saturating in one input cycle only, a clearing write performed at least five input cycles
+later leaves bit 1 at 0, and one performed four input cycles later or earlier leaves it at 1.
 
 Coefficient sets and swaps
 --------------------------
@@ -290,11 +321,15 @@ resource, and each row gives the outcome.
        set again before it commits.
    * - First AHB access with its address phase on the second hclk edge after core_rst_n rises
      - The order is free: it gets ERROR or is served.
+   * - SAT write of 1 to a bit in the cycle of a saturation of that lane
+     - The bit stays set (section Saturation flags).
+   * - SAT write while ENABLE is 1
+     - Accepted. Saturations keep setting bits while and after it is performed.
 
 Resets
 ------
 
-core_rst_n resets the core domain: pipeline, register file, coefficient sets, capture and LMS control. It goes through a
+core_rst_n resets the core domain: pipeline, register file (SAT included), coefficient sets, capture and LMS control. It goes through a
 two-flop synchronizer, so the core domain leaves reset on the second core_clk edge after the pin rises in simulation
 (second or third in silicon), and the next edge takes the first sample. The level tables and the capture memories keep
 their contents.
@@ -308,7 +343,8 @@ their contents.
    * - core_rst_n low, alone
      - Samples and observation words are ignored. The coarse lanes drive 0x80 and the fine lanes 0 within two
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends. Every AHB access
-       gets ERROR. The AHB side keeps running.
+       gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
+       when the reset came does not set it.
    * - core_rst_n falls while an AHB access is in the bridge
      - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
        that met the reset may or may not have been made, and every register is reset anyway.
@@ -329,7 +365,7 @@ their contents.
    * - hresetn low, alone
      - The AHB front end is in reset and, from the third hclk edge after the pin falls, drives hreadyout 1, hresp OKAY
        and hrdata 0. The core domain keeps running,
-       and its registers keep their values.
+       and its registers keep their values. SAT keeps its flags, and saturations go on setting them.
    * - hresetn falls during a transfer
      - A transfer whose data the front end had taken before the pin fell is completed in the core if the pin was still
        high one hclk edge after the data was taken. Otherwise it is discarded, so the core never performs an access
