@@ -173,11 +173,12 @@
    // Read data
    logic        lms_active;
    logic [19:0] shadow_value [4][8];
-@@ -241,6 +259,7 @@
+@@ -241,6 +259,8 @@
          LMS_STEP: read_data = {19'd0, cfg_ofs_shift, 3'd0, cfg_tap_shift};
          COUNT: read_data = {swap_count, pass_count};
          FRAME: read_data = {23'd0, frame_cnt};
-+        SAT: read_data = {28'd0, sat};
++        // Other addresses of this index read 0 as they did before the flags
++        SAT: read_data = reg_hit ? {28'd0, sat} : 32'd0;
          default: read_data = 32'd0;
        endcase
      end
