@@ -54,8 +54,10 @@ proc existing_net {name} {
   return $net
 }
 
+# A new net of the plan, eco1_NAME, is eco1_net_NAME in the database, apart from the cells' names
 proc new_net {name} {
   set block [ord::get_db_block]
+  set name [regsub {^eco1_} $name eco1_net_]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -134,7 +136,7 @@ add eco1_nsel_3 NAND2x1 $target [list A eco1_rot_0 B eco1_rot_1 Y eco1_nsel_3]
 # Flags, read data and error of each lane
 for {set lane 0} {$lane < 4} {incr lane} {
   set target $eco1_target(flag_$lane)
-  set flop "u_regs.sat\[$lane\]\$_SDFF_PP0_"
+  set flop "u_regs.sat\\\[$lane\\\]\$_SDFF_PP0_"
   set units {}
   for {set k 0} {$k < 4} {incr k} {
     lappend units eco1_nsat_s3_[expr {($lane + $k) % 4}]
@@ -161,7 +163,7 @@ add eco1_error AND2x2 $eco1_target(error) [list A $old B eco1_nhit Y eco1_error_
 
 # Scan: each new flop goes into its chain behind the planned neighbour
 foreach name [lsort [array names eco1_chain]] {
-  set register "$name\$_SDFF_PP0_"
+  set register "[string map {\[ \\\[ \] \\\]} $name]\$_SDFF_PP0_"
   set inst [existing_inst $register]
   set following [[existing_inst $eco1_following($name)] findITerm SI]
   set link [existing_net $eco1_link($name)]

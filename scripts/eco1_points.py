@@ -338,7 +338,13 @@ def main():
             return place(netlist.drivers[net][0])
 
         def setting(kind, key, value):
-            lines.append(f"set eco1_{kind}({key}) {{{value}}}")
+            lines.append(f"set {{eco1_{kind}({key})}} {{{value}}}")
+
+        # The database keeps a Verilog escaped name with its brackets escaped, apart from bus bits
+        def database_name(name):
+            if not name.startswith("\\"):
+                return name
+            return name[1:].replace("[", "\\[").replace("]", "\\]")
 
         # Nets that the new cells read
         unit_targets = []
@@ -371,10 +377,10 @@ def main():
             plan.append(f"net {key} {net}")
         for lane in range(LANES):
             instance = netlist.register(f"u_regs.rsp_rdata[{lane}]")
-            setting("register", f"rdata_{lane}", instance.lstrip("\\"))
+            setting("register", f"rdata_{lane}", database_name(instance))
             plan.append(f"register rdata_{lane} {instance} D {netlist.pin(instance, 'D')}")
         instance = netlist.register("u_regs.rsp_error")
-        setting("register", "error", instance.lstrip("\\"))
+        setting("register", "error", database_name(instance))
         plan.append(f"register error {instance} D {netlist.pin(instance, 'D')}")
 
         # Targets of the register file's cells
@@ -505,8 +511,8 @@ def main():
             chain = best_plan[2][index]
             length, previous, following = costs[index, chain]
             setting("chain", name, chain)
-            setting("previous", name, previous.lstrip("\\"))
-            setting("following", name, following.lstrip("\\"))
+            setting("previous", name, database_name(previous))
+            setting("following", name, database_name(following))
             setting("link", name, netlist.pin(following, "SI"))
             plan.append(f"scan {name} chain {chain} ({lengths[chain]} flops) between {previous} and {following}, "
                         f"{length / 1000:.1f} um from its place, link net {netlist.pin(following, 'SI')}")
