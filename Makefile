@@ -49,7 +49,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
-all: views
+all: views eco1-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -112,12 +112,15 @@ ci-place: place checks-test
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout: layout to GDS and views, the sign-off
-# command, then our own checks of the routed design and their bad-input tests
-signoff: views
+# Whole sign-off from a clean checkout: release 1.0 and ECO 1, each from
+# layout to GDS and views, the sign-off command, then our own checks of each
+# routed design and their bad-input tests
+signoff: views eco1-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test
 
 # The same with the release bars of the sign-off command, under which
 # nothing may be open

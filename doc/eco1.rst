@@ -26,7 +26,9 @@ The patch is ``eco/rtl.patch``. It touches three files.
      - Lane ``p``'s flag input is ``sat_s3`` of unit ``(p + D) mod 4``, because unit ``j`` takes lane
        ``(j - D) mod 4``. The select is ``cfg_delay[1:0]``.
    * - ``dcal_regs.sv``
-     - Register index 9 (0x0024) joins ``reg_hit``, reads ``{28'd0, sat}`` and is writable. ``sat`` is four flops with
+     - Register index 9 (0x0024) joins ``reg_hit``, reads ``{28'd0, sat}`` and is writable. Other addresses whose
+       bits 5:2 are 9 (such as 0x1024) still put 0 into the response register in the cycle of the access, as in
+       release 1.0. ``sat`` is four flops with
        synchronous reset. Each cycle ``sat <= (sat & ~clear) | sat_lane``, where ``clear`` is ``wdata[3:0]`` in the
        cycle in which a write to SAT itself is performed and 0 otherwise, so a saturation wins over a clearing write
        in the same cycle, and a write to any other register clears nothing.

@@ -114,3 +114,21 @@ eco1-views: $(ECO1_FINAL)/$(TOP).gds
 eco1-reports: $(ECO1_FINAL)/$(TOP).gds $(ECO1_SRC)/patched
 	$(ECO1_MAKE) clock-report lane-paths vt-util scan-sim units
 	$(ECO1_MAKE) reset-sim RTL="$(ECO1_RTL)"
+
+# Mutants of the new logic, each of which some run of the ECO's testbench
+# must catch, and a change of a comment alone, which none can
+.PHONY: eco1-mutants eco1-mutants-test
+
+ECO1_MUTANTS = $(sort $(wildcard tests/cases/eco1_mutants/*.patch))
+ECO1_MUTATE = python3 scripts/eco1_mutants.py --design $(ECO1_DESIGN) --source $(ECO1_SRC) \
+	--work $(ECO1_BUILD)/mutants --verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) \
+	--threads $(SIM_THREADS)
+
+eco1-mutants: $(ECO1_SRC)/patched
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	$(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants.txt $(ECO1_MUTANTS)
+
+eco1-mutants-test: $(ECO1_SRC)/patched
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	! $(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants_test.txt tests/cases/eco1_mutant_none.patch
+	grep -q "^FAIL eco1_mutant_none survives every run" $(ECO1_BUILD)/mutants_test.txt
