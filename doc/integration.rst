@@ -289,6 +289,33 @@ to the cells, and measures 1.0% (7.0 mV) on the worse rail (run REL1, an estimat
 the block's share only. The package and the chip's delivery to the bumps add their own drop, so the chip's budget
 must take the block's 2% out of its total and hold the rest for the levels above.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the saturation flags (*DCAL ECO 1 plan*). For the chip it changes little:
+
+- One register is new, SAT at 0x0024 (*DCAL interface*, Saturation flags). In release 1.0 that address answers with
+  ERROR, which is how firmware tells the two apart, since ID is the same. No other register, port or timing of the
+  datapath changes.
+- The outline, the pins and their shapes are those of 1.0, and so are the LEF's size, pins and pin shapes. Its
+  obstruction shapes on the routing layers follow the block's internal wiring, and about 1,100 of some 15,600 of
+  them moved where the ECO routed its nets, so the chip's router must take the 1.1 LEF.
+- The GDS, the netlist, both SPEF files, the four timing models and the four block constraint files are written
+  again from the ECO's routed database, and every one of them differs from 1.0. Eight more sinks on three leaves of
+  the core_clk tree move the clock arrivals by about 0.1 ps, and most port figures of the models by at most 0.3 ps.
+  The worst scan_out hold at SS moves from +50.0 to +42.4 ps although no delay on its path changed: the scan port
+  budgets count from the register whose scan_clk arrival lies nearest the mean, the new sinks moved that mean by
+  0.1 ps and with it the choice of register, and the new one shares a different length of clock path with each
+  chain's last flop, so the clock reconvergence credit of the scan_out ports changed by -7.6 to +14.0 ps.
+- The scan chains take the eight new flops, one each in chains 0, 1, 2, 4, 5, 6, 7 and 9. Chains 4, 5, 6, 7 and 9
+  now hold 354 flops and the other eleven 353, and each chain that took a flop has one more inversion. The tester
+  must load the 1.1 chain order (``dcal_scan_chains.txt``).
+
+Hold at FF leaves a margin for flat timing at the chip, which can read a block's inside hold a few picoseconds worse
+than the block alone does. In run X3 the smallest hold slack at FF inside the block is +8.5 ps, on a scan link in the
+middle band, and +12.2 ps on a functional input (a table macro's write data). At the ports it is +14.7 ps (lane F0)
+at FF, and the block's worst is +3.7 ps at SS, on the lane ports.
+
 Hand-off views
 --------------
 

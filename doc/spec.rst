@@ -16,7 +16,7 @@ for each phase, and the new set goes live, whole, at a frame boundary.
 
 DCAL is one flat block, ``dcal``, on ASAP7 at 1.0 GHz, with about 50,000 cells and eight SRAM macros. The ASIC carries
 two instances, one per RF channel. Ports, registers, resets and the outcome of requests that meet are specified in the
-document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR16).
+document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR23).
 
 Calibration
 -----------
@@ -1029,3 +1029,50 @@ The input registers stand within 20 um of their pins, so a port buffer and a sho
 these budgets. The AHB ports have 1.6 ns of input and output delay on the 4 ns hclk, which leaves over 2 ns inside the
 block on each side. Paths between hclk and core_clk are held to one core_clk period, which keeps the skew across a bus
 of the bridge below the delay of its synchronizer.
+
+ECO 1: saturation flags
+-----------------------
+
+Release 1.1 adds the register SAT (0x0024), which tells firmware that a residual of an input lane was saturated to
+14 bits, so that a capture taken meanwhile can be thrown away (*DCAL interface*, section Saturation flags). It came
+as an ECO on the routed database of release 1.0, and *DCAL ECO 1 plan* gives the change cell by cell.
+
+Each coarse-code unit marks a saturated stage-3 residual in a new flop, ``sat_s3``, beside its ``res_s3`` flops in
+the middle band. The register file holds the four flags. It takes lane ``p``'s flag from unit ``(p + D) mod 4``,
+because unit ``j`` converts lane ``(j - D) mod 4``, clears a flag on a write of 1 to SAT, lets a saturation in the
+same cycle win, and shows the flags only on a read of 0x0024. The flag is a cycle behind ``res_s3``, so a write
+performed in input cycle ``w`` clears the samples up to ``w - 5``.
+
+The ECO adds 58 cells (8 scan flops and 50 gates, 8.0 um2) to the 48,497 of release 1.0, moves or removes none, and
+routes 119 nets again. Its new paths have time to spare at SS, as run X3 measured on the routed, extracted layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoint (func)
+     - Setup at SS, 1.0 (ps)
+     - Setup at SS, 1.1 (ps)
+     - Hold at FF, 1.1 (ps)
+   * - ``sat_s3`` (subtractor to flag)
+     - new
+     - +130.5
+     - +32.5
+   * - ``sat`` (select, set and clear)
+     - new
+     - +452.7
+     - +39.4
+   * - ``res_s3``, whose subtractor nets gained a load
+     - +125.7
+     - +115.1
+     - +60.1
+   * - ``rsp_rdata``, behind one more OR gate
+     - +146.6
+     - +104.4
+     - +27.7
+   * - ``rsp_error``, behind one more AND gate
+     - +354.7
+     - +287.8
+     - +53.6
+
+The block's worst setup and hold slacks, at the lane ports, did not move (+0.7 ps and +3.7 ps).

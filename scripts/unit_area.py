@@ -28,6 +28,10 @@ UNITS = [
     ("u_rst_sync", "Wrappers (clock muxes, synchronizers)"),
     ("u_table", "Wrappers (macro pins)"),
     ("u_cap_", "Wrappers (macro pins)"),
+    ("eco1_npos", "Coarse-code units (4)"),
+    ("eco1_sat_d_r", "Register file"),
+    ("eco1_sat_d_", "Coarse-code units (4)"),
+    ("eco1_", "Register file"),
 ]
 # Cells that the layout adds and that serve no single unit
 LAYOUT = [
