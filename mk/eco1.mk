@@ -70,6 +70,7 @@ $(ECO1_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco1_layout.sha
 	rm -f $@
 	mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/place
 	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	sha256sum $(FINAL)/$(TOP).odb | tee $(ECO1_BUILD)/start.sha256
 	$(call ECO1_RUN,flow/eco1.tcl,5_3_eco1) DCAL_ECO1_START=$(abspath $(FINAL)/$(TOP).odb) \
 		DCAL_ECO1_POINTS=$(abspath $(ECO1_BUILD)/points.tcl) \
 		DCAL_ECO1_NETLIST=$(abspath $(ECO1_BUILD)/place/$(TOP).v) > /dev/null \
