@@ -5,7 +5,8 @@ The plan was checked against the requirements by working concrete cases through 
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR17 from a
 second reading of the plan. DR18 to DR23 come from the review of the ECO 1 plan (*DCAL ECO 1 plan*), which was given
-only the change as asked for, the interface and that plan. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
+only the change as asked for, the interface and that plan. DR24 is a fault of release 1.0 that the testbench of
+release 1.1 found. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -199,3 +200,14 @@ Testbench runs are named by their ``+test=`` argument.
      - The clock and scan enable come from the nearest flop of the core units on a leaf reached from the core_clk
        mux through buffers only, apart from the chain neighbour. The ECO's log lists each new register's clock net.
      - Sign-off crossings and clocks on the ECO's layout, and the ECO's log
+   * - DR24
+     - The interface said that after a core reset the lanes drive 0x80 and 0 for the length of the pipeline. A
+       synchronized reset of one or two cycles while ENABLE is 1 clears the launch flops and the coarse delay, but
+       the samples already in the coarse-code units and the FIR stages, which have no reset, still leave on the lanes
+       after it ends. Release 1.0 does the same. Its ``reset_short`` run has ENABLE at 0, and its ``resets`` run
+       holds the reset long enough, so neither saw it.
+     - low
+     - None in release 1.1, which changes nothing but SAT. The interface now states the behaviour (section
+       Resets). A reset that clears the datapath's stages, or a rule on the pin's low time, needs a later change.
+     - ECO testbench, ``+test=resets``: one- and two-cycle core resets while every lane saturates, with the lane
+       comparison left out for 16 cycles after them, as its README says

@@ -342,7 +342,10 @@ their contents.
      - Outcome
    * - core_rst_n low, alone
      - Samples and observation words are ignored. The coarse lanes drive 0x80 and the fine lanes 0 within two
-       core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends. Every AHB access
+       core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
+       has lasted long enough to fill the pipeline with zero samples. A synchronized reset of only one or two
+       cycles does not: the samples that were already in the pipeline can still leave on the lanes after it ends,
+       as in release 1.0 (*DCAL design review*, DR24). Every AHB access
        gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
        when the reset came does not set it.
    * - core_rst_n falls while an AHB access is in the bridge
