@@ -127,7 +127,7 @@ ECO1_MUTATE = python3 scripts/eco1_mutants.py --design $(ECO1_DESIGN) --source $
 
 eco1-mutants: $(ECO1_SRC)/patched
 	$(MAKE) --no-print-directory $(SIM_CELLS)
-	$(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants.txt $(ECO1_MUTANTS)
+	$(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants.txt --equivalent tests/cases/eco1_mutants_equivalent.txt $(ECO1_MUTANTS)
 
 eco1-mutants-test: $(ECO1_SRC)/patched
 	$(MAKE) --no-print-directory $(SIM_CELLS)

@@ -68,11 +68,19 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=3, help="mutants built side by side")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--equivalent", help="file of mutants that no port can show, a line 'NAME: reason' each")
     parser.add_argument("mutants", nargs="+", help="patches against the patched sources")
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
+    equivalent = {}
+    if args.equivalent:
+        with open(args.equivalent) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, _, reason = line.partition(":")
+                    equivalent[name.strip()] = reason.strip()
     os.makedirs(args.work, exist_ok=True)
     names = [os.path.splitext(os.path.basename(patch))[0] for patch in args.mutants]
 
@@ -92,14 +100,20 @@ def main():
             if problem:
                 line = f"FAIL {name}: {problem}"
                 failures += 1
+            elif caught and name in equivalent:
+                line = f"FAIL {name} is listed as equivalent but {caught}"
+                failures += 1
             elif caught:
                 line = f"caught {name}: {caught}"
+            elif name in equivalent:
+                line = f"survives {name}, listed as equivalent: {equivalent[name]}"
             else:
                 line = f"FAIL {name} survives every run"
                 failures += 1
             report.write(line + "\n")
             print(line)
-        summary = f"{len(results) - failures} of {len(results)} mutants caught"
+        listed = sum(1 for name, caught, problem in results if name in equivalent and not caught and not problem)
+        summary = f"{len(results) - failures - listed} of {len(results)} mutants caught, {listed} listed as equivalent"
         report.write(("PASS " if failures == 0 else "FAIL ") + summary + "\n")
         print(summary)
     return 1 if failures else 0
