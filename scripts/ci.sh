@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: function, placement, equivalence, early sign-off
+# Checks of every landing: function of release 1.0 and of ECO 1, placement, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,6 +32,9 @@ for tool in signoff make python3 verilator openroad; do
 done
 
 step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,bench,coverage,mutants --out "$out/function"
+step eco1-src make eco1-src
+step eco1-function signoff run signoff/dcal_eco1.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+    --out "$out/eco1_function"
 step reset make reset-sim
 step place make NUM_CORES="$threads" ci-place
 step equivalence make NUM_CORES="$threads" equivalence
