@@ -19,3 +19,23 @@ dcal,setup_slack_ns,0.000731
 dcal,synth_cells,43920
 dcal,timed_endpoints,23120
 dcal,wire_length_um,297012
+dcal_eco1,bench_cycles,4096
+dcal_eco1,bench_latency_cycles,10
+dcal_eco1,bench_samples_per_cycle,4
+dcal_eco1,bench_stream_end_ns,19474
+dcal_eco1,bench_stream_start_ns,10404
+dcal_eco1,cell_area_um2,7202.46
+dcal_eco1,core_area_um2,20123.9
+dcal_eco1,die_area_um2,21427.5
+dcal_eco1,excepted_endpoints,738
+dcal_eco1,exceptions,19
+dcal_eco1,hold_slack_ns,0.003728
+dcal_eco1,latency_spread_cycles,0
+dcal_eco1,max_delays_ns,1
+dcal_eco1,multicycles,-1
+dcal_eco1,period_ns,1
+dcal_eco1,power_mw,67.2728
+dcal_eco1,setup_slack_ns,0.000731
+dcal_eco1,synth_cells,44126
+dcal_eco1,timed_endpoints,23152
+dcal_eco1,wire_length_um,298587
