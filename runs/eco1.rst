@@ -115,3 +115,22 @@ in both simulators with the new flops in, at 353 and 354 flops per chain. Power 
 
 Not run on X1 to X3: the function group (bench, gate simulation, coverage, mutants), which waited for the ECO's
 testbench, and the record check.
+
+X4: whole sign-off of the ECO
+-----------------------------
+
+Once the ECO's testbench had landed, the sign-off command ran whole on X3's layout with ``--record``
+(``signoff run signoff/dcal_eco1.toml --record``, 8 threads, 14 minutes). It ended::
+
+    SIGNOFF PASS dcal_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen goals held (58 cells added, 119 nets rerouted, nothing moved, removed or resized), the bench gave latency
+10 in every run and 4.0 samples per cycle, and the figures went into ``runs/signoff.csv``. The mutation check passed
+its bars with two survivors. One is mutant 104 of release 1.0, in the bridge, listed as equivalent since then. The
+other, mutant 28, inverts a bit of the constant that other addresses of register index 9 read in the cycle of their
+access (``reg_hit ? {28'd0, sat} : 32'd0``). Like ``read_without_hit`` of our own list, it changes only the response
+register on refused accesses and on table and capture reads, and no port shows it: the front end takes the response
+data only with OKAY, and a table or capture read overwrites it before its response. The equivalence check of
+``read_without_hit``'s netlist against the patched RTL found no run in which the two part but could not prove it
+either (exit 2, after 8 minutes), so the claim rests on that reading of the front end. Both stay in the draw and the
+list, as equivalent.

@@ -51,8 +51,9 @@ def judge(name, args, design):
                 code = result.returncode
             except subprocess.TimeoutExpired:
                 return f"{plusargs} hangs"
+        # The simulator's own report lines, which start with "- ", follow the bench's last line
         with open(log_path) as log:
-            lines = [line.strip() for line in log if line.strip()]
+            lines = [line.strip() for line in log if line.strip() and not line.startswith("- ")]
         if code != 0 or not lines or lines[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
             return f"{plusargs} fails"
     return None
