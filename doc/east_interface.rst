@@ -57,8 +57,9 @@ the core_clk tree that data and dac_ck share. Arrivals count from the core_clk p
 edge at a 50% duty cycle sees data settled for 500 ps less the offset before that edge, and held for 500 ps plus the
 offset after it, before core_clk's duty-cycle error and what the package and board add between DCAL and the DAC.
 
-The figures below come from the routed, extracted database of release 1.0 (run REL1 of the run records, built from
-commit 2264979), made by ``make east-sheet`` from that run's clock reports and sign-off timing.
+The figures below come from the routed, extracted database of release 1.1 (run REL2 of the run records, built from
+commit c2691f7), made by ``make east-sheet`` from that run's clock reports and sign-off timing of the ECO 1 layout.
+Release 1.0 (run REL1) gave the same figures, apart from the dac_ck fall of lanes C1 and F1 at SS, 0.1 ps earlier.
 
 .. include:: east_figures.rst
 

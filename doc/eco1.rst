@@ -314,3 +314,13 @@ Tests and runs
      - ``make scan-sim`` on the ECO's layout
    * - Lanes and clocks unchanged
      - clock report and lane paths on the ECO's layout against release 1.0
+
+Outcome
+-------
+
+The ECO ran as planned, apart from two faults that sign-off found in the first routed runs and that were mended: new
+nets named like cells, and register names without the database's escapes. Sign-off's equivalence checks also showed
+that the RTL patch first read the flags for every address of register index 9, which the gate-level change did not,
+and the patch now reads them only at 0x0024. The layout ECO added the 58 planned cells and no hold buffer, moved
+nothing, and rerouted 119 nets (105 of its own and 14 neighbours). The runs are recorded in the run records
+(runs X1 to X4 and the release run of 1.1).

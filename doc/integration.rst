@@ -8,8 +8,9 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 *DCAL specification*.
 
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
-and figures equal those of run F5) and say so. Every other figure here is a target or an estimate, and is marked as
-such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
+and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
+from the release run of 1.1 (run REL2). Section Release 1.1 says how little 1.1 moves the others.
+Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
 
 Pins
@@ -301,7 +302,7 @@ Release 1.1 is release 1.0 with ECO 1, the saturation flags (*DCAL ECO 1 plan*).
   obstruction shapes on the routing layers follow the block's internal wiring, and about 1,100 of some 15,600 of
   them moved where the ECO routed its nets, so the chip's router must take the 1.1 LEF.
 - The GDS, the netlist, both SPEF files, the four timing models and the four block constraint files are written
-  again from the ECO's routed database, and every one of them differs from 1.0. Eight more sinks on three leaves of
+  again from the ECO's routed database (``make eco1-views``), and every one of them differs from 1.0. Eight more sinks on three leaves of
   the core_clk tree move the clock arrivals by about 0.1 ps, and most port figures of the models by at most 0.3 ps.
   The worst scan_out hold at SS moves from +50.0 to +42.4 ps although no delay on its path changed: the scan port
   budgets count from the register whose scan_clk arrival lies nearest the mean, the new sinks moved that mean by
@@ -312,9 +313,11 @@ Release 1.1 is release 1.0 with ECO 1, the saturation flags (*DCAL ECO 1 plan*).
   must load the 1.1 chain order (``dcal_scan_chains.txt``).
 
 Hold at FF leaves a margin for flat timing at the chip, which can read a block's inside hold a few picoseconds worse
-than the block alone does. In run X3 the smallest hold slack at FF inside the block is +8.5 ps, on a scan link in the
-middle band, and +12.2 ps on a functional input (a table macro's write data). At the ports it is +14.7 ps (lane F0)
-at FF, and the block's worst is +3.7 ps at SS, on the lane ports.
+than the block alone does. In run REL2 the smallest hold slack at FF between two of the block's own registers is
++8.5 ps, on a scan link in the middle band (``u_coarse1.pending`` behind ``u_coarse2.pending``), and +12.2 ps on a
+functional input (a table macro's write data from the bridge). At the lane ports it is +14.7 ps at FF (f0_data[14]),
+and the block's worst is +3.7 ps at SS, on the lane ports. A chip that reads 4 to 6 ps worse inside the block keeps
+positive hold at FF, but the lane ports at SS have less than that to give.
 
 Hand-off views
 --------------
