@@ -133,3 +133,8 @@ eco1-mutants-test: $(ECO1_SRC)/patched
 	$(MAKE) --no-print-directory $(SIM_CELLS)
 	! $(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants_test.txt tests/cases/eco1_mutant_none.patch
 	grep -q "^FAIL eco1_mutant_none survives every run" $(ECO1_BUILD)/mutants_test.txt
+
+# make views builds the hand-off views of release 1.1 beside those of 1.0
+ifeq ($(BUILD),build/dcal)
+views: eco1-views
+endif
