@@ -165,7 +165,8 @@ Testbench runs are named by their ``+test=`` argument.
      - No change: ``rsp_rdata`` and ``rsp_error`` have no reset in the register file. They hold the last response,
        and the bridge ends an access that meets a core reset with ERROR. The edited netlist and the patched RTL
        agree in that cycle too.
-     - eqcheck and sign-off equiv and rtl on the ECO's netlist against the patched RTL
+     - The equivalence proof (``make eco1-equivalence``) and sign-off equiv and rtl on the ECO's netlist against the
+       patched RTL
    * - DR20
      - The reset value of the coarse delay is 38, so ``D mod 4 = 2``, where ``(p + D) mod 4`` and ``(p - D) mod 4`` are
        equal. A lane select turned the wrong way passes every test at 36, 38, 40 and 44, and the proofs then prove

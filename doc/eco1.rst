@@ -305,7 +305,8 @@ Tests and runs
        them the lane select turned the other way, each limit moved by one, and a clear by a write to another
        register
    * - Gate-level change equal to the patched RTL
-     - eqcheck on the ECO's netlist, and sign-off equiv and rtl with the patched RTL's synthesis as reference
+     - ``make eco1-equivalence`` on the ECO's netlist, and sign-off equiv and rtl with the patched RTL's synthesis as
+       reference
    * - No cell moved, removed or resized; pins, outline and clock tree kept
      - sign-off frozen against the 1.0 routed database, and the ECO's log
    * - Timing, electrical, DRC, LVS, IR at both corners and in both modes

@@ -34,8 +34,8 @@ Placement, grid, macros, routing, LVS, DRC, slack, clocks and frozen passed, but
   escaped identifier with its brackets escaped, and the script had created ``u_regs.sat[0]`` to ``[3]`` without the
   escapes, so the DEF wrote them as bus bits and the netlist and the parasitics no longer matched. The 17 nets were
   those that reach the four registers. The script now creates them with the escapes.
-- ``equiv`` and ``rtl`` found ``u_regs.rsp_rdata[0]`` to ``[3]`` differing from the patched RTL, and eqcheck could not
-  prove the netlist (exit 2, no relation between the registers found). The patch's read multiplexer selects by
+- ``equiv`` and ``rtl`` found ``u_regs.rsp_rdata[0]`` to ``[3]`` differing from the patched RTL, and our equivalence
+  check gave no answer (exit 2, no relation between the registers found). The patch's read multiplexer selects by
   bits 5:2 of the address alone, as the other registers do, so every address with index 9 (0x1024 or 0x5024, say)
   put the flags into the response register in the cycle of the access, while the gate-level change does that only
   for 0x0024. In release 1.0 those addresses put 0 there. The RTL patch now reads the flags only when ``reg_hit`` is
@@ -47,7 +47,8 @@ X3: signed off in part
 X3 has the same layout as X2 apart from the four names, and the changed RTL changes only the reference netlist. The
 sign-off command passed every check it ran (equiv, rtl, frozen, parasitics, slack, electrical, power, ir, and in X2
 placement, routing, grid, macros, structure, crossings, sdc, constrained, exceptions, clocks, corners, LVS and DRC on
-the same layout), and eqcheck proved the routed netlist equal to the patched RTL (exit 0).
+the same layout), and the equivalence proof (``make eco1-equivalence``) showed the routed netlist equal to the
+patched RTL (exit 0).
 
 .. list-table:: Frozen figures against the targets
    :header-rows: 1

@@ -90,7 +90,7 @@ Our own checks
 On both layouts: the clock report and the lane path report passed at SS and FF, Vt and utilization passed (1.3% SLVT,
 52.3%), the scan shift simulation passed on all 16 chains in both simulators (353 and 354 flops on the ECO's
 chains), and the four-state reset check passed (on the patched RTL for the ECO). The unit report was written for
-both. On ECO 1: eqcheck proved the routed netlist equal to the patched RTL (exit 0), and ``make eco1-mutants``
+both. On ECO 1: the equivalence proof showed the routed netlist equal to the patched RTL (exit 0), and ``make eco1-mutants``
 caught 19 of its 20 mutants in the ECO's testbench, with ``read_without_hit`` listed as equivalent. The bad-input
 tests of release 1.0 ran as before, and ``make eco1-mutants-test`` failed on a mutant that changes only a comment,
 as it must.
