@@ -322,7 +322,8 @@ positive hold at FF, but the lane ports at SS have less than that to give.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/dcal/views``. They read with nothing outside
+``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0 and into
+``build/dcal_eco1/views`` for release 1.1. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::
