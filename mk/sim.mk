@@ -1,1 +1,0 @@
-include tools/sim.mk
