@@ -3,7 +3,12 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core and lane clock period in ps is the configuration's (DCAL_CORE_PERIOD_PS), 1000 where it sets none.
+set core_period 1000
+if {[info exists ::env(DCAL_CORE_PERIOD_PS)]} {
+    set core_period $::env(DCAL_CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 
 # Forwarded lane clocks
@@ -73,7 +78,7 @@ set_multicycle_path -hold -1 -to $lane_data
 # Core reset
 # core_rst_n is asynchronous and enters only the two-flop reset synchronizer. Its wire is held to one core_clk
 # period so that the release is taken on the second or third edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold means nothing at an asynchronous pin.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -81,9 +86,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 # hclk and core_clk are asynchronous. Every path between them ends in a synchronizer or carries fields that the
 # bridge's four-phase handshake holds steady until the other side has taken them. Setup is bounded to one core_clk
 # period, which keeps the skew across a bus below the synchronizer delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The same bound in the other direction, for the bridge's acknowledge and read data.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Likewise from core_clk to hclk.
@@ -100,7 +105,7 @@ set_output_delay {*}$core 0 $scan_outputs
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
     # scan_in feeds only the scan inputs of the chains, which scan_en keeps unselected here. A chain may start on an
     # hclk flop, so the path from a port timed on core_clk is a crossing and keeps a bound of one period.
-    set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
     # Hold means nothing on an input that func never reads.
     set_false_path -hold -from $scan_inputs
     # scan_out is read only by the tester during shift.
