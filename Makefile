@@ -16,6 +16,16 @@ SDC      = $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC = constraints/dcal_func.sdc
 SHIFT_SDC = constraints/dcal_shift.sdc
 CONFIG   = flow/config.mk
+CONFIG_FILES = $(sort $(CONFIG) flow/config.mk)
+
+# The functional period of core_clk and the lane clocks in ps, for a
+# configuration that sets one; the constraints take 1000 otherwise
+ifdef DCAL_CORE_PERIOD_PS
+export DCAL_CORE_PERIOD_PS
+endif
+
+# Sources of a configuration other than design.json's
+SYNTH_SOURCES ?=
 
 STAMPS   = $(BUILD)/stamps
 SYNTH    = $(BUILD)/synth
@@ -49,7 +59,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco1-views
+all: views eco1-views dcal_1100-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -63,17 +73,17 @@ endef
 # Synthesis
 synth: $(NETLIST)
 
-$(eval $(call stamp,synth,$(RTL) design.json $(SDC) $(SYNTH_SCRIPTS),,$(call SYNTH_COMMAND,DIR)))
+$(eval $(call stamp,synth,$(RTL) design.json $(SDC) $(SYNTH_SCRIPTS),,$(call SYNTH_COMMAND,DIR)$(if $(DCAL_CORE_PERIOD_PS), $(DCAL_CORE_PERIOD_PS))))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
-	$(call SYNTH_COMMAND,$(SYNTH)) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	$(call SYNTH_COMMAND,$(SYNTH)) $(SYNTH_SOURCES) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 
 # Floorplan: netlist into the database, outline, macros, pins, scan flops,
 # taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(CONFIG) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(CONFIG_FILES) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST),$(DONT_USE_CELLS)))
 
@@ -89,12 +99,12 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # and legalization, then our checks and a DEF for the early sign-off
 place: $(PLACED)/checked
 
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SDC) $(CONFIG) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_post.tcl,$(RESULTS)/2_floorplan.odb,$(DONT_USE_CELLS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SDC) $(CONFIG_FILES) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_post.tcl,$(RESULTS)/2_floorplan.odb,$(DONT_USE_CELLS)))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 
-$(eval $(call stamp,place_checks,$(RESULTS)/3_place.odb $(SDC) $(CONFIG) scripts/check_place.tcl scripts/write_def.tcl scripts/check_floorplan.py,$(RESULTS)/3_place.odb))
+$(eval $(call stamp,place_checks,$(RESULTS)/3_place.odb $(SDC) $(CONFIG_FILES) scripts/check_place.tcl scripts/write_def.tcl scripts/check_floorplan.py,$(RESULTS)/3_place.odb))
 
 $(PLACED)/checked: $(STAMPS)/place_checks.sha
 	@mkdir -p $(PLACED)
@@ -112,15 +122,21 @@ ci-place: place checks-test
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout: release 1.0 and ECO 1, each from
-# layout to GDS and views, the sign-off command, then our own checks of each
-# routed design and their bad-input tests
-signoff: views eco1-views
+# Whole sign-off from a clean checkout: release 1.0, ECO 1 and the 1100
+# grade, each from layout to GDS and views, the sign-off command, then our
+# own checks of each routed design and their bad-input tests. The grade's
+# checks all run even where its sign-off is open or fails, and the target
+# fails at the end if any of them did.
+signoff: views eco1-views dcal_1100-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test
+	status=0; \
+	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k dcal_1100-reports dcal_1100-equivalence || status=1; \
+	exit $$status
 
 # The same with the release bars of the sign-off command, under which
 # nothing may be open
@@ -132,12 +148,12 @@ early: place
 
 # Placed netlist against the RTL
 equivalence: place
-	$(call EQUIVALENCE_COMMAND,$(PLACED)/$(TOP).v,$(SYNTH)/stages,$(BUILD)/equivalence)
+	$(call EQUIVALENCE_COMMAND,$(PLACED)/$(TOP).v,$(SYNTH)/stages,$(BUILD)/equivalence) $(SYNTH_SOURCES)
 
 # Clock tree
 cts: $(RESULTS)/4_cts.odb
 
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(CONFIG) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl,$(PLACED)/checked))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(CONFIG_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl,$(PLACED)/checked))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -145,7 +161,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SDC) $(CONFIG) flow/modes.tcl,$(RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SDC) $(CONFIG_FILES) flow/modes.tcl,$(RESULTS)/4_cts.odb))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-route
@@ -155,7 +171,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # the final stage reads the ECO's through 5_route.odb.
 eco: $(RESULTS)/5_4_eco.odb
 
-$(eval $(call stamp,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/modes.tcl flow/eco.tcl,$(RESULTS)/5_route.odb,$(DONT_USE_CELLS)))
+$(eval $(call stamp,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG_FILES) flow/modes.tcl flow/eco.tcl,$(RESULTS)/5_route.odb,$(DONT_USE_CELLS)))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha
 	rm -f $@
@@ -167,7 +183,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha
 final: $(FINAL)/$(TOP).gds
 gds: final
 
-$(eval $(call stamp,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG) flow/final_pre.tcl,$(RESULTS)/5_4_eco.odb))
+$(eval $(call stamp,final,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(SDC) $(CONFIG_FILES) flow/final_pre.tcl,$(RESULTS)/5_4_eco.odb))
 
 $(FINAL)/$(TOP).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -211,5 +227,7 @@ clean:
 
 FORCE:
 
-# Checks and reports of the routed design, one fragment for each area
+# Checks and reports of the routed design, one fragment for each area, with
+# the simulation settings first, since their cell models are prerequisites
+include tools/sim.mk
 include $(sort $(wildcard mk/*.mk))

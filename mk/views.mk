@@ -23,7 +23,7 @@ $(VIEWS)/$(TOP)_scan_chains.txt: $(VIEWS)/$(TOP).lef scripts/scan_chains.py
 # block constraints for each mode at each corner. Every mode and corner has a
 # session of its own. The functional session of a corner writes the corner's SPEF,
 # which the shift session and the block constraints then read.
-$(eval $(call stamp,views,$(FINAL)/$(TOP).odb $(SDC) $(CONFIG) flow/views.tcl flow/block_sdc.tcl,$(FINAL)/$(TOP).gds))
+$(eval $(call stamp,views,$(FINAL)/$(TOP).odb $(SDC) $(CONFIG_FILES) flow/views.tcl flow/block_sdc.tcl,$(FINAL)/$(TOP).gds))
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
 	rm -f $(VIEWS)/$(TOP).* $(VIEWS)/$(TOP)_*

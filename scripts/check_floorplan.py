@@ -32,6 +32,10 @@ EDGES = [
 def read_config(path):
     values = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            values.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)

@@ -1,0 +1,56 @@
+# Speed grade 1100: release 1.1's function laid out afresh at 1.1 GHz
+#
+# The grade builds from the patched copy of the sources that ECO 1 makes,
+# with the released flow in a folder of its own. The one difference in the
+# constraints is the functional period, which DCAL_CORE_PERIOD_PS carries to
+# synthesis, layout, views and our reports.
+
+.PHONY: dcal_1100 dcal_1100-synth dcal_1100-place dcal_1100-views dcal_1100-reports dcal_1100-equivalence \
+	dcal_1100-equivalence-placed dcal_1100-early dcal_1100-bumps
+
+GRADE_BUILD     = build/dcal_1100
+GRADE_PERIOD_PS = 909
+GRADE_DESIGN    = eco/dcal_1100.json
+GRADE_RTL       = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_DIR=build/signoff/$(TOP)_1100 \
+	DCAL_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) CONFIG=flow/config_1100.mk RTL="$(GRADE_RTL)" \
+	SYNTH_SOURCES="$(GRADE_RTL)" POWER_SETTINGS=signoff/$(TOP)_1100_power.toml
+
+dcal_1100: eco1-src
+	$(GRADE_MAKE) final
+
+dcal_1100-synth: eco1-src
+	$(GRADE_MAKE) synth
+
+dcal_1100-place: eco1-src
+	$(GRADE_MAKE) place
+
+dcal_1100-views: dcal_1100
+	$(GRADE_MAKE) views
+
+# Our own checks of the grade's layout
+dcal_1100-reports: dcal_1100
+	$(GRADE_MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
+
+# Routed and placed netlists against the patched RTL
+dcal_1100-equivalence: dcal_1100
+	$(call EQUIVALENCE_COMMAND,$(GRADE_BUILD)/final/$(TOP).v,$(GRADE_BUILD)/synth/stages,$(GRADE_BUILD)/equivalence) \
+		$(GRADE_RTL)
+
+dcal_1100-equivalence-placed: dcal_1100-place
+	$(GRADE_MAKE) equivalence
+
+# Early sign-off of the grade's constraints on its placed design
+dcal_1100-early: dcal_1100-place
+	signoff run signoff/$(TOP)_1100.toml --early $(GRADE_BUILD)/place/$(TOP).def
+
+# make views builds the hand-off views of the grade beside those of 1.0 and 1.1
+ifeq ($(BUILD),build/dcal)
+views: dcal_1100-views
+endif
+
+# Bump feed points of the grade's grid, committed with their generator
+
+dcal_1100-bumps: dcal_1100
+	$(GRADE_MAKE) bumps
