@@ -54,3 +54,19 @@ endif
 
 dcal_1100-bumps: dcal_1100
 	$(GRADE_MAKE) bumps
+
+# The grade's LEF must carry release 1.0's size and pins, so that it drops
+# into the same slot of the chip
+.PHONY: dcal_1100-lef-pins dcal_1100-lef-pins-test
+
+dcal_1100-lef-pins: dcal_1100-views
+	python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(GRADE_BUILD)/views/$(TOP).lef \
+		--report $(GRADE_BUILD)/views/lef_pins.txt
+
+# The comparison must refuse a view in which one pin's shape has changed
+dcal_1100-lef-pins-test: dcal_1100-views
+	sed '0,/^        RECT  \([0-9.]*\) \([0-9.]*\) /s//        RECT  \1 1.000 /' $(GRADE_BUILD)/views/$(TOP).lef \
+		> $(GRADE_BUILD)/views/moved_pin.lef
+	! python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(GRADE_BUILD)/views/moved_pin.lef \
+		--report $(GRADE_BUILD)/views/moved_pin.txt
+	grep -q "^FAIL pin .* differs" $(GRADE_BUILD)/views/moved_pin.txt
