@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: function of release 1.0 and of ECO 1, placement, equivalence, early sign-off
+# Checks of every landing: function of release 1.0, ECO 1 and the 1100 grade, placement, equivalence, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,10 +35,14 @@ step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,ben
 step eco1-src make eco1-src
 step eco1-function signoff run signoff/dcal_eco1.toml -j "$threads" --only lock,design,bench,coverage,mutants \
     --out "$out/eco1_function"
+step grade-function signoff run signoff/dcal_1100.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
 step reset make reset-sim
 step place make NUM_CORES="$threads" ci-place
 step equivalence make NUM_CORES="$threads" equivalence
 step early signoff run signoff/dcal.toml -j "$threads" --early build/dcal/place/dcal.def --out "$out/early"
+step grade-synth make NUM_CORES="$threads" dcal_1100-synth
+step grade-early signoff run signoff/dcal_1100.toml -j "$threads" --early build/dcal_1100/synth/dcal.v \
+    --out "$out/grade_early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
