@@ -70,3 +70,8 @@ dcal_1100-lef-pins-test: dcal_1100-views
 	! python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(GRADE_BUILD)/views/moved_pin.lef \
 		--report $(GRADE_BUILD)/views/moved_pin.txt
 	grep -q "^FAIL pin .* differs" $(GRADE_BUILD)/views/moved_pin.txt
+
+# Figures of the grade's lanes for the east interface data sheet
+.PHONY: dcal_1100-east-sheet
+dcal_1100-east-sheet:
+	$(GRADE_MAKE) east-sheet EAST_FIGURES=doc/east_figures_1100.rst

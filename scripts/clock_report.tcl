@@ -121,7 +121,14 @@ if {[catch {
       error "dac_ck of lane $lane falls [format %.1f $latency] ps after its edge"
     }
     dict set clock_latencies $lane $latency
-    say [format "Lane %s, %s falls at %.1f ps" $lane $clock_port $latency]
+    # The DAC samples on the rising edge, which comes from the falling edge of core_clk half a period later. The
+    # tree and the lane cells can pass the two edges with different delays, which moves that edge off the middle.
+    set rise_latency [expr {[number [get_property [get_ports $clock_port] arrival_max_rise]] - $period / 2.0}]
+    if {$rise_latency <= 0 || $rise_latency >= $period} {
+      error "dac_ck of lane $lane rises [format %.1f $rise_latency] ps after its edge"
+    }
+    say [format "Lane %s, %s falls at %.1f ps and rises at %.1f ps after the half period" $lane $clock_port \
+      $latency $rise_latency]
     say [format "  %-14s %9s %9s %9s %9s %9s %9s  %s" port "rise" "fall" "offset r" "offset f" "setup" "hold" result]
     set ports [lsort -dictionary [lmap port [get_ports $bus*] { get_full_name $port }]]
     set lowest 1e9

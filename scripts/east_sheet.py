@@ -8,6 +8,7 @@ import sys
 LANES = [("C0", "c0_data"), ("C1", "c1_data"), ("F0", "f0_data"), ("F1", "f1_data")]
 ROW = re.compile(r"^(C0|C1|F0|F1)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+")
 SPREAD = re.compile(r"^Lane clocks: spread (-?[\d.]+) ps")
+EDGES = re.compile(r"^Lane (C0|C1|F0|F1), dac_ck\[\d\] falls at (-?[\d.]+) ps and rises at (-?[\d.]+) ps")
 
 
 def fail(text):
@@ -17,6 +18,7 @@ def fail(text):
 
 def clock_report(path):
     lanes = {}
+    edges = {}
     spread = None
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -29,9 +31,12 @@ def clock_report(path):
         found = SPREAD.match(line)
         if found:
             spread = float(found.group(1))
-    if len(lanes) != 4 or spread is None:
-        fail(f"{path} lacks the lane table or the spread")
-    return lanes, spread
+        found = EDGES.match(line)
+        if found:
+            edges[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    if len(lanes) != 4 or len(edges) != 4 or spread is None:
+        fail(f"{path} lacks the lane table, a lane's dac_ck edges or the spread")
+    return lanes, spread, edges
 
 
 def port_slacks(path):
@@ -58,6 +63,7 @@ def main():
     parser.add_argument("--clocks-ff", required=True)
     parser.add_argument("--timing-ss", required=True, help="sign-off timing table of func at SS (sta.tsv)")
     parser.add_argument("--timing-ff", required=True)
+    parser.add_argument("--period-ps", type=float, required=True, help="period of core_clk and the lane clocks")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -87,8 +93,8 @@ def main():
     ]
     lines += ["     - SS", "     - FF"] * 4
     for lane, _ in LANES:
-        ss_lanes, _, ss_slack = corners["SS"]
-        ff_lanes, _, ff_slack = corners["FF"]
+        ss_lanes, _, _, ss_slack = corners["SS"]
+        ff_lanes, _, _, ff_slack = corners["FF"]
         lines.append(f"   * - {lane}")
         lines.append(f"     - {ss_lanes[lane][0]:.1f}")
         lines.append(f"     - {ff_lanes[lane][0]:.1f}")
@@ -99,20 +105,24 @@ def main():
             lines.append(f"     - {ff_slack[(lane, kind)]:+.1f}")
     lines.append("")
 
-    # The DAC samples on the rising dac_ck edge, half a period after the falling edge that the offsets count from.
-    # A data edge at offset o leaves 500 - o ps before that edge and 500 + o ps after it, at a 50% duty cycle.
+    # The DAC samples on the rising dac_ck edge, half a period after the falling edge that the offsets count from,
+    # moved by the difference between the two edges' delays. A data edge at offset o of a lane whose rising edge
+    # comes d ps late leaves half - o + d ps before that edge and half + o - d ps after it, for a core_clk with a
+    # 50% duty cycle.
+    half = args.period_ps / 2.0
     eye = []
     for corner in ("SS", "FF"):
-        lanes, spread, _ = corners[corner]
-        low = min(value[1] for value in lanes.values())
-        high = max(value[2] for value in lanes.values())
-        eye.append((corner, spread, 500.0 - high, 500.0 + low))
+        lanes, spread, edges, _ = corners[corner]
+        settled = min(half - lanes[lane][2] + edges[lane][1] - edges[lane][0] for lane in lanes)
+        held = min(half + lanes[lane][1] - edges[lane][1] + edges[lane][0] for lane in lanes)
+        high = min(half + edges[lane][0] - edges[lane][1] for lane in lanes)
+        eye.append((corner, spread, settled, held, high))
     lines += [
         ".. list-table:: Lane clocks and the eye at the pins",
         "   :header-rows: 1",
         "   :widths: 52 24 24",
         "",
-        "   * - Figure",
+        "   * - Figure, at " + f"{args.period_ps:g} ps",
         "     - SS",
         "     - FF",
         "   * - Spread of the four dac_ck falling edges (ps)",
@@ -124,6 +134,9 @@ def main():
         "   * - Data held after the rising dac_ck edge, least (ps)",
         f"     - {eye[0][3]:.1f}",
         f"     - {eye[1][3]:.1f}",
+        "   * - dac_ck high, shortest (ps)",
+        f"     - {eye[0][4]:.1f}",
+        f"     - {eye[1][4]:.1f}",
     ]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
