@@ -6,7 +6,9 @@ floorplan, timing budgets across boundaries and corners, the clock and power pla
 faults that could be shown with a failing case are listed. DR1 to DR12 come from that review and DR13 to DR17 from a
 second reading of the plan. DR18 to DR23 come from the review of the ECO 1 plan (*DCAL ECO 1 plan*), which was given
 only the change as asked for, the interface and that plan. DR24 is a fault of release 1.0 that the testbench of
-release 1.1 found. The design now handles all of them. Entry into and exit from scan shift (forwarded clocks
+release 1.1 found. DR25 to DR30 come from the review of the speed grade 1100 plan (*DCAL speed grade 1100 plan*),
+which was given only the requirements, the interface and that plan. The design or its documents now handle each of
+them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -212,3 +214,56 @@ Testbench runs are named by their ``+test=`` argument.
        Resets). A reset that clears the datapath's stages, or a rule on the pin's low time, needs a later change.
      - ECO testbench, ``+test=resets``: one- and two-cycle core resets while every lane saturates, with the lane
        comparison left out for 16 cycles after them, as its README says
+   * - DR25
+     - The capture and register file, the bridge's core side and the transport class came out with as much slack at
+       0.909 ns as at 1.0 ns or more, although the period lost 91 ps. Were any of them still checked against a bound
+       written as 1.0 ns, the register file would hold only +22.8 ps and be the smallest register margin.
+     - medium
+     - No fault once checked. The period of core_clk, the lane clocks and every one-period bound in the functional
+       constraints come from one variable, and the grade's sign-off times every core_clk path against 909 ps
+       (figure ``period_ns`` 0.909). The slack came back because the repair worked on those paths at the shorter
+       period. The plan now says which check bounds each class.
+     - Sign-off slack and sdc of the grade; the plan's class table
+   * - DR26
+     - The plan gave the DAC 454.5 - 35 = 419.5 ps on each side of the rising dac_ck edge, but every lane check is
+       made against the falling edge. The rising edge comes from the falling edge of core_clk and passes the tree
+       and the lane cells with other delays, and 15 ps of difference would leave 404.5 ps.
+     - medium
+     - The clock report now gives each dac_ck's rising edge as well. At SS it comes 12.8 ps (C0, C1) and 6.4 to
+       6.5 ps (F0, F1) after the half period plus the falling edge's latency, and 3.5 to 4.1 ps at FF. The data sheet
+       counts the eye and the shortest high time of dac_ck from the measured edges.
+     - ``make clock-report`` at SS and FF; the east interface data sheet
+   * - DR27
+     - A write of a lane enable must not cut a dac_ck pulse short. The forwarding gate's hold input must settle
+       within half a period, 454.5 ps instead of 500 ps, and the class table had no row for it.
+     - low
+     - No fault. Both are timed with no exception: the lane clock gate's enable against the next rising edge
+       (+601 ps at SS in run G1) and the forwarding gate's hold input by the clock gating check against the half
+       period (+338 ps at placement in G1).
+     - Sign-off slack (gating checks included) of the grade
+   * - DR28
+     - Settings counted in core cycles stand for other times at 1.1 GHz. A loop delay of 6.0 ns outside the block
+       takes CAP_LAG = 6 at 1.0 GHz but 7 at 1.1 GHz, and firmware that keeps the old value pairs every residual
+       with an observation four samples away. CAP_LAG then reaches 231.8 ns and the coarse delay's range is
+       -455 to +1364 ps around its nominal setting.
+     - medium
+     - The integration notes list every setting that counts cycles or samples with its range at 1.1 GHz, and ask
+       firmware to measure CAP_LAG on the grade rather than carry it over.
+     - Integration notes, Release 1.2. No testbench run models a loop delay fixed in ns, because the grade keeps the
+       released testbench
+   * - DR29
+     - A synchronizer flop has one period less clock to output and setup to settle: 804 ps in place of 895 ps. Its
+       mean time between failures falls by exp(91 ps / tau) x 1.1, 23 times for a tau of 30 ps, and the plan gave
+       no figure at either clock.
+     - low
+     - The kit gives no settling constants for its flops, so no failure rate can be computed at either clock. The
+       plan states the settling time at both and that it was not computed. The synchronizers are the released
+       two-flop cells.
+     - Not covered. Sign-off crossings shows that the structure is unchanged
+   * - DR30
+     - The interface named core_clk at 1.0 GHz, and ID reads the same value in releases 1.0, 1.1 and the grade, so
+       firmware that serves both grades has nothing in the block that tells it which time figures apply.
+     - low
+     - The interface names the grade's clock. ID stays as released, because the grade takes release 1.1's RTL
+       unchanged, and the integration notes say that firmware takes the grade from the chip's clock configuration.
+     - Integration notes and interface, Release 1.2. Not covered by a test
