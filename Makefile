@@ -135,7 +135,8 @@ signoff: views eco1-views dcal_1100-views
 	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test
 	status=0; \
 	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k dcal_1100-reports dcal_1100-equivalence dcal_1100-lef-pins dcal_1100-lef-pins-test || status=1; \
+	$(MAKE) -k dcal_1100-reports dcal_1100-equivalence dcal_1100-lef-pins dcal_1100-lef-pins-test \
+		dcal_1100-bench-drift dcal_1100-bench-drift-test || status=1; \
 	exit $$status
 
 # The same with the release bars of the sign-off command, under which
