@@ -130,10 +130,10 @@ Dynamic power scales with the clock and leakage does not. REL2 drew 67.3 mW at T
 which 1.1 mW was leakage, so the grade should draw about 1.1 + 1.1 x 66.2 = 73.9 mW. The macros scale with the rest:
 the assumed figures go from 26.0 to 28.6 mW, and what their Liberty views state for reads and writes from 22.6 to
 24.8 mW. At 0.7 V the current on each rail rises from 96 to about 106 mA. The drop grows with the current on the same
-grid, so REL2's 7.0 mV (1.00%) becomes about 7.7 mV (1.10%), 6.3 mV inside the 14 mV limit. G1 ran no power or IR
-check, and its repair sized up more cells than REL2's (48,645 cells against 48,555), so the logic's share may come out
-slightly above the scaled figure. All of these figures are estimates, because the macro power is assumed and the macros
-have typical-only views.
+grid, so REL2's 7.0 mV (1.00%) becomes about 7.7 mV (1.10%), 6.3 mV inside the 14 mV limit. The whole sign-off of
+G1 then measured 73.3 mW and a drop of 8.2 mV (1.17%). The drop is 0.5 mV above the scaled figure because the grade's
+cells sit elsewhere under the same grid, and it leaves 5.8 mV to the limit. All of these figures are estimates,
+because the macro power is assumed and the macros have typical-only views.
 
 Scan, AHB and west inputs
 -------------------------
@@ -184,11 +184,12 @@ Risks
 - The LMS engine has the smallest register margin (+60.3 ps). Synthesis at 0.909 ns ends at -35.6 ps (TNS -1,050 ps,
   with its worst paths in the LMS accumulators) against -4.9 ps for ECO 1 at 1.0 ns, and the layout depends on the
   post-CTS repair to close it. Another netlist or placement can take much of the margin.
-- Power, IR drop and every path through a macro are estimates. The power and IR figures above are scaled from REL2,
-  not measured on the grade.
+- Power, IR drop and every path through a macro are estimates, measured and scaled alike.
 - The DAC gets 419.5 ps of setup and hold instead of 465 ps, which the chip must check against the DAC's own window.
-- G1's sign-off covered only slack, the electrical checks and clocks. The testbench, equivalence, crossings, power,
-  IR, DRC and LVS are not part of G1.
+- The released testbench stops in seven of its twelve runs at 0.909 ns on assumptions of its own that hold only at
+  1.0 ns (hclk phases that suit a 500 ps half period, an SAT sweep that takes hclk as four core cycles, a reset
+  length in cycles against accesses in hclk cycles). The design was not at fault in any of them, but those runs,
+  coverage and mutants give the grade nothing, and the grade keeps the released testbench, so they stay open.
 
 Implementation
 --------------

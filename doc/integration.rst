@@ -9,7 +9,8 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
-from the release run of 1.1 (run REL2). Section Release 1.1 says how little 1.1 moves the others.
+from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
+Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
 
@@ -319,11 +320,72 @@ functional input (a table macro's write data from the bridge). At the lane ports
 and the block's worst is +3.7 ps at SS, on the lane ports. A chip that reads 4 to 6 ps worse inside the block keeps
 positive hold at FF, but the lane ports at SS have less than that to give.
 
+Release 1.2: speed grade 1100
+-----------------------------
+
+Release 1.2 is the 1100 grade: release 1.1's function with core_clk and the four lane clocks at 1.1 GHz (0.909 ns),
+synthesized and laid out afresh (*DCAL speed grade 1100 plan*). It drops into the slot of releases 1.0 and 1.1, and
+the chip team takes it where a channel runs at 4.4 GS/s. The figures below come from run G1 of the run records.
+
+What changes for the chip:
+
+- core_clk and the lane clocks run at 0.909 ns. The timing models and block constraints of each mode at SS and FF are
+  written from the grade's own routed database (``make dcal_1100-views``, into ``build/dcal_1100/views``) and carry
+  the 909 ps period, with the one-period bounds of the core reset, the hclk and core_clk crossings and scan_in at
+  909 ps too. The chip must use the grade's views with the grade.
+- The DAC gets half a period less the window, 454.5 - 35 = 419.5 ps of setup and of hold at DCAL's pins in place of
+  465 ps. The rising edge of dac_ck comes from the falling edge of core_clk, and it reaches the pins 12.8 ps (C0, C1)
+  and 6.4 ps (F0, F1) later than the falling edge's latency at SS, and about 4 ps later at FF, so the DAC's hold side
+  is that much shorter. The *DCAL east interface data sheet* gives the eye from the measured edges.
+- Power at TT with the testbench's workload is 73.3 mW (20.0 mW of standard cells and 53.3 mW of macros with their
+  assumed 4.4 and 2.75 mW), 104.8 mA on each rail, about 210 mA for both instances. The static drop inside the block
+  is 1.17% (8.2 mV) on the worse rail, with the same bump array. Both are estimates, as in release 1.0.
+- Every setting that counts core_clk cycles or samples stands for 9% less time. The latency is 9 cycles for input
+  lanes 0 and 1 and 10 for lanes 2 and 3, 8.18 and 9.09 ns. CAP_LAG (0 to 255 cycles) reaches 231.8 ns, and the
+  coarse delay's range of 36 to 44 samples is 8.18 to 10.0 ns of sample time. A loop delay outside the block that is
+  fixed in ns needs more cycles of CAP_LAG at 1.1 GHz (6.0 ns takes 6 cycles at 1.0 GHz and 7 at 1.1 GHz), so firmware
+  must measure CAP_LAG on the grade rather than carry it over.
+- ID reads as in release 1.1, so firmware that serves both grades must take the grade from the chip's clock
+  configuration.
+- The scan chains are stitched afresh: 16 chains of 353 or 354 flops, with their own order, lockup latches and
+  inversions. The tester must load the grade's chain order (``dcal_scan_chains.txt`` of the grade's views).
+
+What stays as in release 1.1: the outline (179.28 x 119.52 um), every pin with its edge, layer and shape, and so the
+LEF's size and pins (``make dcal_1100-lef-pins`` compares them with release 1.0's), the macro places, the power grid and
+bump feed, the registers and their behaviour, the latency in cycles, hclk at 250 MHz, scan_clk at 100 MHz, and the
+west and AHB port budgets as absolute figures (450 and 550 ps of input delay, 1.6 ns on hclk). The LEF's obstructions
+follow the grade's own wiring.
+
+Hold at FF, for flat timing at the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Worst hold slack at FF (ps)
+     - Release 1.1 (REL2)
+     - Grade (G1)
+   * - Between two of the block's registers, scan link
+     - +8.5
+     - +8.9 (``u_coef_bank.shadow_tap``)
+   * - Between two of the block's registers, functional
+     - +12.2
+     - +13.4 (``u_coarse0.x_s1`` to ``x_s2``)
+   * - Lane ports
+     - +14.7
+     - +14.1 (f0_data[14])
+   * - West inputs, AHB and observation
+     - +9.2 (haddr[8]), +12.4 (obs_data[27])
+     - +8.9 (hwdata[16]), +9.5 (obs_data[44])
+
+The block's worst hold is +3.1 ps at SS on the lane ports (f0_data[14]), against +3.7 ps in release 1.1, and its worst
+setup is +1.0 ps at FF on the lane ports (f1_data[0]), against +0.7 ps.
+
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0 and into
-``build/dcal_eco1/views`` for release 1.1. They read with nothing outside
+``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
+``build/dcal_eco1/views`` for release 1.1 and into ``build/dcal_1100/views`` for release 1.2. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::

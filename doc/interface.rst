@@ -2,6 +2,9 @@ DCAL interface
 ==============
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
+It holds for release 1.1 and for speed grade 1100 (release 1.2) alike, whose registers and cycle counts are the same.
+Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same
+value in both, so firmware takes the grade from the chip's clock configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -19,7 +22,7 @@ Ports
    * - core_clk
      - in
      -
-     - Datapath clock, 1.0 GHz.
+     - Datapath clock, 1.0 GHz in releases 1.0 and 1.1, and 1.1 GHz in speed grade 1100 (release 1.2).
    * - core_rst_n
      - in
      - async
