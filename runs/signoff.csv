@@ -19,6 +19,26 @@ dcal,setup_slack_ns,0.000731
 dcal,synth_cells,43920
 dcal,timed_endpoints,23120
 dcal,wire_length_um,297012
+dcal_1100,bench_cycles,4096
+dcal_1100,bench_latency_cycles,10
+dcal_1100,bench_samples_per_cycle,4
+dcal_1100,bench_stream_end_ns,18654
+dcal_1100,bench_stream_start_ns,10345
+dcal_1100,cell_area_um2,7192.43
+dcal_1100,core_area_um2,20123.9
+dcal_1100,die_area_um2,21427.5
+dcal_1100,excepted_endpoints,742
+dcal_1100,exceptions,19
+dcal_1100,hold_slack_ns,0.003108
+dcal_1100,latency_spread_cycles,0
+dcal_1100,max_delays_ns,1.909
+dcal_1100,multicycles,-1
+dcal_1100,period_ns,0.909
+dcal_1100,power_mw,73.3453
+dcal_1100,setup_slack_ns,0.000952
+dcal_1100,synth_cells,44468
+dcal_1100,timed_endpoints,23154
+dcal_1100,wire_length_um,305157
 dcal_eco1,bench_cycles,4096
 dcal_eco1,bench_latency_cycles,10
 dcal_eco1,bench_samples_per_cycle,4
