@@ -52,7 +52,6 @@ views: dcal_1100-views
 endif
 
 # Bump feed points of the grade's grid, committed with their generator
-
 dcal_1100-bumps: dcal_1100
 	$(GRADE_MAKE) bumps
 
