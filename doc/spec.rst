@@ -16,7 +16,7 @@ for each phase, and the new set goes live, whole, at a frame boundary.
 
 DCAL is one flat block, ``dcal``, on ASAP7 at 1.0 GHz, with about 50,000 cells and eight SRAM macros. The ASIC carries
 two instances, one per RF channel. Ports, registers, resets and the outcome of requests that meet are specified in the
-document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR23).
+document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR30).
 
 Calibration
 -----------
@@ -1076,3 +1076,14 @@ routes 119 nets again. Its new paths have time to spare at SS, as run X3 measure
      - +53.6
 
 The block's worst setup and hold slacks, at the lane ports, did not move (+0.7 ps and +3.7 ps).
+
+Speed grade 1100
+----------------
+
+Release 1.2 is the same function at 1.1 GHz: core_clk and the four lane clocks at 0.909 ns, for a channel of
+4.4 GS/s. It takes release 1.1's RTL as it is, and is synthesized and laid out afresh on the outline, pins, macro
+places, grid and lane forwarding structure of release 1.0. Every other target stays, the west and AHB port budgets
+as the same absolute figures. The functional constraints take the period from the configuration
+(``DCAL_CORE_PERIOD_PS``), and so do the one-period bounds of the core reset and the crossings. The stage budget
+between regions drops from about 720 to about 632 ps, and the west input budgets from 470 and 370 to 379 and 279 ps.
+*DCAL speed grade 1100 plan* re-budgets each path class and gives what the layout showed.
