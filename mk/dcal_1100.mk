@@ -114,3 +114,8 @@ dcal_1100-bench-drift: $(GRADE_BENCH_DIR)/obj/bench
 dcal_1100-bench-drift-test: $(GRADE_BENCH_DIR)/obj/bench
 	! $(call GRADE_DRIFT_RUN,datapath,0.877,-4)
 	grep -q "is refused" $(GRADE_BENCH_DIR)/datapath_-4.log
+
+# Small picture of the grade's routed layout for the documents, committed
+doc/pictures/$(TOP)_1100_routed.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(GRADE_BUILD)/final/$(TOP).def,$@)
