@@ -230,8 +230,9 @@ Testbench runs are named by their ``+test=`` argument.
        and the lane cells with other delays, and 15 ps of difference would leave 404.5 ps.
      - medium
      - The clock report now gives each dac_ck's rising edge as well. At SS it comes 12.8 ps (C0, C1) and 6.4 to
-       6.5 ps (F0, F1) after the half period plus the falling edge's latency, and 3.5 to 4.1 ps at FF. The data sheet
-       counts the eye and the shortest high time of dac_ck from the measured edges.
+       6.5 ps (F0, F1) after the half period plus the falling edge's latency, and 3.5 to 4.1 ps at FF. Release 1.1
+       has the same, 7.6 to 13.9 ps at SS. The data sheet counts the eye and the shortest high time of dac_ck from
+       the measured edges.
      - ``make clock-report`` at SS and FF; the east interface data sheet
    * - DR27
      - A write of a lane enable must not cut a dac_ck pulse short. The forwarding gate's hold input must settle

@@ -1,7 +1,8 @@
 DCAL east interface data sheet
 ==============================
 
-DCAL drives four source-synchronous DAC lanes from its east edge at 1.0 GHz. Each lane's data leaves its launch flops
+DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0 and 1.1 and at 1.1 GHz
+in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
 on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
 takes the data on the rising edge of dac_ck, half a cycle after it changed.
 
@@ -53,15 +54,69 @@ Timing at the pins
 The offset is a data edge's arrival at its pin less the arrival of the dac_ck falling edge that comes from the same
 core_clk edge, and the specification allows ±35 ps at SS and FF. The slacks are those of the sign-off timing of that
 window, with 5% OCV, 30 ps setup and 8 ps hold uncertainty on every clock, the forwarded ones included, and credit for
-the core_clk tree that data and dac_ck share. Arrivals count from the core_clk pin. A DAC that samples on the rising
-edge at a 50% duty cycle sees data settled for 500 ps less the offset before that edge, and held for 500 ps plus the
-offset after it, before core_clk's duty-cycle error and what the package and board add between DCAL and the DAC.
+the core_clk tree that data and dac_ck share. Arrivals count from the core_clk pin. The rising edge of dac_ck comes
+from the falling edge of core_clk half a period later, and the tree and lane cells pass it with delays of their own,
+so it lies a few picoseconds off the middle. A DAC that samples on that edge sees data settled for half a period less
+the offset, plus that difference, before it, and held for half a period plus the offset, less that difference,
+after it. The tables give both from the measured edges, at a 50% duty cycle of core_clk at its pin, before what the
+package and board add between DCAL and the DAC.
 
-The figures below come from the routed, extracted database of release 1.1 (run REL2 of the run records, built from
-commit c2691f7), made by ``make east-sheet`` from that run's clock reports and sign-off timing of the ECO 1 layout.
-Release 1.0 (run REL1) gave the same figures, apart from the dac_ck fall of lanes C1 and F1 at SS, 0.1 ps earlier.
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the routed, extracted database of release 1.1 in the release run of 1.2 (run REL3 of the
+run records, built from commit 2855169), made by ``make east-sheet`` from that run's clock reports and sign-off timing
+of the ECO 1 layout. The database is that of release 1.1's own release run. Release 1.0 gives the same figures, apart from the dac_ck
+fall of lanes C1 and F1 at SS, 0.1 ps earlier, and a dac_ck high time 0.1 ps shorter.
 
 .. include:: east_figures.rst
+
+Release 1.2, speed grade 1100
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs core_clk and the lanes at 0.909 ns with the same lane cells, so the window and the lane clocks behave
+as before, and the DAC's half period is 454.5 ps. The figures come from the grade's layout in run REL3, made by ``make
+dcal_1100-east-sheet``.
+
+.. include:: east_figures_1100.rst
+
+.. list-table:: The grade beside release 1.1, worst of the four lanes (run REL3)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1, at 1.0 GHz
+     - 1.2, at 1.1 GHz
+   * - Offsets at SS (ps)
+     - -12.3 to -10.0
+     - -13.1 to -10.3
+   * - Offsets at FF (ps)
+     - -6.5 to -3.3
+     - -7.0 to -3.5
+   * - Window margin, setup and hold at SS (ps)
+     - +1.3, +3.7
+     - +1.6, +3.1
+   * - Window margin, setup and hold at FF (ps)
+     - +0.7, +14.7
+     - +1.0, +14.1
+   * - Spread of the dac_ck falling edges, SS and FF (ps)
+     - 8.1, 3.9
+     - 8.9, 4.8
+   * - Rising dac_ck edge after the half period, less the falling edge's latency, SS (ps)
+     - 7.6 to 13.9
+     - 6.4 to 12.8
+   * - dac_ck high, shortest, SS and FF (ps)
+     - 486.1, 494.8
+     - 441.7, 450.4
+   * - Data settled before the rising dac_ck edge, least, SS and FF (ps)
+     - 517.8, 508.0
+     - 471.3, 461.5
+   * - Data held after the rising dac_ck edge, least, SS and FF (ps)
+     - 473.8, 488.3
+     - 429.4, 444.0
+
+The window and the lane clocks move by less than 1 ps between the two, as the lane cells are the same. What the DAC
+sees shrinks with the half period, by 45.5 ps on each side.
 
 The chip times the DACs with the functional timing models of the block (*DCAL integration notes*, section DAC lane
 interface). The ±35 ps window is checked flat on the block, because a model cannot carry the shared clock path.

@@ -143,9 +143,11 @@ guarantees at its own pins, at SS and at FF:
 - every data edge of a lane within ±35 ps of its dac_ck's nominal edge
 - the four lane clocks within 100 ps of each other
 
-At a 50% duty cycle the DAC thus sees at least 500 - 35 = 465 ps of setup and of hold at DCAL's pins. Duty-cycle error
-of core_clk, the chip's routing from DCAL to the DACs and the DAC's own window come off that figure, so the chip must
-route each lane's data and clock with matched delay. The block's timing assumes 10 fF on every lane pin and on every
+At a 50% duty cycle the DAC thus sees at least 500 - 35 = 465 ps of setup and of hold at DCAL's pins. The rising
+edge of dac_ck comes from the falling edge of core_clk, and at SS it reaches the pins 7.6 to 13.9 ps later than half a
+period after the falling edge (run REL3), so the hold side is that much shorter. The *DCAL east interface data sheet*
+gives the eye from the measured edges. Duty-cycle error of core_clk, the chip's routing from DCAL to the DACs and the
+DAC's own window come off these figures, so the chip must route each lane's data and clock with matched delay. The block's timing assumes 10 fF on every lane pin and on every
 dac_ck. A lane disabled through CTRL.LANE_EN holds its dac_ck low, as does scan_mode.
 
 Measured, every data edge lies 10.0 to 12.3 ps ahead of its dac_ck edge at SS and 3.3 to 6.5 ps ahead at FF, and the
@@ -325,7 +327,8 @@ Release 1.2: speed grade 1100
 
 Release 1.2 is the 1100 grade: release 1.1's function with core_clk and the four lane clocks at 1.1 GHz (0.909 ns),
 synthesized and laid out afresh (*DCAL speed grade 1100 plan*). It drops into the slot of releases 1.0 and 1.1, and
-the chip team takes it where a channel runs at 4.4 GS/s. The figures below come from run G1 of the run records.
+the chip team takes it where a channel runs at 4.4 GS/s. The figures below come from run G1 of the run records, whose
+database the release run REL3 rebuilt byte for byte.
 
 What changes for the chip:
 
