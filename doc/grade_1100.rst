@@ -15,9 +15,9 @@ the 4 ns hclk) keep their absolute figures. The assumed macro power grows with t
 and 2.75 mW per 256x32 macro.
 
 The figures come from two runs. REL2 is the sign-off of release 1.1 at 1.0 ns (run records, release 1.1). G1 is the
-first layout of the grade at 0.909 ns with the released flow settings unchanged. Its sign-off ran the slack, electrical
-and clock checks on the routed, extracted layout, and all three passed. Our clock report, lane path report, Vt check and
-scan shift simulation also ran on it and passed.
+first layout of the grade at 0.909 ns with the released flow settings unchanged. Its whole sign-off passed every check
+of the layout, the constraints and the netlists, and our own checks passed on it. Only the testbench's runs at
+0.909 ns stayed open (see Risks). The release run REL3 rebuilt G1's database byte for byte.
 
 Timing budget at 0.909 ns
 -------------------------
@@ -194,8 +194,8 @@ Risks
 Implementation
 --------------
 
-G1 ran the released flow settings at 0.909 ns, and the grade's settings add nothing to them yet. The flow closed timing
-with its own repair. The table compares its logs with those of REL2's builds at 1.0 ns, where the synthesis row is that
+G1 ran the released flow settings at 0.909 ns, and the grade's settings (``flow/config_1100.mk``) add nothing to them.
+The flow closed timing with its own repair. The table compares its logs with those of REL2's builds at 1.0 ns, where the synthesis row is that
 of the ECO 1 RTL and the layout rows are those of release 1.0, on which ECO 1 then added 58 cells:
 
 ========================================== ============================ ============================
@@ -213,4 +213,4 @@ Starting utilization                       52.3%                        52.4%
 
 Synthesis at the shorter period uses 342 more cells, and its worst slack (ideal clocks, wires by fan-out) lies in the
 LMS accumulators in both. The post-CTS repair removed 161 buffers and added 25 on top of its sizing. No stage needed a
-setting of its own for the grade.
+setting of its own for the grade, so G1 became the grade's layout.
