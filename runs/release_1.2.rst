@@ -1,20 +1,27 @@
-Release 1.2 (run REL3)
-======================
+Release 1.2 (runs REL3 and REL4)
+=================================
 
-REL3 ran ``make release`` on a clean checkout of commit ``2855169`` with an empty home folder and 8 threads, placed
+REL4 ran ``make release`` on a clean checkout of commit ``b3fecfb`` with an empty home folder and 8 threads, placed
 beside the lock folder, so that every configuration compared the project's limits with the locked ones. ``make
 release`` rebuilds release 1.0 from RTL to GDS and views, then ECO 1 on its routed database, then the 1100 grade from
 the patched RTL, runs the sign-off command with its release bars on each (``signoff/dcal.toml``,
-``signoff/dcal_eco1.toml``, ``signoff/dcal_1100.toml``), and our own checks on each layout. The whole run took
-64.1 minutes, of which the three sign-off runs took about 13, 13 and 12. It ended::
+``signoff/dcal_eco1.toml``, ``signoff/dcal_1100.toml``), and our own checks on each layout. The whole run took 50.0
+minutes, of which the three sign-off runs took about 11, 10 and 9. It ended::
 
     SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF FAIL dcal_1100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
 
-and ``make release`` ended with an error from the grade's sign-off, after every one of our own checks had run.
+and ``make release`` ended with ``1100 grade failed: sign-off``, after every one of our own checks had run and
+passed.
 
-The verdict lines are in ``signoff_REL3.txt``. Releases 1.0 and 1.1 pass as before. The grade fails under the
+REL3 had run the same on commit ``2855169`` (64.1 minutes) with the same verdicts, databases and
+figures (``signoff_REL3.txt``). After it, the make rule that collects the grade's failures changed, because ``make -n
+signoff`` ran the grade's sign-off command, and a comment of the grade's settings and the documents changed. REL4
+repeated the release on the final code. Its report figures and our own reports equal REL3's, apart from the time each
+step took.
+
+The verdict lines are in ``signoff_REL4.txt``. Releases 1.0 and 1.1 pass as before. The grade fails under the
 release bars only on the items that ``signoff/pending`` lists, all of them testbench runs at 0.909 ns (run B1), so it
 is not signed off. Every check of its layout, constraints and netlists passed.
 
@@ -33,19 +40,21 @@ same:
      - Same as
    * - dcal (1.0)
      - ``76fd4072e01840c5``
-     - REL1, REL2 and G0
+     - REL1, REL2, G0 and REL3
    * - dcal_eco1 (1.1)
      - ``add06f86e9cccd20``
-     - X3, X4 and REL2
+     - X3, X4, REL2 and REL3
    * - dcal_1100 (1.2)
      - ``bd4c03f76946d39b``
-     - G1
+     - G1 and REL3
 
 So the constraints' period variable leaves releases 1.0 and 1.1 as released, and the grade's figures below are
 those of G1 (*runs/grade_1100.rst*), now from the release run.
 
 The grade beside release 1.1
 ----------------------------
+
+The figures are REL4's, which equal REL3's.
 
 Worst setup slack at SS and hold at FF in func mode, by path class, in ps. Each endpoint counts once, in the class of
 its worst path. Classes bounded by one core_clk period lose 91 ps of budget in the grade, and the repair won most of
