@@ -64,8 +64,8 @@ package and board add between DCAL and the DAC.
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the routed, extracted database of release 1.1 in the release run of 1.2 (run REL3 of the
-run records, built from commit 2855169), made by ``make east-sheet`` from that run's clock reports and sign-off timing
+The figures below come from the routed, extracted database of release 1.1 in the release run of 1.2 (run REL4 of the
+run records, built from commit b3fecfb), made by ``make east-sheet`` from that run's clock reports and sign-off timing
 of the ECO 1 layout. The database is that of release 1.1's own release run. Release 1.0 gives the same figures, apart from the dac_ck
 fall of lanes C1 and F1 at SS, 0.1 ps earlier, and a dac_ck high time 0.1 ps shorter.
 
@@ -75,12 +75,12 @@ Release 1.2, speed grade 1100
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs core_clk and the lanes at 0.909 ns with the same lane cells, so the window and the lane clocks behave
-as before, and the DAC's half period is 454.5 ps. The figures come from the grade's layout in run REL3, made by ``make
+as before, and the DAC's half period is 454.5 ps. The figures come from the grade's layout in run REL4, made by ``make
 dcal_1100-east-sheet``.
 
 .. include:: east_figures_1100.rst
 
-.. list-table:: The grade beside release 1.1, worst of the four lanes (run REL3)
+.. list-table:: The grade beside release 1.1, worst of the four lanes (run REL4)
    :header-rows: 1
    :widths: 46 27 27
 

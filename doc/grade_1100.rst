@@ -17,7 +17,7 @@ and 2.75 mW per 256x32 macro.
 The figures come from two runs. REL2 is the sign-off of release 1.1 at 1.0 ns (run records, release 1.1). G1 is the
 first layout of the grade at 0.909 ns with the released flow settings unchanged. Its whole sign-off passed every check
 of the layout, the constraints and the netlists, and our own checks passed on it. Only the testbench's runs at
-0.909 ns stayed open (see Risks). The release run REL3 rebuilt G1's database byte for byte.
+0.909 ns stayed open (see Risks). The release runs REL3 and REL4 rebuilt G1's database byte for byte.
 
 Timing budget at 0.909 ns
 -------------------------

@@ -145,7 +145,7 @@ guarantees at its own pins, at SS and at FF:
 
 At a 50% duty cycle the DAC thus sees at least 500 - 35 = 465 ps of setup and of hold at DCAL's pins. The rising
 edge of dac_ck comes from the falling edge of core_clk, and at SS it reaches the pins 7.6 to 13.9 ps later than half a
-period after the falling edge (run REL3), so the hold side is that much shorter. The *DCAL east interface data sheet*
+period after the falling edge (run REL4), so the hold side is that much shorter. The *DCAL east interface data sheet*
 gives the eye from the measured edges. Duty-cycle error of core_clk, the chip's routing from DCAL to the DACs and the
 DAC's own window come off these figures, so the chip must route each lane's data and clock with matched delay. The block's timing assumes 10 fF on every lane pin and on every
 dac_ck. A lane disabled through CTRL.LANE_EN holds its dac_ck low, as does scan_mode.
@@ -328,7 +328,7 @@ Release 1.2: speed grade 1100
 Release 1.2 is the 1100 grade: release 1.1's function with core_clk and the four lane clocks at 1.1 GHz (0.909 ns),
 synthesized and laid out afresh (*DCAL speed grade 1100 plan*). It drops into the slot of releases 1.0 and 1.1, and
 the chip team takes it where a channel runs at 4.4 GS/s. The figures below come from run G1 of the run records, whose
-database the release run REL3 rebuilt byte for byte.
+database the release runs REL3 and REL4 rebuilt byte for byte.
 
 What changes for the chip:
 
