@@ -185,7 +185,7 @@
            if (next < list_length) drive_address(next);
            else drive_idle();
          end else begin
-@@ -324,6 +332,19 @@
+@@ -331,6 +339,19 @@
      int      impulse_fine_phase = 0;
      int      quiet_fine [4];
  
@@ -205,7 +205,7 @@
      // DAC and receiver model
      int  coarse_true [4][256];
      real dac_gain [4];
-@@ -524,11 +545,17 @@
+@@ -551,11 +572,17 @@
  
      // Stimulus
  
@@ -225,7 +225,7 @@
      endfunction
  
      function int sample_of_code(int code);
-@@ -586,6 +613,16 @@
+@@ -613,6 +640,16 @@
          impulse_watch = 1;
          impulse_request = -1;
        end
@@ -242,7 +242,7 @@
        for (int p = 0; p < 4; p++) drive_data[16*p +: 16] = 16'(sample[p]);
        drive_valid = valid;
        vif.smp_data = drive_data;
-@@ -941,7 +978,7 @@
+@@ -968,7 +1005,7 @@
        if (size != 3'd2 || addr[1:0] != 2'b00) return ERROR;
        case (addr)
          ID_ADDR, STATUS_ADDR, COUNT_ADDR, FRAME_ADDR: return write ? ERROR : OKAY;
@@ -251,7 +251,7 @@
          // Several CMD bits are taken together, or not at all when one of them gets ERROR
          CMD_ADDR: begin
            int result;
-@@ -1034,6 +1071,7 @@
+@@ -1061,6 +1098,7 @@
          end
          DELAY_ADDR: begin model.delay = int'(data[5:0]); return; end
          LAG_ADDR: begin model.cap_lag = int'(data[7:0]); return; end
@@ -259,7 +259,7 @@
          STEP_ADDR: begin
            model.tap_shift = int'(data[4:0]);
            model.ofs_shift = int'(data[12:8]);
-@@ -1076,6 +1114,7 @@
+@@ -1103,6 +1141,7 @@
        bit quiet;
        bit lanes_change;
        bit [31:0] expected;
@@ -267,7 +267,7 @@
        predicted = (expect_mode == AUTO) ? predict(write, addr, data, size) : expect_mode;
        quiet = 0;
        lanes_change = 0;
-@@ -1086,9 +1125,12 @@
+@@ -1113,9 +1152,12 @@
        end
        if (quiet) quiet_begin();
        if (lanes_change) lane_unsure_until = edge_count + 100000;
@@ -280,7 +280,7 @@
        status = ahb.list_status[0];
        read_data = ahb.list_rdata[0];
        if (status == LOST) mismatch($sformatf("transfer to %h lost without hresetn", addr));
-@@ -1096,6 +1138,7 @@
+@@ -1123,6 +1165,7 @@
          mismatch($sformatf("%s %h (data %h size %0d) got %s, expected %s", write ? "write" : "read", addr, data,
                             size, status == OKAY ? "OKAY" : "ERROR", predicted == OKAY ? "OKAY" : "ERROR"));
        if (status == OKAY && write && size == 3'd2) apply_write(addr, data);
@@ -288,7 +288,7 @@
        if (status == OKAY && !write && size == 3'd2 && expected_read(addr, expected) && read_data !== expected)
          mismatch($sformatf("read %h gave %h, expected %h", addr, read_data, expected));
        if (lanes_change) lane_unsure_until = edge_count + 6;
-@@ -1159,9 +1202,20 @@
+@@ -1186,9 +1229,20 @@
        mismatch($sformatf("FRAME %0d outside input cycles %0d..%0d", data, first, last));
      endtask
  
@@ -309,7 +309,7 @@
        for (int i = 0; i < ahb.list_length; i++) begin
          int expected;
          bit [31:0] value;
-@@ -1171,6 +1225,8 @@
+@@ -1198,6 +1252,8 @@
                               ahb.list_status[i], expected));
          if (ahb.list_status[i] != OKAY || ahb.list_size[i] != 3'd2) continue;
          if (ahb.list_write[i]) apply_write(ahb.list_addr[i], ahb.list_wdata[i]);
@@ -318,7 +318,7 @@
          else if (expected_read(ahb.list_addr[i], value) && ahb.list_rdata[i] !== value)
            mismatch($sformatf("%s: transfer %0d read %h from %h, expected %h", why, i, ahb.list_rdata[i],
                               ahb.list_addr[i], value));
-@@ -1566,6 +1622,7 @@
+@@ -1594,6 +1650,7 @@
        check_reg(LAG_ADDR, 0);
        check_reg(STEP_ADDR, 32'h0000_0308);
        check_reg(COUNT_ADDR, 0);
@@ -326,7 +326,7 @@
        check_frame_reg();
        if (full) begin
          check_shadow("reset");
-@@ -1626,7 +1683,12 @@
+@@ -1654,7 +1711,12 @@
      endtask
  
      task automatic finish_run();
@@ -339,7 +339,7 @@
        if (fail_count == 0 && ahb.fault_count == 0 && checked_cycles < 100)
          mismatch($sformatf("only %0d output cycles checked", checked_cycles));
        if (model.unknown_reads != 0) mismatch($sformatf("bench read %0d unloaded table words", model.unknown_reads));
-@@ -1640,6 +1702,266 @@
+@@ -1671,6 +1733,361 @@
        $finish;
      endtask
  
@@ -536,20 +536,109 @@
 +      join
 +    endtask
 +
-+    // Without drift every hclk edge meets core_clk at the same point, so an access that starts with the bridge
-+    // idle is performed a fixed number of input cycles after its address phase. FRAME reads measure that number.
-+    task automatic access_offset(output int offset);
++    // Clock schedule, in ticks from time 0. The model's input cycle advances a quarter period after each falling
++    // edge of core_clk.
++    function longint core_rises_until(longint at_ticks);
++      longint first;
++      first = core_offset_ticks + core_period_ticks / 2;
++      if (at_ticks < first) return 0;
++      return (at_ticks - first) / core_period_ticks + 1;
++    endfunction
++
++    function longint input_cycles_until(longint at_ticks);
++      longint first;
++      first = core_offset_ticks + core_period_ticks + core_period_ticks / 4;
++      if (at_ticks < first) return 0;
++      return (at_ticks - first) / core_period_ticks + 1;
++    endfunction
++
++    // The order of the core_clk edges and input cycles around an access whose address phase comes two hclk edges
++    // after the edge at start_ticks. Two accesses with equal signatures start with the bridge idle at the same
++    // point of the core_clk cycle as far as the design and the model can tell, so they are performed the same
++    // number of input cycles after their address phase. An edge with an input cycle starting in its time step, or
++    // while the bench waits 50 ps at a time for the address phase, has no signature.
++    function string edge_signature(longint start_ticks);
++      longint address_ticks;
++      string text;
++      address_ticks = start_ticks + 2 * hclk_period_ticks;
++      if (input_cycles_until(start_ticks) != input_cycles_until(start_ticks - 1) ||
++          input_cycles_until(address_ticks + 5000) != input_cycles_until(address_ticks - 1))
++        return "";
++      text = $sformatf("%0d", input_cycles_until(address_ticks) - input_cycles_until(start_ticks));
++      for (int j = 0; j <= 4; j++)
++        text = {text, $sformatf(" %0d", core_rises_until(address_ticks + j * hclk_period_ticks) -
++                                       input_cycles_until(address_ticks))};
++      return text;
++    endfunction
++
++    // The signature that most hclk edges of the run share. Without drift at 1.0 ns every hclk edge meets core_clk
++    // at the same point, so all have the same one. At other periods the edges move over the core_clk cycle, and
++    // each point that they reach is counted once.
++    function string sweep_reference();
++      int count [string];
++      string best;
++      longint position;
++      longint step;
++      longint points;
++      longint common;
++      longint other;
++      step = hclk_period_ticks % core_period_ticks;
++      common = core_period_ticks;
++      other = step;
++      while (other != 0) begin
++        longint rest;
++        rest = common % other;
++        common = other;
++        other = rest;
++      end
++      points = core_period_ticks / common;
++      position = hclk_phase_ticks % core_period_ticks;
++      best = "";
++      for (longint n = 0; n < points; n++) begin
++        string signature;
++        signature = edge_signature(position + 16 * core_period_ticks);
++        if (signature != "") begin
++          if (!count.exists(signature)) count[signature] = 0;
++          count[signature]++;
++          if (best == "" || count[signature] > count[best]) best = signature;
++        end
++        position = (position + step) % core_period_ticks;
++      end
++      if (best == "") stop_failed("bench: no hclk edge of this run can start a timed access");
++      return best;
++    endfunction
++
++    // Waits for the next hclk edge whose signature is the reference
++    task automatic wait_sweep_edge(input string reference);
++      forever begin
++        realtime now;
++        now = $realtime;
++        if (edge_signature(longint'(now * 100000.0)) == reference) break;
++        @(posedge vif.hclk);
++      end
++    endtask
++
++    // An access that starts with the bridge idle at an hclk edge of the reference signature is performed a fixed
++    // number of input cycles after its address phase. FRAME reads measure that number, and the input cycles from
++    // the starting edge to the address phase, which are 8 at 1.0 ns.
++    task automatic access_offset(input string reference, output int lead, output int offset);
 +      for (int n = 0; n < 3; n++) begin
++        longint start;
 +        longint edge_cycle;
 +        bit [31:0] data;
 +        int measured;
 +        wait_hclk(12);
 +        @(posedge vif.hclk);
++        wait_sweep_edge(reference);
++        start = model.cycle;
 +        timed_access(0, FRAME_ADDR, 0, edge_cycle, data);
 +        measured = int'((longint'(data) - edge_cycle % FRAME_CYCLES + FRAME_CYCLES) % FRAME_CYCLES);
-+        if (n == 0) offset = measured;
-+        else if (measured != offset)
-+          mismatch($sformatf("FRAME read %0d input cycles after its address phase, %0d before", measured, offset));
++        if (n == 0) begin
++          offset = measured;
++          lead = int'(edge_cycle - start);
++        end else if (measured != offset || edge_cycle - start != lead)
++          mismatch($sformatf("FRAME read %0d input cycles after its address phase and %0d after its start, %0d and %0d before",
++                             measured, edge_cycle - start, offset, lead));
 +      end
 +    endtask
 +
@@ -557,11 +646,16 @@
 +    // read. The write performed in cycle w must clear the sample of w - 5 and leave those from w - 4 on set, and
 +    // the read in cycle r must show the sample of r - 5 and not that of r - 4, with w and r measured by FRAME reads.
 +    task automatic sat_cycle_sweep();
++      int lead;
 +      int offset;
++      string reference;
 +      string outcomes;
 +      string access_name;
-+      access_offset(offset);
++      reference = sweep_reference();
++      access_offset(reference, lead, offset);
 +      note($sformatf("accesses are performed %0d input cycles after the model's cycle at their address phase", offset));
++      note($sformatf("a timed access starts %0d input cycles before its address phase (edge signature %s)", lead,
++                     reference));
 +      write_reg(SAT_ADDR, 32'hF);
 +      check_sat(4'h0, "before the sweep");
 +      for (int read = 0; read < 2; read++) begin
@@ -577,12 +671,13 @@
 +            bit expected;
 +            wait_hclk(12);
 +            @(posedge vif.hclk);
++            wait_sweep_edge(reference);
 +            start = model.cycle;
 +            if (offset + step < 2) stop_failed("bench: the SAT sweep starts too early to place its sample");
-+            saturate_at(start + 8 + offset + step, 4'(1 << lane), SAT_FAR);
++            saturate_at(start + lead + offset + step, 4'(1 << lane), SAT_FAR);
 +            timed_access(!read, SAT_ADDR, read ? 32'h0 : 32'(1 << lane), edge_cycle, data);
 +            access_cycle = edge_cycle + offset;
-+            if (edge_cycle != start + 8 || injected_at - access_cycle != step)
++            if (edge_cycle != start + lead || injected_at - access_cycle != step)
 +              stop_failed($sformatf("bench: the SAT sweep placed its sample %0d input cycles from the access, not %0d",
 +                                    injected_at - access_cycle, step));
 +            wait_cycles(16);
@@ -606,7 +701,7 @@
      // Runs
  
      // Sustained stream with background calibration, for throughput and power
-@@ -1688,12 +2010,14 @@
+@@ -1719,12 +2136,14 @@
        int coarse_cycles;
        int fine_cycles;
        setup(8'h70, 8'h8F, 0);
@@ -621,7 +716,7 @@
          if (worst_coarse != (3 + d) / 4) mismatch($sformatf("worst coarse lane at D %0d leaves after %0d cycles", d, worst_coarse));
          if (worst != 9 + (3 + k0) / 4) mismatch($sformatf("worst fine lane at D %0d leaves after %0d cycles", d, worst));
        end
-@@ -1712,6 +2036,8 @@
+@@ -1743,6 +2162,8 @@
        measure_lanes(worst, worst_coarse);
        write_reg(DELAY_ADDR, 36 + k0);
  
@@ -630,7 +725,7 @@
        stream_mode = RANDOM;
        valid_percent = 70;
        wait_cycles(1500);
-@@ -1743,6 +2069,26 @@
+@@ -1774,6 +2195,26 @@
        special_percent = 20;
        set_enable(1);
        wait_cycles(1000);
@@ -657,7 +752,7 @@
  
        // Large taps and offsets saturate the fine word
        set = model.shadow.copy();
-@@ -2138,10 +2484,11 @@
+@@ -2171,10 +2612,11 @@
      task automatic run_ahb_errors();
        int status;
        bit [31:0] data;
@@ -670,7 +765,7 @@
        stream_mode = RANDOM;
        valid_percent = 95;
  
-@@ -2163,6 +2510,25 @@
+@@ -2196,6 +2638,25 @@
          write_expect(16'(unlisted[n]), 32'h5555_AAAA, AUTO, status);
        end
  
@@ -696,7 +791,7 @@
        // Read-only locations, and the bits that read 0
        write_expect(ID_ADDR, 32'h0, ERROR, status);
        write_expect(STATUS_ADDR, 32'h3F, ERROR, status);
-@@ -2419,17 +2785,22 @@
+@@ -2452,17 +2913,22 @@
          check_active("CAPTURE and CALIBRATE in one write");
        end
  
@@ -722,7 +817,7 @@
          for (int i = 0; i < 6; i++)
            if (ahb.list_status[i] != expected[i])
              mismatch($sformatf("pipelined transfer %0d got %0d, expected %0d", i, ahb.list_status[i], expected[i]));
-@@ -2437,6 +2808,8 @@
+@@ -2470,6 +2936,8 @@
          if (ahb.list_rdata[2] !== 32'(model.cap_lag)) mismatch("pipelined CAP_LAG read");
          if (ahb.list_rdata[5] !== model.step_word()) mismatch("pipelined LMS_STEP read");
        end
@@ -731,7 +826,7 @@
  
        // hready low holds the address phase, and an IDLE transfer does nothing
        fork
-@@ -2496,6 +2869,7 @@
+@@ -2529,6 +2997,7 @@
        longint frame;
        dcal_set set;
        setup(8'h70, 8'h8F, 0);
@@ -739,28 +834,26 @@
        stream_mode = RANDOM;
        valid_percent = 90;
        write_reg(LAG_ADDR, 32'h33);
-@@ -2507,7 +2881,11 @@
-       request_capture(0, frame);
-       wait_capture();
+@@ -2542,6 +3011,10 @@
  
--      // Core reset alone in mid-traffic, with an access during it
-+      // Core reset alone in mid-traffic, with an access during it. Lanes 1 and 3 saturate up to the reset, which
-+      // clears their flags.
+       // Core reset alone in mid-traffic, with an access during it. The reset lasts 40 ns at any core_clk period,
+       // so that the write's address phase comes on the first hclk edge after the pin rises, and must get ERROR.
++      // Lanes 1 and 3 saturate up to the reset, which clears their flags.
 +      saturate_steady(4'hA, SAT_FAR);
 +      wait_cycles(20);
 +      check_sat(4'hA, "with lanes 1 and 3 saturating");
        fork
-         core_reset_pulse(40);
+         core_reset_pulse(cycles_covering(40.0));
          begin
-@@ -2518,6 +2896,7 @@
-       join
+@@ -2555,6 +3028,7 @@
+                               ahb.address_time - core_release_time));
        wait_hclk(3);
        check_reset_values(1);
 +      steady_lanes = 0;
        check_capture("core reset");
        for (int j = 0; j < 4; j++) check_reg(TABLE_BASE + 16'(j * 16'h400 + 8'h80 * 4), model.table_word[j][8'h80]);
        set_enable(1);
-@@ -2584,12 +2963,70 @@
+@@ -2621,12 +3095,70 @@
          check_reg(LAG_ADDR, model.cap_lag);
        end
  
@@ -832,7 +925,7 @@
        set_enable(1);
        wait_cycles(400);
        measure_latency();
-@@ -2828,6 +3265,7 @@
+@@ -2865,6 +3397,7 @@
        int status;
        bit [31:0] data;
        setup(8'h70, 8'h8F, 0);
@@ -840,7 +933,7 @@
        stream_mode = RANDOM;
        valid_percent = 90;
        write_reg(LAG_ADDR, 32'h22);
-@@ -2847,6 +3285,29 @@
+@@ -2884,6 +3417,29 @@
        check_reg(DELAY_ADDR, 36 + k0);
        check_frame_reg();
  
@@ -870,7 +963,7 @@
        // hwdata cleared between address and data phase: CTRL must keep ENABLE
        write_through_hreset(CTRL_ADDR, model.ctrl_word(), 1.0, 1, 0, "CTRL, fall before the data phase");
        write_through_hreset(LAG_ADDR, 32'h5A, 1.0, 1, 0, "CAP_LAG, fall before the data phase, data cleared");
-@@ -3242,13 +3703,14 @@
+@@ -3287,13 +3843,14 @@
        ahb.add(1, STEP_ADDR, 32'h0000_0A13);
        ahb.add(0, STEP_ADDR, 0);
        ahb.add(0, ID_ADDR, 0);
@@ -886,7 +979,7 @@
        run_checked_list("scan mode");
        quiet_end();
        wait_cycles(60);
-@@ -3274,9 +3736,17 @@
+@@ -3319,9 +3876,17 @@
          write_reg(addr, table_image(j, 8'h78 + j));
          check_reg(addr, model.table_word[j][8'h78 + j]);
        end
@@ -904,7 +997,7 @@
        // Back to functional mode
        switch_scan_mode(0, 0);
        note("scan_mode 0");
-@@ -3288,6 +3758,7 @@
+@@ -3333,6 +3898,7 @@
        ahb.add(0, STEP_ADDR, 0);
        ahb.add(0, COUNT_ADDR, 0);
        run_checked_list("functional mode after scan");

@@ -76,16 +76,14 @@ dcal_1100-lef-pins-test: dcal_1100-views
 dcal_1100-east-sheet:
 	$(GRADE_MAKE) east-sheet EAST_FIGURES=doc/east_figures_1100.rst
 
-# Four runs of the released testbench that it refuses at 0.909 ns, because
-# their 4 ps hclk drift needs a core half period of an even number of ps,
-# run again with a drift of -10 ps that it accepts. The runs with their
-# released settings stay listed as open; these show the design in the same
-# tests at the grade's clock.
-.PHONY: dcal_1100-bench-drift dcal_1100-bench-drift-test
+# The testbench at the grade's period. It must refuse an hclk phase that puts
+# an hclk edge on a core_clk edge: at 0.909 ns core_clk rises first at
+# 454.75 ps, a quarter ps past half its period. It must also refuse a period
+# that is not a whole number of ps, because the run would not simulate it.
+.PHONY: dcal_1100-bench-refuse
 
-GRADE_BENCH_DIR   = $(GRADE_BUILD)/bench_drift
+GRADE_BENCH_DIR   = $(GRADE_BUILD)/bench
 GRADE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
-GRADE_DRIFT_RUNS  = datapath:0.877 lms:0.451 ahb_errors:0.207 hreset_mid:0.293
 
 $(GRADE_BENCH_DIR)/obj/bench: build/dcal_eco1/src/patched $(SIM_CELLS) $(SRAM_MODELS)
 	rm -rf $(GRADE_BENCH_DIR)/obj
@@ -95,25 +93,14 @@ $(GRADE_BENCH_DIR)/obj/bench: build/dcal_eco1/src/patched $(SIM_CELLS) $(SRAM_MO
 		$(SIM_CELLS) $(SRAM_MODELS) $(GRADE_RTL) $(GRADE_BENCH_FILES) > $(GRADE_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
 
-# $(call GRADE_DRIFT_RUN,TEST,PHASE,DRIFT)
-GRADE_DRIFT_RUN = $(GRADE_BENCH_DIR)/obj/bench +test=$(1) +hclk_phase_ns=$(2) +hclk_drift_ps=$(3) \
-	+period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH_DIR)/$(1)_$(3).log 2>&1
-
-dcal_1100-bench-drift: $(GRADE_BENCH_DIR)/obj/bench
-	status=0; \
-	for run in $(GRADE_DRIFT_RUNS); do \
-		test=$${run%%:*}; phase=$${run#*:}; \
-		log=$(GRADE_BENCH_DIR)/$${test}_-10.log; \
-		$(call GRADE_DRIFT_RUN,$${test},$${phase},-10) && grep -q "^BENCH PASS" $$log \
-			&& ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log || { echo "FAIL $$test at drift -10 ps"; status=1; }; \
-	done; \
-	exit $$status
-	@echo "dcal_1100-bench-drift: $(words $(GRADE_DRIFT_RUNS)) runs pass at 0.909 ns with a drift of -10 ps"
-
-# With the released drift the bench must refuse the run
-dcal_1100-bench-drift-test: $(GRADE_BENCH_DIR)/obj/bench
-	! $(call GRADE_DRIFT_RUN,datapath,0.877,-4)
-	grep -q "is refused" $(GRADE_BENCH_DIR)/datapath_-4.log
+dcal_1100-bench-refuse: $(GRADE_BENCH_DIR)/obj/bench
+	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.45475 +hclk_drift_ps=-4 \
+		+period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH_DIR)/refuse_phase.log 2>&1
+	grep -q "^BENCH FAIL: hclk phase 0.45475 ns with a drift of -4.0 ps is refused" $(GRADE_BENCH_DIR)/refuse_phase.log
+	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=-4 \
+		+period_ns=0.9095 > $(GRADE_BENCH_DIR)/refuse_period.log 2>&1
+	grep -q "^BENCH FAIL: a core_clk period of 0.9095 ns is refused" $(GRADE_BENCH_DIR)/refuse_period.log
+	@echo "dcal_1100-bench-refuse: the bench refuses an hclk edge on a core_clk edge, and a period of a fraction of a ps"
 
 # Small picture of the grade's routed layout for the documents, committed
 doc/pictures/$(TOP)_1100_routed.png: scripts/picture.tcl

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/10fs
 
 // Classes of the DCAL testbench: bus master and the bench with its runs
 package dcal_bench_pkg;
@@ -278,6 +278,13 @@ package dcal_bench_pkg;
     real scan_period = 10.0;
     bit trace_lanes = 0;
 
+    // Clock schedule in ticks of 10 fs: core_clk rises at the offset plus an odd multiple of its half period and
+    // falls at the offset plus an even one, and hclk rises at its phase plus every multiple of its period
+    longint core_period_ticks = 100000;
+    longint core_offset_ticks = 0;
+    longint hclk_period_ticks = 400000;
+    longint hclk_phase_ticks = 37000;
+
     // Run selection
     string test_name = "workload";
     int seed = 1;
@@ -369,9 +376,11 @@ package dcal_bench_pkg;
     longint lane_edges_checked = 0;
     logic [3:0] lane_seen = 0;
 
-    // Bench copy of the core reset synchronizer
+    // Bench copy of the core reset synchronizer, and the time at which the last reset pulse ended
     logic sync_first = 0;
     logic sync_second = 0;
+    realtime core_release_time = 0;
+    int reset_copy_ahead = 0;
 
     // Utilities
 
@@ -418,6 +427,24 @@ package dcal_bench_pkg;
     task automatic wait_hclk(int count);
       repeat (count) @(posedge vif.hclk);
     endtask
+
+    function real hclk_period();
+      return real'(hclk_period_ticks) / 100000.0;
+    endfunction
+
+    // The nearest whole number of core_clk cycles to a given time
+    function int cycles_in(real time_ns);
+      longint time_ticks;
+      time_ticks = longint'(time_ns * 100000.0);
+      return int'((time_ticks + core_period_ticks / 2) / core_period_ticks);
+    endfunction
+
+    // Whole core_clk cycles that last at least a given time
+    function int cycles_covering(real time_ns);
+      longint time_ticks;
+      time_ticks = longint'(time_ns * 100000.0);
+      return int'((time_ticks + core_period_ticks - 1) / core_period_ticks);
+    endfunction
 
     function longint frame_now();
       return model.cycle < 0 ? -1 : model.cycle / FRAME_CYCLES;
@@ -1535,6 +1562,7 @@ package dcal_bench_pkg;
       @(negedge vif.core_clk);
       #(core_period / 8.0);
       vif.core_rst_n = 1;
+      core_release_time = $realtime;
     endtask
 
     task automatic hreset_pulse(input int low_cycles);
@@ -1634,6 +1662,9 @@ package dcal_bench_pkg;
       note($sformatf("%0d output cycles checked, %0d transfers, %0d ERROR responses", checked_cycles,
                      ahb.transfer_count, ahb.error_count));
       note($sformatf("lane timing checked at %0d dac_ck rising edges", lane_edges_checked));
+      if (reset_copy_ahead != 0)
+        note($sformatf("the bench's reset synchronizer took core_rst_n before the pin at %0d core_clk edges",
+                       reset_copy_ahead));
       if (fail_count != 0 || ahb.fault_count != 0)
         stop_failed($sformatf("%0d mismatches, %0d bus faults", fail_count, ahb.fault_count));
       $display("BENCH PASS");
@@ -1796,7 +1827,9 @@ package dcal_bench_pkg;
       int status;
       bit [31:0] unused;
       longint frame;
-      wait_position(FRAME_CYCLES - 24 + offset, FRAME_CYCLES - 24 + offset);
+      int access_cycles;
+      access_cycles = cycles_in(6.0 * hclk_period());
+      wait_position(FRAME_CYCLES - access_cycles + offset, FRAME_CYCLES - access_cycles + offset);
       frame = frame_now();
       candidate = new;
       candidate.kind = SOFTWARE_SWAP;
@@ -2507,15 +2540,19 @@ package dcal_bench_pkg;
       request_capture(0, frame);
       wait_capture();
 
-      // Core reset alone in mid-traffic, with an access during it
+      // Core reset alone in mid-traffic, with an access during it. The reset lasts 40 ns at any core_clk period,
+      // so that the write's address phase comes on the first hclk edge after the pin rises, and must get ERROR.
       fork
-        core_reset_pulse(40);
+        core_reset_pulse(cycles_covering(40.0));
         begin
           wait_hclk(4);
           read_expect(CTRL_ADDR, ERROR, status, data);
           write_expect(LAG_ADDR, 32'h44, ERROR, status);
         end
       join
+      if (ahb.address_time - core_release_time >= hclk_period())
+        stop_failed($sformatf("bench: the write's address phase came %0.3f ns after the core reset ended",
+                              ahb.address_time - core_release_time));
       wait_hclk(3);
       check_reset_values(1);
       check_capture("core reset");
@@ -2883,6 +2920,8 @@ package dcal_bench_pkg;
         int sweep_code [$];
         realtime first;
         int last_edge;
+        int falls;
+        real first_fall;
         int trial;
         for (int j = 0; j < 4; j++)
           for (int code = 8'h70; code <= 8'h8F; code++)
@@ -2905,6 +2944,12 @@ package dcal_bench_pkg;
           end
         join
         last_edge = $rtoi(($realtime - first) / 4.0 + 0.5) + 1;
+
+        // One fall in each core_clk cycle of the hclk cycle, the first 0.3 ns after the edge and the last at least
+        // 0.25 ns before the next one, so that its copy comes before that edge
+        falls = cycles_covering(hclk_period() - 0.3);
+        first_fall = hclk_period() - 0.25 - core_period * real'(falls - 1);
+        if (first_fall > 0.3) first_fall = 0.3;
         note($sformatf("a table write after a read ends %0d hclk edges after its address phase", last_edge - 1));
 
         trial = 0;
@@ -2913,7 +2958,7 @@ package dcal_bench_pkg;
           outcomes = "";
           for (int fall_edge = 0; fall_edge <= last_edge; fall_edge++) begin
             outcomes = {outcomes, " "};
-            for (int offset = 0; offset < 4; offset++) begin
+            for (int offset = 0; offset < falls; offset++) begin
               bit [15:0] addr;
               bit [31:0] data;
               bit lands;
@@ -2927,7 +2972,7 @@ package dcal_bench_pkg;
                 begin
                   ahb.after_address(0.0);
                   repeat (fall_edge) @(posedge vif.hclk);
-                  #(0.3 + core_period * real'(offset));
+                  #(first_fall + core_period * real'(offset));
                   ahb.set_hresetn(0);
                 end
               join
@@ -3325,7 +3370,8 @@ package dcal_bench_pkg;
     endfunction
 
     // Bench copy of the core reset synchronizer, on every core_clk edge
-    function void core_edge();
+    function void core_edge(logic reset_pin);
+      if (reset_pin !== vif.core_rst_n) reset_copy_ahead++;
       edge_count++;
       sync_second = sync_first;
       sync_first = vif.core_rst_n;

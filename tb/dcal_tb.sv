@@ -1,10 +1,11 @@
-`timescale 1ns/1ps
+`timescale 1ns/10fs
 
 // Top of the DCAL testbench: clocks, the design and the bench object
 module dcal_tb;
   import dcal_bench_pkg::*;
 
   localparam real GRID_START = 0.030;
+  localparam real TICKS_PER_NS = 100000.0;
   real core_period = 1.0;
   real scan_period = 10.0;
   dcal_bench bench;
@@ -76,20 +77,36 @@ module dcal_tb;
     end
   end
 
+  // hclk at 250 MHz, with a start phase and a slow drift against core_clk chosen per run
+  real hclk_phase = 0.37;
+  real hclk_drift_ps = 0.0;
+
+  // Where the core_clk half period is a multiple of 100 ps, as at 1.0 ns, its edges fall on whole picoseconds, each
+  // 30 ps before a copy of the grid. At any other period they come a quarter picosecond later, so that neither an
+  // hclk edge nor a grid copy, which all fall on whole picoseconds, can ever meet one.
+  function automatic longint core_offset_ticks(longint period_ps);
+    return (period_ps % 200 == 0) ? 0 : 25;
+  endfunction
+
   initial begin
+    longint period_ps;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
+    void'($value$plusargs("hclk_drift_ps=%f", hclk_drift_ps));
+    period_ps = longint'(core_period * 1000.0);
     bench = new(bus);
     bench.core_period = core_period;
+    bench.core_period_ticks = period_ps * 100;
+    bench.core_offset_ticks = core_offset_ticks(period_ps);
+    bench.hclk_period_ticks = longint'((4.0 + hclk_drift_ps / 1000.0) * TICKS_PER_NS);
+    bench.hclk_phase_ticks = longint'(hclk_phase * TICKS_PER_NS);
     bench.scan_period = scan_period;
     fork
       bench.run();
     join_none
+    if (core_offset_ticks(period_ps) != 0) #(core_offset_ticks(period_ps) * 1.0 / TICKS_PER_NS);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
-
-  // hclk at 250 MHz, with a start phase and a slow drift against core_clk chosen per run
-  real hclk_phase = 0.37;
-  real hclk_drift_ps = 0.0;
 
   // True where some hclk edge (the phase plus a multiple of the half period) falls on the start plus a multiple
   // of the step. That happens exactly where the phase less the start is a multiple of their greatest common divisor.
@@ -107,26 +124,63 @@ module dcal_tb;
     return (phase_ps - start_ps) % common == 0;
   endfunction
 
+  // The number of points of the core_clk cycle at which hclk rises in a long run
+  function automatic longint hclk_points(longint hclk_ticks, longint core_ticks);
+    longint common;
+    longint other;
+    common = core_ticks;
+    other = hclk_ticks % core_ticks;
+    while (other != 0) begin
+      longint rest;
+      rest = common % other;
+      common = other;
+      other = rest;
+    end
+    return core_ticks / common;
+  endfunction
+
   initial begin
     real half;
     real clock_period;
-    longint phase_ps;
-    longint half_ps;
+    longint clock_ps;
+    longint phase_ticks;
+    longint half_ticks;
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
     void'($value$plusargs("hclk_drift_ps=%f", hclk_drift_ps));
     if (!$value$plusargs("period_ns=%f", clock_period)) clock_period = 1.0;
     half = (4.0 + hclk_drift_ps / 1000.0) / 2.0;
-    phase_ps = longint'(hclk_phase * 1000.0);
-    half_ps = longint'(half * 1000.0);
+    clock_ps = longint'(clock_period * 1000.0);
+    phase_ticks = longint'(hclk_phase * TICKS_PER_NS);
+    half_ticks = longint'(half * TICKS_PER_NS);
+
+    // The core_clk period must be a whole number of picoseconds, so that the run simulates exactly that period.
+    // Below 0.4 ns an input driven a quarter period after the falling edge would not reach the design before the
+    // rising edge, and above 1.5 ns scan_mode could wait for a switching point until the watchdog.
+    if (clock_ps < 400 || clock_ps > 1500 || real'(clock_ps) - clock_period * 1000.0 > 0.001 ||
+        clock_period * 1000.0 - real'(clock_ps) > 0.001) begin
+      $display("BENCH FAIL: a core_clk period of %0.4f ns is refused", clock_period);
+      $error("dcal_tb: core_clk period refused");
+      $finish;
+    end
 
     // An hclk edge in the time step of a core_clk edge or of a grid copy would test the simulator's event order
     // rather than the design, so the phase and the drift must keep every hclk edge off both, for the whole run
-    if (hclk_drift_ps > 36.0 || hclk_drift_ps < -36.0 || real'(half_ps) - half * 1000.0 > 0.001 ||
-        half * 1000.0 - real'(half_ps) > 0.001 ||
-        hclk_meets(phase_ps, half_ps, 0, longint'(clock_period * 500.0)) ||
-        hclk_meets(phase_ps, half_ps, longint'(GRID_START * 1000.0), 100)) begin
-      $display("BENCH FAIL: hclk phase %0.3f ns with a drift of %0.1f ps is refused", hclk_phase, hclk_drift_ps);
+    if (hclk_drift_ps > 36.0 || hclk_drift_ps < -36.0 || real'(half_ticks / 100) - half * 1000.0 > 0.001 ||
+        half * 1000.0 - real'(half_ticks / 100) > 0.001 ||
+        hclk_meets(phase_ticks, half_ticks, core_offset_ticks(clock_ps), clock_ps * 50) ||
+        hclk_meets(phase_ticks, half_ticks, longint'(GRID_START * TICKS_PER_NS), longint'(0.1 * TICKS_PER_NS))) begin
+      $display("BENCH FAIL: hclk phase %0.5f ns with a drift of %0.1f ps is refused at a core_clk period of %0.3f ns",
+               hclk_phase, hclk_drift_ps, clock_period);
       $error("dcal_tb: hclk phase or drift refused");
+      $finish;
+    end
+
+    // A drift must move the hclk edges over at least 100 points of the core_clk cycle, as the 250 of a 4 ps drift
+    // do at 1.0 ns, so that the synchronizers meet many alignments in a run
+    if (hclk_drift_ps != 0.0 && hclk_points(half_ticks * 2, clock_ps * 100) < 100) begin
+      $display("BENCH FAIL: hclk drift of %0.1f ps meets core_clk at only %0d points at a period of %0.3f ns",
+               hclk_drift_ps, hclk_points(half_ticks * 2, clock_ps * 100), clock_period);
+      $error("dcal_tb: hclk drift refused");
       $finish;
     end
 
@@ -158,7 +212,7 @@ module dcal_tb;
   always @* bus.hclk_pin = hclk;
   always @* bus.scan_clk_pin = scan_clk;
 
-  always @(posedge core_tree) bench.core_edge();
+  always @(posedge core_tree) bench.core_edge(core_rst_n);
 
   always @(negedge core_tree) begin
     #(tree_period() / 4.0);
