@@ -1087,3 +1087,21 @@ as the same absolute figures. The functional constraints take the period from th
 (``DCAL_CORE_PERIOD_PS``), and so do the one-period bounds of the core reset and the crossings. The stage budget
 between regions drops from about 720 to about 632 ps, and the west input budgets from 470 and 370 to 379 and 279 ps.
 *DCAL speed grade 1100 plan* re-budgets each path class and gives what the layout showed.
+
+Verification
+------------
+
+The bit-exact model in ``model/`` defines every output cycle of the lanes, the register images, the captures and the
+LMS update from the sections Arithmetic and Pipeline. The self-checking testbench (``tb/``, which its README
+describes) drives the block as the waveform core, the observation receiver and the AHB master, and compares every lane
+cycle, every transfer and every register read with the model and with the rules of *DCAL interface*. Its twelve runs
+are the sign-off command's bench, and the command also runs them on the synthesized and the routed netlists and uses
+them for coverage and mutants. ECO 1 and the 1100 grade add three runs of their own on SAT, which count for coverage
+and mutants.
+
+The testbench runs at any core_clk period of whole picoseconds from 0.4 to 1.5 ns, with hclk at 4.0 ns plus a drift of
+at most 36 ps and scan_clk at 10 ns. Releases 1.0 and 1.1 run it at 1.0 ns and the 1100 grade at 0.909 ns, each
+period simulated exactly. Every delay of the bench follows the clock of the inputs it drives, as a fraction of the
+core_clk period, a time after an hclk edge or a count of cycles, and the ratio of core_clk to hclk cycles is computed
+from both periods wherever a check needs it. At 1.0 ns every run drives and sees the ports exactly as the testbench of
+release 1.1 did (``make bench-trace``).

@@ -87,7 +87,7 @@
      function int code_at(longint n);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -147,6 +147,64 @@
+@@ -147,6 +147,66 @@
  ``FIGURE latency_cycles``, which must be 9 plus one for lanes with ``p + k0 >= 4`` (10 at ``TAPS = 6``). TAPS is
  read from the ID register.
  
@@ -107,8 +107,10 @@
 +uses code 0x81, and the lane clocks are stopped while ENABLE changes, because those samples then depend on the cycle
 +at which it does.
 +
-+The cycle rule is checked in the two runs without hclk drift, where an access that starts with the bridge idle is
-+performed a fixed number of input cycles after its address phase. Three FRAME reads measure that number. A single
++The cycle rule is checked in the two runs without hclk drift. Every access of the sweep starts with the bridge idle on
++an hclk edge of one clock-order signature (section Clock periods), so it is performed a fixed number of input cycles
++after its address phase. Three FRAME reads at the start of the sweep measure that number, and the input cycles from
++the starting edge to the address phase. A single
 +saturating sample is then moved over the eight input cycles before a clearing write of its lane, and before a read,
 +on every lane. The write performed in input cycle ``w`` must leave the sample of ``w - 4`` set and clear that of
 +``w - 5``, and the read in cycle ``r`` must show the sample of ``r - 5`` and not that of ``r - 4``. A design in which
