@@ -132,13 +132,13 @@ signoff: views eco1-views dcal_1100-views
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test
+	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test eco1-sat-test
 	@mkdir -p $(GRADE_BUILD)
 	rm -f $(GRADE_BUILD)/signoff.failed
 	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 		|| echo "sign-off" >> $(GRADE_BUILD)/signoff.failed
 	$(MAKE) -k dcal_1100-reports dcal_1100-equivalence dcal_1100-lef-pins dcal_1100-lef-pins-test \
-		dcal_1100-bench-refuse || echo "own checks" >> $(GRADE_BUILD)/signoff.failed
+		dcal_1100-bench-refuse dcal_1100-sat-runs || echo "own checks" >> $(GRADE_BUILD)/signoff.failed
 	@if test -s $(GRADE_BUILD)/signoff.failed; then \
 		echo "1100 grade failed: $$(tr '\n' ' ' < $(GRADE_BUILD)/signoff.failed)"; exit 1; fi
 

@@ -79,7 +79,9 @@ dcal_1100-east-sheet:
 # The testbench at the grade's period. It must refuse an hclk phase that puts
 # an hclk edge on a core_clk edge: at 0.909 ns core_clk rises first at
 # 454.75 ps, a quarter ps past half its period. It must also refuse a period
-# that is not a whole number of ps, because the run would not simulate it.
+# that is not a whole number of ps, because the run would not simulate it,
+# and a drift that meets core_clk at few points: at 0.91 ns a 4.004 ns hclk
+# is 22 core cycles per 5 hclk cycles.
 .PHONY: dcal_1100-bench-refuse
 
 GRADE_BENCH_DIR   = $(GRADE_BUILD)/bench
@@ -100,7 +102,31 @@ dcal_1100-bench-refuse: $(GRADE_BENCH_DIR)/obj/bench
 	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=-4 \
 		+period_ns=0.9095 > $(GRADE_BENCH_DIR)/refuse_period.log 2>&1
 	grep -q "^BENCH FAIL: a core_clk period of 0.9095 ns is refused" $(GRADE_BENCH_DIR)/refuse_period.log
-	@echo "dcal_1100-bench-refuse: the bench refuses an hclk edge on a core_clk edge, and a period of a fraction of a ps"
+	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=4 \
+		+period_ns=0.91 > $(GRADE_BENCH_DIR)/refuse_points.log 2>&1
+	grep -q "^BENCH FAIL: hclk drift of 4.0 ps meets core_clk at only 5 points" $(GRADE_BENCH_DIR)/refuse_points.log
+	@echo "dcal_1100-bench-refuse: the bench refuses an hclk edge on a core_clk edge, a fraction of a ps and a locked drift"
+
+# The SAT runs of the extra bench, on the same patched sources, at ECO 1's
+# period and at the grade's
+.PHONY: dcal_1100-sat-runs
+
+GRADE_SAT_RUNS = $(shell python3 -c "import tomllib; \
+	print(' '.join(run.replace(' ', ',') for bench in tomllib.load(open('signoff/$(TOP)_1100.toml', 'rb'))['extra_bench'] \
+	for run in bench['plusargs']))")
+
+dcal_1100-sat-runs: $(GRADE_BENCH_DIR)/obj/bench
+	test -n "$(GRADE_SAT_RUNS)"
+	status=0; \
+	for run in $(GRADE_SAT_RUNS); do \
+		for period in 1.0 $(GRADE_PERIOD_NS); do \
+			log=$(GRADE_BENCH_DIR)/$$(echo $$run | sed 's/^+test=//; s/,.*//')_$$period.log; \
+			$(GRADE_BENCH_DIR)/obj/bench $$(echo $$run | tr , ' ') +period_ns=$$period > $$log 2>&1; \
+			if [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; \
+			then echo "pass $$run at $$period ns"; else echo "FAIL $$run at $$period ns, see $$log"; status=1; fi; \
+		done; \
+	done; \
+	exit $$status
 
 # Small picture of the grade's routed layout for the documents, committed
 doc/pictures/$(TOP)_1100_routed.png: scripts/picture.tcl

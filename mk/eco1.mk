@@ -134,6 +134,21 @@ eco1-mutants-test: $(ECO1_SRC)/patched
 	! $(ECO1_MUTATE) --report $(ECO1_BUILD)/mutants_test.txt tests/cases/eco1_mutant_none.patch
 	grep -q "^FAIL eco1_mutant_none survives every run" $(ECO1_BUILD)/mutants_test.txt
 
+# Each SAT run of the configuration's extra bench must fail on its own bad
+# input, which none of the twelve runs catches in two of the four cases
+.PHONY: eco1-sat-test
+
+# $(call ECO1_SAT_CASE,TEST,PATCHES)
+ECO1_SAT_CASE = $(ECO1_MUTATE) --extra-from signoff/dcal_eco1.toml --only $(1) \
+	--report $(ECO1_BUILD)/sat_test_$(1).txt $(addprefix tests/cases/eco1_sat_,$(addsuffix .patch,$(2)))
+
+eco1-sat-test: $(ECO1_SRC)/patched
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	$(call ECO1_SAT_CASE,sat_hreset,hreset_early_start)
+	$(call ECO1_SAT_CASE,sat_core_reset,core_reset_write_wins)
+	$(call ECO1_SAT_CASE,sat_enable,enable_live enable_last_sample)
+	@echo "eco1-sat-test: each SAT run fails on its own bad input"
+
 # make views builds the hand-off views of release 1.1 beside those of 1.0
 ifeq ($(BUILD),build/dcal)
 views: eco1-views

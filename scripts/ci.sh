@@ -36,7 +36,7 @@ step eco1-src make eco1-src
 step eco1-function signoff run signoff/dcal_eco1.toml -j "$threads" --only lock,design,bench,coverage,mutants \
     --out "$out/eco1_function"
 step grade-function signoff run signoff/dcal_1100.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
-step grade-refuse make dcal_1100-bench-refuse
+step grade-refuse make dcal_1100-bench-refuse dcal_1100-sat-runs
 step trace make bench-trace bench-trace-test
 step reset make reset-sim
 step place make NUM_CORES="$threads" ci-place

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 RUN_SECONDS = 120
@@ -38,11 +39,24 @@ def build(name, patch, args, design):
     return None
 
 
+def run_list(args, design):
+    """The design's runs, then the extra runs of a sign-off configuration, or only those of one test."""
+    runs = list(design["bench"]["plusargs"])
+    if args.extra_from:
+        with open(args.extra_from, "rb") as handle:
+            configuration = tomllib.load(handle)
+        for bench in configuration.get("extra_bench", []):
+            runs += bench["plusargs"]
+    if args.only:
+        runs = [plusargs for plusargs in runs if f"+test={args.only}" in plusargs.split()]
+    return runs
+
+
 def judge(name, args, design):
     """The first run that fails or hangs, or None if every run passes."""
     folder = os.path.join(args.work, name)
     binary = os.path.join(folder, "obj", "bench")
-    for index, plusargs in enumerate(design["bench"]["plusargs"]):
+    for index, plusargs in enumerate(run_list(args, design)):
         log_path = os.path.join(folder, f"run{index}.log")
         with open(log_path, "w") as log:
             try:
@@ -69,12 +83,17 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=3, help="mutants built side by side")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--extra-from", help="sign-off configuration whose extra bench runs are added")
+    parser.add_argument("--only", help="run only the runs of this test")
     parser.add_argument("--equivalent", help="file of mutants that no port can show, a line 'NAME: reason' each")
     parser.add_argument("mutants", nargs="+", help="patches against the patched sources")
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
+    if not run_list(args, design):
+        print("no run to judge the mutants with")
+        return 1
     equivalent = {}
     if args.equivalent:
         with open(args.equivalent) as handle:

@@ -27,6 +27,16 @@ vars = { DCAL_CORE_PERIOD_PS = "909" }
 name = "shift"
 sdc = ["constraints/dcal_shift.sdc"]
 
+# SAT runs beside the twelve of the design file: an access cut by hresetn, a
+# clear that meets a core reset, and ENABLE edges while lanes saturate
+[[extra_bench]]
+top = "dcal_tb"
+files = ["build/dcal_eco1/src/model/dcal_model_pkg.sv", "build/dcal_eco1/src/tb/dcal_bench_if.sv",
+         "build/dcal_eco1/src/tb/dcal_bench_pkg.sv", "build/dcal_eco1/src/tb/dcal_tb.sv"]
+plusargs = ["+test=sat_hreset +hclk_phase_ns=0.337 +hclk_drift_ps=-24",
+            "+test=sat_core_reset +hclk_phase_ns=0.661 +hclk_drift_ps=4",
+            "+test=sat_enable +hclk_phase_ns=0.919 +hclk_drift_ps=-24"]
+
 # Macros, with our own simulation models in which a write replaces the word
 [[macro]]
 name = "fakeram7_256x32"

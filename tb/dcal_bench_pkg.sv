@@ -2550,8 +2550,8 @@ package dcal_bench_pkg;
           write_expect(LAG_ADDR, 32'h44, ERROR, status);
         end
       join
-      if (ahb.address_time - core_release_time >= hclk_period())
-        stop_failed($sformatf("bench: the write's address phase came %0.3f ns after the core reset ended",
+      if (ahb.address_time - core_release_time <= 0.1 || ahb.address_time - core_release_time >= hclk_period())
+        stop_failed($sformatf("bench: the write's address phase came %0.3f ns after core_rst_n rose, not on the next edge",
                               ahb.address_time - core_release_time));
       wait_hclk(3);
       check_reset_values(1);
@@ -2922,6 +2922,7 @@ package dcal_bench_pkg;
         int last_edge;
         int falls;
         real first_fall;
+        real fall_step;
         int trial;
         for (int j = 0; j < 4; j++)
           for (int code = 8'h70; code <= 8'h8F; code++)
@@ -2945,11 +2946,17 @@ package dcal_bench_pkg;
         join
         last_edge = $rtoi(($realtime - first) / 4.0 + 0.5) + 1;
 
-        // One fall in each core_clk cycle of the hclk cycle, the first 0.3 ns after the edge and the last at least
-        // 0.25 ns before the next one, so that its copy comes before that edge
-        falls = cycles_covering(hclk_period() - 0.3);
-        first_fall = hclk_period() - 0.25 - core_period * real'(falls - 1);
+        // A fall in every core_clk cycle: as many falls as core_clk cycles cover the nominal 4.0 ns, at most a period
+        // apart, the first no later than 0.3 ns after the edge and the last at least 0.25 ns before the next one, so
+        // that its copy comes before that edge. At 1.0 ns they come 0.3, 1.3, 2.3 and 3.3 ns after the edge.
+        falls = cycles_covering(4.0);
+        first_fall = core_period - 0.25;
         if (first_fall > 0.3) first_fall = 0.3;
+        fall_step = (hclk_period() - 0.25 - first_fall) / real'(falls - 1);
+        if (fall_step > core_period) fall_step = core_period;
+        if (hclk_period() - fall_step * real'(falls - 1) > core_period + 0.036)
+          stop_failed($sformatf("bench: the hresetn falls leave %0.3f ns without a fall across the hclk edge",
+                                hclk_period() - fall_step * real'(falls - 1)));
         note($sformatf("a table write after a read ends %0d hclk edges after its address phase", last_edge - 1));
 
         trial = 0;
@@ -2972,7 +2979,7 @@ package dcal_bench_pkg;
                 begin
                   ahb.after_address(0.0);
                   repeat (fall_edge) @(posedge vif.hclk);
-                  #(first_fall + core_period * real'(offset));
+                  #(first_fall + fall_step * real'(offset));
                   ahb.set_hresetn(0);
                 end
               join
