@@ -7,8 +7,10 @@ faults that could be shown with a failing case are listed. DR1 to DR12 come from
 second reading of the plan. DR18 to DR23 come from the review of the ECO 1 plan (*DCAL ECO 1 plan*), which was given
 only the change as asked for, the interface and that plan. DR24 is a fault of release 1.0 that the testbench of
 release 1.1 found. DR25 to DR30 come from the review of the speed grade 1100 plan (*DCAL speed grade 1100 plan*),
-which was given only the requirements, the interface and that plan. The design or its documents now handle each of
-them. Entry into and exit from scan shift (forwarded clocks
+which was given only the requirements, the interface and that plan. DR31 to DR40 come from the review of the plan
+that makes the testbench hold at any core_clk period (*DCAL testbench*, sections Clock alignment, Clock periods and
+Checks), which was given only the requirements, the Verification section of *DCAL specification* and that plan. The
+design or its documents now handle each of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -268,3 +270,81 @@ Testbench runs are named by their ``+test=`` argument.
      - The interface names the grade's clock. ID stays as released, because the grade takes release 1.1's RTL
        unchanged, and the integration notes say that firmware takes the grade from the chip's clock configuration.
      - Integration notes and interface, Release 1.2. Not covered by a test
+   * - DR31
+     - A drift can lock hclk to core_clk at a period in the range. At 0.91 ns a 4.004 ns hclk is 22 core cycles per 5
+       hclk cycles and meets 5 points, so the run is refused, and at 45 periods (0.924, 0.99 and 1.008 ns among them)
+       neither +4 nor -4 ps reaches 100 points.
+     - medium
+     - The bench refuses a locked drift rather than run it, as the plan says. The testbench README now says that the
+       drift of a run must reach 100 points at its period, which every run's drift does at 1.0 and 0.909 ns, and
+       that at another period a multiple of 4 ps up to 12 ps does.
+     - ``make dcal_1100-bench-refuse`` (0.91 ns with +4 ps refused)
+   * - DR32
+     - The plusarg table said that at a period whose half is not a multiple of 100 ps any phase of whole picoseconds
+       keeps hclk off the grid. At 0.909 ns the default phase of 0.37 ns with -4 ps puts an hclk edge on a grid copy
+       at 40.330 ns, and drifts of 2, 6, 14 or 18 ps meet the grid at every phase of whole picoseconds.
+     - medium
+     - The table now gives one rule for every period: a phase of an odd number of picoseconds and a drift that is a
+       multiple of 4 ps. The refusal itself was right and is unchanged.
+     - ``+test=datapath +hclk_phase_ns=0.37 +hclk_drift_ps=-4 +period_ns=0.909`` is refused
+   * - DR33
+     - The hresetn falls of ``hreset_mid`` (as many as core_clk cycles cover the hclk period less 0.3 ns, a period
+       apart) leave more than a period without a fall across the hclk edge at 398 periods: at 0.75 ns falls at 0.30
+       to 3.30 ns, and a 1.0 ns gap to the next edge's first fall.
+     - medium
+     - As many falls as core_clk cycles cover 4.0 ns, the first at most 0.3 ns after the edge, at most a period
+       apart, the last 0.25 ns before the next edge. At 1.0 ns that is 0.3, 1.3, 2.3 and 3.3 ns as released. The run
+       stops if the gap across the edge exceeds a period plus the largest drift. At short periods the sweep's words
+       serve again with data of their own trial.
+     - ``hreset_mid`` and ``sat_hreset`` at 1.0 and 0.909 ns; ``hreset_mid`` passes at 0.4, 0.75 and 1.3 ns
+       (run B2)
+   * - DR34
+     - The README said that every input reaches the design at least 100 ps before the edge that samples it. A core
+       input driven a quarter period after the falling edge is copied up to 100 ps later, so the margin is 70 ps at
+       0.4 ns and under 1 ps at 0.401 ns.
+     - medium
+     - The README now gives the bound: a quarter period less the wait for the next copy, 127.75 ps at 0.909 ns and
+       170 ps at 1.0 ns. The RTL and gate-level runs are without delays, so no check depends on it.
+     - Not covered by a test; the gate-level runs of the sign-off command have no delays
+   * - DR35
+     - The range's ends contradicted item 5 of the plan, which said "only above 0.4 ns" and "only below 1.5 ns" while
+       both ends are taken.
+     - low
+     - The README gives the range as 0.4 to 1.5 ns inclusive, with the margin at 0.4 ns, and says that the scan_mode
+       switch tries again in the next hclk cycle where the first one fails.
+     - ``scan_mode`` passes at 0.4 and 1.5 ns (run B2)
+   * - DR36
+     - The reference signature of the SAT sweep had no rule for a tie, and ties occur at 190 periods (two signatures
+       at 19 of 91 points at 0.91 ns).
+     - low
+     - Of equally common signatures the sweep takes the one that the run's hclk edges reach first. It is taken once
+       per sweep, so the FRAME reads and the sweep always use the same one, and the run prints it with its share.
+     - ``latency`` and ``scan_mode`` print the reference and its share of the points
+   * - DR37
+     - At a period that divides 4.0 ns without drift every hclk edge meets the same point, and for a 50 ps band of
+       phases an input cycle starts within the 50 ps in which the bench looks for the address phase, so no edge has a
+       signature. At 1.0 ns with a phase of 0.211 ns the SAT sweep stops.
+     - low
+     - The plusarg table names the band. The run stops with ``bench: no hclk edge of this run can start a timed
+       access`` rather than test the wrong cycle.
+     - ``+test=latency +hclk_phase_ns=0.211 +period_ns=1.0`` stops on that check
+   * - DR38
+     - Item 2 of the plan said the released refusal took the core_clk edges as multiples of 500 ps, which would not
+       refuse -4 ps at 0.909 ns. It took multiples of the simulated half period, 455 ps there.
+     - low
+     - Text corrected.
+     - None needed
+   * - DR39
+     - The placement check of ``resets`` had no lower bound, so a write whose address phase came before the pin rose
+       would pass it, although that write tests a reset in progress and not the first edge after release.
+     - low
+     - The address phase must come more than 0.1 ns (the pin's copy) and less than one hclk period after the bench
+       drives the pin high.
+     - ``resets`` at 1.0 and 0.909 ns
+   * - DR40
+     - "A whole number of picoseconds" is not defined for a real plusarg: 0.541 ns is 54100.00000000001 ticks in
+       double precision.
+     - low
+     - The README says that a period within 0.001 ps of whole picoseconds is taken and rounded to ticks, and others
+       are refused.
+     - ``make dcal_1100-bench-refuse`` (0.9095 ns refused)

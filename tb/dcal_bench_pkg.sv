@@ -279,11 +279,10 @@ package dcal_bench_pkg;
     bit trace_lanes = 0;
 
     // Clock schedule in ticks of 10 fs: core_clk rises at the offset plus an odd multiple of its half period and
-    // falls at the offset plus an even one, and hclk rises at its phase plus every multiple of its period
+    // falls at the offset plus an even one
     longint core_period_ticks = 100000;
     longint core_offset_ticks = 0;
     longint hclk_period_ticks = 400000;
-    longint hclk_phase_ticks = 37000;
 
     // Run selection
     string test_name = "workload";
@@ -2969,8 +2968,12 @@ package dcal_bench_pkg;
               bit [15:0] addr;
               bit [31:0] data;
               bit lands;
-              if (trial >= sweep_addr.size()) stop_failed("bench: too few words for the hresetn sweep");
-              addr = sweep_addr[trial];
+              int word;
+
+              // At short periods the sweep has more trials than words. A word then serves again, with data of its
+              // own trial, so that a stale word can't pass.
+              word = trial % sweep_addr.size();
+              addr = sweep_addr[word];
               data = 32'hE100_0000 | (32'(trial) << 16) | 32'(16'h1D2E ^ 16'(trial * 16'h0707));
               ahb.clear_list();
               ahb.add(write, addr, data);
@@ -2994,7 +2997,7 @@ package dcal_bench_pkg;
               @(posedge vif.hclk);
               #(0.5);
               ahb.set_hresetn(1);
-              check_reg(addr, model.table_word[sweep_phase[trial]][sweep_code[trial]]);
+              check_reg(addr, model.table_word[sweep_phase[word]][sweep_code[word]]);
 
               // O ended OKAY before the fall, L lost and landed, N lost and not made
               outcomes = {outcomes, status == OKAY ? "O" : lands ? "L" : "N"};

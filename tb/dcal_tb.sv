@@ -99,7 +99,6 @@ module dcal_tb;
     bench.core_period_ticks = period_ps * 100;
     bench.core_offset_ticks = core_offset_ticks(period_ps);
     bench.hclk_period_ticks = longint'((4.0 + hclk_drift_ps / 1000.0) * TICKS_PER_NS);
-    bench.hclk_phase_ticks = longint'(hclk_phase * TICKS_PER_NS);
     bench.scan_period = scan_period;
     fork
       bench.run();
