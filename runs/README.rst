@@ -351,13 +351,45 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,192
      - 48,645
+   * - B2
+     - Testbench at any core_clk period: the grade's twelve runs pass at 0.909 ns, 24 port traces at 1.0 ns equal the
+       released ones
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B3
+     - The same testbench at seven periods from 0.4 to 1.5 ns: all 15 runs pass at 0.75, 0.8, 0.909 and 1.0 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B4
+     - Three SAT runs of ECO 1 and the grade, each passing at 1.0 and 0.909 ns and failing on its bad input
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
 layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstract check ``abstract_F5.txt``),
 ``drc_samples.rst`` (D1, D2), ``release_1.0.rst`` (REL1, release 1.0, with ``signoff_REL1.txt``), ``eco1.rst`` (X1
 to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``signoff_REL2.txt``), ``grade_1100.rst`` (G0, B1 and G1, the 1100
-grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``).
+grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
+``testbench_periods.rst`` (B2 to B4, the testbench at any period and the SAT runs).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

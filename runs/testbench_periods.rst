@@ -1,0 +1,176 @@
+B2, B3, B4: the testbench at any core_clk period
+================================================
+
+Run B1 had left seven of the twelve runs of the 1100 grade stopped at 0.909 ns on the testbench's own 1.0 ns
+assumptions. B2 is the reworked testbench on the grade and on releases 1.0 and 1.1, B3 the same bench across other
+periods, and B4 the three SAT runs that ECO 1 had left untested. Every run here used Verilator 5.046 on the committed
+sources, with 4 threads per build.
+
+B2: the grade's twelve runs at 0.909 ns
+---------------------------------------
+
+A line-by-line reading of the testbench and of ECO 1's patch found ten times and ratios taken as fixed (*DCAL
+testbench*, section Clock periods), and a review of that plan found ten more faults in it (DR31 to DR40). With the
+changes, the twelve runs of ``eco/dcal_1100.json`` pass at ``+period_ns=0.909``, which now simulates 909 ps, each with
+its released hclk phase and drift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - B1 (released bench)
+     - B2
+   * - workload, swap, tables, reset_short, disable_abort
+     - pass
+     - pass
+   * - datapath, lms, ahb_errors, hreset_mid
+     - refused before reset (-4 ps drift)
+     - pass
+   * - latency, scan_mode
+     - stop in the SAT sweep ("placed its sample -9 input cycles from the access, not -8")
+     - pass
+   * - resets
+     - the write expected refused gets OKAY
+     - pass
+   * - Simulated period
+     - 0.910 ns
+     - 0.909 ns
+
+The runs end between 21 us (resets, workload) and 119 us (reset_short) of simulated time, and take 21.6 s in series
+with the three SAT runs of B4. The SAT sweep takes the signature ``9 0 5 9 14 18``, which 183 of the 909 points that
+hclk reaches share, and measures 9 input cycles from the starting edge to the address phase and 22 from there to the
+access. At 1.0 ns it measures 8 and 21, the released constants. The resets run holds core_rst_n for 45 cycles (40.905
+ns) and its write gets ERROR on the first hclk edge after the pin rises.
+
+``make bench-trace`` then compared the port trace of every run of release 1.0 and of ECO 1 at 1.0 ns with the released
+bench's (digests generated from commit ``c2691f7``)::
+
+    PASS 24 runs: 24 same, 0 differ, 0 missing, 0 fail the bench, 0 unparsed lines
+
+and ``make bench-trace-test`` saw the comparison fail on the reseeded workload run. The comparison was repeated after
+every change to the bench, and passed each time.
+
+The sign-off command's function checks on the reworked bench (``--only lock,design,bench,coverage,mutants,gatesim``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - dcal
+     - dcal_eco1
+     - dcal_1100
+   * - bench
+     - 17 of 17 items
+     - 17 of 17 items
+     - 17 of 17 items (0.909 ns applied)
+   * - coverage
+     - pass
+     - pass, 100% by the design's bench alone
+     - pass, 100% by the design's bench alone
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - mutants, all
+     - 30 of 30
+     - 29 of 30 (survivor 28)
+     - 29 of 30 (survivor 28)
+   * - mutants, control
+     - 19 of 20 (104; 97 set aside)
+     - 18 of 20 (survivors 97, 104)
+     - 19 of 20 (104; 97 set aside)
+
+In release 1.2 the control draw of both ECO 1 and release 1.0 caught 19 of 20, with 97 set aside by the command's
+rule for logic that changes only idle or unused values and 104 surviving. In B2 the command set 97 aside for release
+1.0 and for the grade, whose RTL is ECO 1's, but left it a survivor in the run of ECO 1, and in a first run of release
+1.0, both made while other simulations loaded the machine. The command keeps a mutant whose analysis does not finish within its time as a survivor, and 97's
+change (the request's address reloaded while no request is seen) is of the same kind as 104's, which no legal bus
+transfer can show (*DCAL testbench*, section Cases not checked). No run was changed for it. The release run REL5 gives
+the figures that bind.
+
+B3: other periods
+-----------------
+
+The same bench ran every run of ECO 1, the SAT runs included, at seven periods with the runs' released hclk settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Period
+     - Runs passed
+     - Runs that did not
+   * - 0.4 ns
+     - 11 of 15
+     - sat_hreset and sat_enable refused (a -24 ps drift meets 50 points), ahb_errors (a command expected refused
+       gets OKAY), swap (COUNT one commit higher than the model)
+   * - 0.75 ns
+     - 15 of 15
+     -
+   * - 0.8 ns
+     - 15 of 15
+     - (a first sweep hung latency and scan_mode, see below)
+   * - 0.909 ns
+     - 15 of 15
+     -
+   * - 1.0 ns
+     - 15 of 15
+     -
+   * - 1.2 ns
+     - 13 of 15
+     - ahb_errors (commands got the other answer than expected, then COUNT and lane mismatches), tables (stops on
+       its own check that ENABLE was set too close to a frame boundary)
+   * - 1.5 ns
+     - 14 of 15
+     - ahb_errors (as at 1.2 ns)
+
+The first sweep also hung latency and scan_mode at 0.8 ns in the SAT sweep. The signature rule took hclk to rise
+first at its phase, but the top module waits half an hclk period before the first toggle, so the rising edges come
+2 ns later. At 1.0 and 0.909 ns that made no difference, because 2 ns is a whole number of core_clk periods at 1.0 ns
+and every point is reached at 0.909 ns, but at 0.8 ns (one point) no edge ever matched. The reference is now counted
+from the run's own rising edge. The remaining misses are waits that a run counts in cycles of one clock for an event that comes on the
+other. They are listed in *DCAL testbench* (section Cases not checked) and were not traced further, because no
+configuration runs at those periods.
+
+B4: the SAT runs
+----------------
+
+Release 1.1's bench left three SAT cases untested. Each is now a run of the extra bench of ``dcal_eco1`` and
+``dcal_1100``, which the sign-off command adds to coverage and mutants, and ``make dcal_1100-sat-runs`` runs all three
+at 1.0 and 0.909 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 16 30
+
+   * - Run
+     - hclk phase, drift
+     - Simulated, 1.0 / 0.909 ns
+     - Trials
+     - Bad input that only it catches
+   * - sat_hreset
+     - 0.337 ns, -24 ps
+     - 17 / 19 us
+     - 88 / 110
+     - none of its own: a front end that starts the transfer one state early, which hreset_mid catches too
+   * - sat_core_reset
+     - 0.661 ns, +4 ps
+     - 74 / 67 us
+     - 324 / 316 resets
+     - a clear in the first cycle of a core reset that wins over the reset
+   * - sat_enable
+     - 0.919 ns, -24 ps
+     - 10 / 10 us
+     - 8 per lane
+     - a flag missing for the last sample before ENABLE takes effect as 0
+
+``make eco1-sat-test`` applies the four bad inputs in ``tests/cases/eco1_sat_*.patch`` to copies of ECO 1's RTL and
+requires each to fail its own run. All four did. Two of them pass every one of the twelve released runs, so the new
+runs see faults that the old ones did not. No new run failed on the design.
+
+The -24 ps drift was taken because -4 ps was refused by the released bench at 0.909 ns when the runs were written and
+-20 ps reaches only 50 points at 1.0 ns. In ``sat_core_reset`` the bench cannot tell a clear that ended OKAY before the
+reset from one after it, because the reset clears every flag, and ``sat_enable`` corrects the model to the input cycle
+at which the lanes show that ENABLE took effect, which the interface leaves open.
