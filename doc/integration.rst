@@ -10,6 +10,7 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
+Release 1.3 changes only the testbench (section Release 1.3).
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -383,6 +384,22 @@ Hold at FF, for flat timing at the chip:
 
 The block's worst hold is +3.1 ps at SS on the lane ports (f0_data[14]), against +3.7 ps in release 1.1, and its worst
 setup is +1.0 ps at FF on the lane ports (f1_data[0]), against +0.7 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the testbench only, so the block, its views and every figure above stay as in releases 1.0, 1.1
+and 1.2. The release run (REL5) rebuilt the three routed databases with their released content hashes. One figure of
+the grade moves: its power with the testbench's workload is 73.7 mW, against 73.3 mW in release 1.2, because the
+workload that gives the activity is now simulated at 0.909 ns rather than 0.910 ns. The static drop stays 1.17%.
+
+The testbench takes any core_clk period of whole picoseconds from 0.4 to 1.5 ns (``+period_ns``), with hclk at
+4.0 ns plus a drift of at most 36 ps and scan_clk at 10 ns, and simulates it exactly. The sign-off of releases 1.0 and
+1.1 runs it at 1.0 ns and that of the 1100 grade at 0.909 ns. Every run passes at 0.75, 0.8, 0.909 and 1.0 ns, while
+at 0.4, 1.2 and 1.5 ns three runs still fail on their own scenario timing (*DCAL testbench*, section Cases not
+checked). A chip team that runs our testbench at another period should take an hclk phase of an odd number of
+picoseconds and a drift that is a multiple of 4 ps, which keep hclk off every core_clk edge, and a drift that reaches
+at least 100 points of the core_clk cycle at that period. The bench refuses other settings with ``BENCH FAIL``.
 
 Hand-off views
 --------------

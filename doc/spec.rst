@@ -16,7 +16,7 @@ for each phase, and the new set goes live, whole, at a frame boundary.
 
 DCAL is one flat block, ``dcal``, on ASAP7 at 1.0 GHz, with about 50,000 cells and eight SRAM macros. The ASIC carries
 two instances, one per RF channel. Ports, registers, resets and the outcome of requests that meet are specified in the
-document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR30).
+document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR40).
 
 Calibration
 -----------
