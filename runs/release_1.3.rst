@@ -75,7 +75,8 @@ the runs without release bars (B2, B4). The grade's power rose by 0.5%, because 
 equals REL4's.
 
 CI (``.ci/run``) passed on a clean clone of commit ``1536de6``, which holds the same code as ``70b9ca1``, in 15.6
-minutes with 6 threads while REL5 shared the machine: 12 steps passed, 0 failed.
+minutes with 6 threads while REL5 shared the machine, and again on a clean clone of ``c0b0f27``, with this record,
+in 12.2 minutes with 8 threads on an idle machine: 12 steps passed, 0 failed, each time.
 
 What was not run or judged
 --------------------------
