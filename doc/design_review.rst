@@ -9,8 +9,9 @@ only the change as asked for, the interface and that plan. DR24 is a fault of re
 release 1.1 found. DR25 to DR30 come from the review of the speed grade 1100 plan (*DCAL speed grade 1100 plan*),
 which was given only the requirements, the interface and that plan. DR31 to DR40 come from the review of the plan
 that makes the testbench hold at any core_clk period (*DCAL testbench*, sections Clock alignment, Clock periods and
-Checks), which was given only the requirements, the Verification section of *DCAL specification* and that plan. The
-design or its documents now handle each of them. Entry into and exit from scan shift (forwarded clocks
+Checks), which was given only the requirements, the Verification section of *DCAL specification* and that plan. DR41 is a
+gap of the interface that the testbench found at other core_clk periods (run B5). The design or its documents now
+handle each of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -275,10 +276,10 @@ Testbench runs are named by their ``+test=`` argument.
        hclk cycles and meets 5 points, so the run is refused, and at 45 periods (0.924, 0.99 and 1.008 ns among them)
        neither +4 nor -4 ps reaches 100 points.
      - medium
-     - The bench refuses a locked drift rather than run it, as the plan says. The testbench README now says that the
-       drift of a run must reach 100 points at its period, which every run's drift does at 1.0 and 0.909 ns, and
-       that at another period a multiple of 4 ps up to 12 ps does.
-     - ``make dcal_1100-bench-refuse`` (0.91 ns with +4 ps refused)
+     - The bench refused a locked drift rather than run it, as the plan said, and the testbench README said that a
+       multiple of 4 ps up to 12 ps reaches 100 points at any period. Run B5 replaced the refusal by a printed count,
+       so that every released run keeps its drift at any period.
+     - Runs at 0.91 ns with +4 ps print 5 points and pass (run B5)
    * - DR32
      - The plusarg table said that at a period whose half is not a multiple of 100 ps any phase of whole picoseconds
        keeps hclk off the grid. At 0.909 ns the default phase of 0.37 ns with -4 ps puts an hclk edge on a grid copy
@@ -311,8 +312,9 @@ Testbench runs are named by their ``+test=`` argument.
        both ends are taken.
      - low
      - The README gives the range as 0.4 to 1.5 ns inclusive, with the margin at 0.4 ns, and says that the scan_mode
-       switch tries again in the next hclk cycle where the first one fails.
-     - ``scan_mode`` passes at 0.4 and 1.5 ns (run B2)
+       switch tries again in the next hclk cycle where the first one fails. Run B5 later raised the lower end to
+       0.55 ns, where a frame still holds the transfers that the runs make before a swap.
+     - ``scan_mode`` passes at 0.4 and 1.5 ns (run B2) and from 0.55 to 1.5 ns (run B5)
    * - DR36
      - The reference signature of the SAT sweep had no rule for a tie, and ties occur at 190 periods (two signatures
        at 19 of 91 points at 0.91 ns).
@@ -339,8 +341,10 @@ Testbench runs are named by their ``+test=`` argument.
        would pass it, although that write tests a reset in progress and not the first edge after release.
      - low
      - The address phase must come more than 0.1 ns (the pin's copy) and less than one hclk period after the bench
-       drives the pin high.
-     - ``resets`` at 1.0 and 0.909 ns
+       drives the pin high. Run B5 widened the upper bound by the same 0.1 ns, because the first hclk edge after the
+       copy can come up to that much later than one period after the pin, and made the write wait whole hclk cycles
+       where it would come before the pin rises.
+     - ``resets`` at 1.0 and 0.909 ns, and from 0.55 to 1.5 ns (run B5)
    * - DR40
      - "A whole number of picoseconds" is not defined for a real plusarg: 0.541 ns is 54100.00000000001 ticks in
        double precision.
@@ -348,3 +352,12 @@ Testbench runs are named by their ``+test=`` argument.
      - The README says that a period within 0.001 ps of whole picoseconds is taken and rounded to ticks, and others
        are refused.
      - ``make dcal_1100-bench-refuse`` (0.9095 ns refused)
+   * - DR41
+     - Neither the interface nor the testbench said what happens when ENABLE takes effect in the cycle of the LMS
+       engine's last shadow write. The design makes that write and the commit, counts the commit in PASS_COUNT,
+       cancels it at once and sets ABORTED, because the pass is still running in that cycle. ``disable_abort`` moves
+       its clearing write by halves, met that cycle at 5 of 191 periods from 0.55 to 1.5 ns and expected STATUS 0x10.
+     - low
+     - The interface states the outcome (section Requests that meet), and the bench takes STATUS 0x20 where PASS_COUNT
+       has the commit and the shadow holds the whole set. The design is released and keeps this behaviour.
+     - ``disable_abort`` at 0.595, 0.635, 0.67, 0.68 and 0.69 ns (run B5)

@@ -393,13 +393,14 @@ and 1.2. The release run (REL5) rebuilt the three routed databases with their re
 the grade moves: its power with the testbench's workload is 73.7 mW, against 73.3 mW in release 1.2, because the
 workload that gives the activity is now simulated at 0.909 ns rather than 0.910 ns. The static drop stays 1.17%.
 
-The testbench takes any core_clk period of whole picoseconds from 0.4 to 1.5 ns (``+period_ns``), with hclk at
+The testbench takes any core_clk period of whole picoseconds from 0.55 to 1.5 ns (``+period_ns``), with hclk at
 4.0 ns plus a drift of at most 36 ps and scan_clk at 10 ns, and simulates it exactly. The sign-off of releases 1.0 and
-1.1 runs it at 1.0 ns and that of the 1100 grade at 0.909 ns. Every run passes at 0.75, 0.8, 0.909 and 1.0 ns, while
-at 0.4, 1.2 and 1.5 ns three runs still fail on their own scenario timing (*DCAL testbench*, section Cases not
-checked). A chip team that runs our testbench at another period should take an hclk phase of an odd number of
-picoseconds and a drift that is a multiple of 4 ps, which keep hclk off every core_clk edge, and a drift that reaches
-at least 100 points of the core_clk cycle at that period. The bench refuses other settings with ``BENCH FAIL``.
+1.1 runs it at 1.0 ns and that of the 1100 grade at 0.909 ns. Every run passes at every period of that range in steps
+of 5 ps (``make bench-periods``). A chip team that runs our testbench at another period should take an hclk phase of
+an odd number of picoseconds and a drift that is a multiple of 4 ps, which keep hclk off every core_clk edge. The bench
+refuses other settings with ``BENCH FAIL``. It prints how many points of the core_clk cycle the drift reaches, and at
+some periods a 4 ps drift reaches only 5, so a team that wants the synchronizers to meet many alignments there adds a
+run with another multiple of 4 ps.
 
 Hand-off views
 --------------

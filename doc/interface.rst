@@ -322,6 +322,10 @@ resource, and each row gives the outcome.
      - The writes stop and no commit follows, so the active set is not touched. The shadow may then hold new values
        for some taps and old values for others, and STATUS.ABORTED is set, so software must write the whole shadow
        set again before it commits.
+   * - ENABLE taking effect in the cycle of the LMS engine's last shadow write
+     - That write and the commit are made, and PASS_COUNT counts the commit. The commit is cancelled at once, as in
+       section Datapath enable, and because the pass was still running in that cycle STATUS.ABORTED is set and
+       CAP_VALID is cleared. The shadow holds the whole LMS set and the active set is not touched.
    * - First AHB access with its address phase on the second hclk edge after core_rst_n rises
      - The order is free: it gets ERROR or is served.
    * - SAT write of 1 to a bit in the cycle of a saturation of that lane

@@ -1099,10 +1099,11 @@ are the sign-off command's bench, and the command also runs them on the synthesi
 them for coverage and mutants. ECO 1 and the 1100 grade add three runs of their own on SAT, which count for coverage
 and mutants.
 
-The testbench takes any core_clk period of whole picoseconds from 0.4 to 1.5 ns, with hclk at 4.0 ns plus a drift of
+The testbench takes any core_clk period of whole picoseconds from 0.55 to 1.5 ns, with hclk at 4.0 ns plus a drift of
 at most 36 ps and scan_clk at 10 ns, and simulates it exactly. Releases 1.0 and 1.1 run it at 1.0 ns and the 1100
-grade at 0.909 ns. Every run passes at 0.75, 0.8, 0.909 and 1.0 ns. At 0.4, 1.2 and 1.5 ns three runs still fail on
-their own scenario timing, as the testbench README lists. Every delay of the bench follows the clock of the inputs it drives, as a fraction of the
-core_clk period, a time after an hclk edge or a count of cycles, and the ratio of core_clk to hclk cycles is computed
-from both periods wherever a check needs it. At 1.0 ns every run drives and sees the ports exactly as the testbench of
+grade at 0.909 ns. Every run of both benches passes at every period of that range in steps of 5 ps (``make
+bench-periods``). Every delay of the bench follows the clock of the inputs it drives, as a fraction of the core_clk
+period, a time after an hclk edge or a count of cycles, and the ratio of core_clk to hclk cycles is computed from both
+periods wherever a check needs it. Checks that need several AHB transfers before a frame boundary take the length of
+a transfer from the run itself. At 1.0 ns every run drives and sees the ports exactly as the testbench of
 release 1.1 did (``make bench-trace``).

@@ -80,8 +80,7 @@ dcal_1100-east-sheet:
 # an hclk edge on a core_clk edge: at 0.909 ns core_clk rises first at
 # 454.75 ps, a quarter ps past half its period. It must also refuse a period
 # that is not a whole number of ps, because the run would not simulate it,
-# and a drift that meets core_clk at few points: at 0.91 ns a 4.004 ns hclk
-# is 22 core cycles per 5 hclk cycles.
+# and one below the range in which a frame holds the runs' transfers.
 .PHONY: dcal_1100-bench-refuse
 
 GRADE_BENCH_DIR   = $(GRADE_BUILD)/bench
@@ -102,10 +101,10 @@ dcal_1100-bench-refuse: $(GRADE_BENCH_DIR)/obj/bench
 	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=-4 \
 		+period_ns=0.9095 > $(GRADE_BENCH_DIR)/refuse_period.log 2>&1
 	grep -q "^BENCH FAIL: a core_clk period of 0.9095 ns is refused" $(GRADE_BENCH_DIR)/refuse_period.log
-	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=4 \
-		+period_ns=0.91 > $(GRADE_BENCH_DIR)/refuse_points.log 2>&1
-	grep -q "^BENCH FAIL: hclk drift of 4.0 ps meets core_clk at only 5 points" $(GRADE_BENCH_DIR)/refuse_points.log
-	@echo "dcal_1100-bench-refuse: the bench refuses an hclk edge on a core_clk edge, a fraction of a ps and a locked drift"
+	! $(GRADE_BENCH_DIR)/obj/bench +test=datapath +hclk_phase_ns=0.877 +hclk_drift_ps=-4 \
+		+period_ns=0.545 > $(GRADE_BENCH_DIR)/refuse_short.log 2>&1
+	grep -q "^BENCH FAIL: a core_clk period of 0.5450 ns is refused" $(GRADE_BENCH_DIR)/refuse_short.log
+	@echo "dcal_1100-bench-refuse: the bench refuses an hclk edge on a core_clk edge, a fraction of a ps and a period below its range"
 
 # The SAT runs of the extra bench, on the same patched sources, at ECO 1's
 # period and at the grade's

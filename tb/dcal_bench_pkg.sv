@@ -303,6 +303,7 @@ package dcal_bench_pkg;
     int fail_count = 0;
     longint checked_cycles = 0;
     longint enabled_since = 0;
+    int longest_transfer = 0;
     int latency_figure = -1;
 
     // Stimulus state
@@ -379,6 +380,7 @@ package dcal_bench_pkg;
     logic sync_first = 0;
     logic sync_second = 0;
     realtime core_release_time = 0;
+    realtime core_release_due = 0;
     int reset_copy_ahead = 0;
 
     // Utilities
@@ -460,6 +462,14 @@ package dcal_bench_pkg;
         if (core_up && frame_position() >= low && frame_position() <= high) break;
       end
     endtask
+
+    // The last frame position from which a number of transfers still end before the boundary. Transfers take
+    // hclk cycles, so their length in input cycles is taken from the longest one of the run so far.
+    function int frame_room(int transfers, int position);
+      int room;
+      room = FRAME_CYCLES - 16 - transfers * longest_transfer;
+      return room < position ? room : position;
+    endfunction
 
     task automatic wait_frames(int count);
       longint target;
@@ -1102,6 +1112,7 @@ package dcal_bench_pkg;
       bit quiet;
       bit lanes_change;
       bit [31:0] expected;
+      longint started;
       predicted = (expect_mode == AUTO) ? predict(write, addr, data, size) : expect_mode;
       quiet = 0;
       lanes_change = 0;
@@ -1114,7 +1125,9 @@ package dcal_bench_pkg;
       if (lanes_change) lane_unsure_until = edge_count + 100000;
       ahb.clear_list();
       ahb.add(write, addr, data, size);
+      started = model.cycle;
       ahb.run_list();
+      if (started >= 0 && model.cycle - started > longest_transfer) longest_transfer = int'(model.cycle - started);
       status = ahb.list_status[0];
       read_data = ahb.list_rdata[0];
       if (status == LOST) mismatch($sformatf("transfer to %h lost without hresetn", addr));
@@ -1322,13 +1335,17 @@ package dcal_bench_pkg;
 
     // Commits, captures and passes
 
-    // Commit well inside a frame, so the swap is due at the next boundary
-    task automatic commit_now(output longint swap_frame);
+    // Commit well inside a frame, so the swap is due at the next boundary and the transfers that follow still
+    // meet the commit pending
+    task automatic commit_now(output longint swap_frame, input int transfers_after = 0);
       longint frame;
       int status;
       bit [31:0] unused;
       bit was_pending;
-      wait_position(40, 300);
+      if (frame_room(transfers_after + 1, 300) < 40)
+        stop_failed($sformatf("bench: a frame of %0d cycles cannot hold a commit and %0d transfers", FRAME_CYCLES,
+                              transfers_after));
+      wait_position(40, frame_room(transfers_after + 1, 300));
       frame = frame_now();
       was_pending = model.commit_pending;
       access(1, CMD_ADDR, CMD_COMMIT, AUTO, status, unused);
@@ -1357,12 +1374,53 @@ package dcal_bench_pkg;
       return now + 1;
     endfunction
 
+    // CMD.CALIBRATE or CMD.CAPTURE just after STATUS showed the LMS pass running. The engine can commit while the
+    // write crosses to the core, and a request that meets the waiting commit is accepted. An OKAY therefore stands
+    // only if a STATUS read behind it shows the commit pending in the same frame, and the model then takes the
+    // request as one made while the commit waited. STATUS shows LMS_BUSY again by then, for the new request. A run
+    // sends no further requests in that attempt, as each one would start another pass.
+    task automatic request_while_running(input bit [31:0] command, output bit accepted);
+      int status;
+      bit [31:0] unused;
+      bit [31:0] status_word;
+      longint now;
+      accepted = 0;
+      if (capture_frame >= 0) begin
+        access(1, CMD_ADDR, command, ERROR, status, unused);
+        return;
+      end
+      access(1, CMD_ADDR, command, EITHER, status, unused);
+      if (status != OKAY) return;
+      accepted = 1;
+      now = frame_now();
+      read_status(status_word);
+      if (!status_word[ST_PENDING]) begin
+        mismatch($sformatf("CMD %h accepted while the LMS pass ran (STATUS %h after it)", command, status_word));
+        return;
+      end
+      if (frame_now() != now) stop_failed("bench: a request that met the LMS commit could not be placed in a frame");
+      capture_frame = now + 2;
+      capture_calibrate = command[2];
+      capture_done = 0;
+      note($sformatf("CMD %h met the LMS commit and was accepted, capture of frame %0d", command, capture_frame));
+    endtask
+
+    // The middle of a frame for a capture request. Where ENABLE rose in the first 64 cycles of the frame, the
+    // bench cannot tell whether that frame counts as enabled, so the request waits for the next frame.
+    task automatic wait_request_window();
+      wait_position(40, 300);
+      while (enabled_since > frame_now() * FRAME_CYCLES && enabled_since % FRAME_CYCLES < 64) begin
+        wait_frames(1);
+        wait_position(40, 300);
+      end
+    endtask
+
     // Requests a capture or calibration in the middle of a frame and returns the captured frame
     task automatic request_capture(input bit calibrate, output longint frame);
       longint now;
       int status;
       bit [31:0] unused;
-      wait_position(40, 300);
+      wait_request_window();
       now = frame_now();
       frame = capture_start(now);
       access(1, CMD_ADDR, calibrate ? CMD_CALIBRATE : CMD_CAPTURE, AUTO, status, unused);
@@ -1557,6 +1615,8 @@ package dcal_bench_pkg;
       @(negedge vif.core_clk);
       #(core_period / 8.0);
       vif.core_rst_n = 0;
+      core_release_due = $realtime;
+      core_release_due += low_cycles * core_period;
       wait_cycles(low_cycles);
       @(negedge vif.core_clk);
       #(core_period / 8.0);
@@ -1921,11 +1981,12 @@ package dcal_bench_pkg;
       check_active("a slow load without commit");
       begin
         longint swap_frame;
-        commit_now(swap_frame);
+        commit_now(swap_frame, 4);
         check_status_bit(ST_PENDING, 1, "software commit pending");
         write_expect(shadow_tap_addr(1, 1), 32'h1234, ERROR, status);
         write_expect(SHADOW_OFS_BASE + 8, 32'h4321, ERROR, status);
         write_expect(CMD_ADDR, CMD_COMMIT, OKAY, status);
+        if (frame_now() != swap_frame - 1) stop_failed("bench: the transfers behind a commit left its frame");
         check_shadow("shadow writes while a commit is pending");
         while (model.commit_pending) @(posedge vif.core_clk);
       end
@@ -2245,9 +2306,10 @@ package dcal_bench_pkg;
         set = random_set(4000);
         write_shadow(set, 0);
         swaps = model.swap_count;
-        commit_now(swap_frame);
+        commit_now(swap_frame, 2);
         write_expect(shadow_tap_addr(2, 0), 32'h0001_0000, ERROR, status);
         write_expect(CMD_ADDR, CMD_COMMIT, OKAY, status);
+        if (frame_now() != swap_frame - 1) stop_failed("bench: the writes behind a commit left its frame");
         while (model.commit_pending) @(posedge vif.core_clk);
         wait_frames(1);
         wait_position(40, 300);
@@ -2278,7 +2340,7 @@ package dcal_bench_pkg;
         dcal_set set;
         set = random_set(4000);
         write_shadow(set, 0);
-        wait_position(40, 300);
+        wait_request_window();
         now = frame_now();
         access(1, CMD_ADDR, CMD_COMMIT | CMD_CAPTURE, OKAY, status, data);
         if (frame_now() != now) stop_failed("bench: COMMIT and CAPTURE left their frame window");
@@ -2324,12 +2386,14 @@ package dcal_bench_pkg;
       begin
         bit seen;
         bit busy_seen;
+        bit met;
         seen = 0;
         busy_seen = 0;
         for (int attempt = 0; attempt < 4 && !seen; attempt++) begin
           longint frame;
           bit [31:0] status_word;
           write_reg(LAG_ADDR, 32'(LOOP_LAG + attempt * 97));
+          met = 0;
           request_capture(1, frame);
           write_expect(CMD_ADDR, CMD_CALIBRATE, ERROR, status);
           wait_capture();
@@ -2339,12 +2403,15 @@ package dcal_bench_pkg;
             if (frame_position() < 20 || frame_position() > 400) continue;
             now = frame_now();
             read_status(status_word);
-            if (status_word[ST_LMS_BUSY] && !status_word[ST_PENDING] && frame_now() == now) begin
+            if (status_word[ST_LMS_BUSY] && !status_word[ST_PENDING] && frame_now() == now && !met) begin
+              bit accepted;
               busy_seen = 1;
-              access(1, CMD_ADDR, CMD_CALIBRATE, ERROR, status, data);
-              access(1, CMD_ADDR, CMD_CAPTURE, ERROR, status, data);
+              request_while_running(CMD_CALIBRATE, accepted);
+              met = accepted;
+              request_while_running(CMD_CAPTURE, accepted);
+              met = met || accepted;
             end
-            if (status_word[ST_LMS_OWNS] && frame_now() == now && frame_position() < 420) begin
+            if (status_word[ST_LMS_OWNS] && frame_now() == now && frame_position() < frame_room(3, 420)) begin
               seen = 1;
               if (!status_word[ST_PENDING] && !status_word[ST_LMS_BUSY])
                 mismatch($sformatf("STATUS %h: owned shadow neither pending nor busy", status_word));
@@ -2375,7 +2442,7 @@ package dcal_bench_pkg;
           while (lms_in_flight()) begin
             longint now;
             @(posedge vif.core_clk);
-            if (frame_position() < 20 || frame_position() > 380) continue;
+            if (frame_position() < 20 || frame_position() > frame_room(2, 380)) continue;
             now = frame_now();
             read_status(status_word);
             if (status_word[ST_PENDING] && !status_word[ST_LMS_BUSY] && frame_now() == now) begin
@@ -2430,7 +2497,7 @@ package dcal_bench_pkg;
         check_reg(STATUS_ADDR, status_before);
         check_counts();
 
-        wait_position(40, 300);
+        wait_request_window();
         now = frame_now();
         frame = capture_start(now);
         access(1, CMD_ADDR, 32'hFFFF_FFF8 | CMD_CAPTURE | CMD_CALIBRATE, OKAY, status, data);
@@ -2546,10 +2613,23 @@ package dcal_bench_pkg;
         begin
           wait_hclk(4);
           read_expect(CTRL_ADDR, ERROR, status, data);
+
+          // The read ends on an hclk edge and the write's address phase is taken two edges later. Where that would
+          // come before the pin rises, the write waits whole hclk cycles, so that it meets the first edge after.
+          begin
+            realtime now;
+            now = $realtime;
+            while (now + 2.0 * hclk_period() <= core_release_due + 0.1) begin
+              wait_hclk(1);
+              now = $realtime;
+            end
+          end
           write_expect(LAG_ADDR, 32'h44, ERROR, status);
         end
       join
-      if (ahb.address_time - core_release_time <= 0.1 || ahb.address_time - core_release_time >= hclk_period())
+      // The design sees the pin at the next grid copy, up to 0.1 ns later, and the write must meet the first hclk
+      // edge after that
+      if (ahb.address_time - core_release_time <= 0.1 || ahb.address_time - core_release_time >= hclk_period() + 0.1)
         stop_failed($sformatf("bench: the write's address phase came %0.3f ns after core_rst_n rose, not on the next edge",
                               ahb.address_time - core_release_time));
       wait_hclk(3);
@@ -3051,7 +3131,12 @@ package dcal_bench_pkg;
       end
       if (counts[15:0] == 16'(model.pass_count + 1)) begin
         if (new_words != differing) mismatch($sformatf("%s: committed with %0d of %0d words written", why, new_words, differing));
-        if (status_word !== 32'h10) mismatch($sformatf("%s: STATUS %h after a cancelled commit, expected 10", why, status_word));
+
+        // ENABLE that takes effect in the cycle of the last write stops the pass and cancels its commit at once
+        if (status_word === 32'h20) note($sformatf("%s: ENABLE met the LMS commit, which counts and is cancelled, and ABORTED is set", why));
+        else if (status_word !== 32'h10)
+          mismatch($sformatf("%s: STATUS %h after a cancelled commit, expected 10, or 20 where ENABLE met the commit", why,
+                             status_word));
         model.pass_count++;
       end else if (counts[15:0] == 16'(model.pass_count)) begin
         if (status_word !== 32'h20) mismatch($sformatf("%s: STATUS %h after stopped writes, expected 20", why, status_word));
@@ -3123,7 +3208,7 @@ package dcal_bench_pkg;
             @(posedge vif.core_clk);
             if (frame_position() < 20 || frame_position() > 380) continue;
             read_status(status_word);
-            if (status_word[ST_LMS_BUSY] && !status_word[ST_PENDING] && frame_position() < 400) begin
+            if (status_word[ST_LMS_BUSY] && !status_word[ST_PENDING] && frame_position() < frame_room(1, 400)) begin
               dcal_set result;
               dcal_set read_set;
               hit = 1;
@@ -3165,7 +3250,7 @@ package dcal_bench_pkg;
             @(posedge vif.core_clk);
             if (frame_position() < 20 || frame_position() > 380) continue;
             read_status(status_word);
-            if (status_word[ST_PENDING] && frame_position() < 400) begin
+            if (status_word[ST_PENDING] && frame_position() < frame_room(1, 400)) begin
               dcal_set result;
               hit = 1;
               foreach (pending[i]) if (pending[i].kind == LMS_SWAP && !pending[i].computed) compute_candidate(pending[i]);
@@ -3255,8 +3340,9 @@ package dcal_bench_pkg;
         set = random_set(3000);
         write_shadow(set, 0);
         set_enable(1);
-        commit_now(swap_frame);
+        commit_now(swap_frame, 1);
         set_enable(0);
+        if (frame_now() != swap_frame - 1) stop_failed("bench: ENABLE was cleared after the commit's frame");
         while (model.commit_pending) @(posedge vif.core_clk);
         wait_cycles(100);
         check_active("a software commit with ENABLE cleared");

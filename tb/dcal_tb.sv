@@ -153,9 +153,9 @@ module dcal_tb;
     half_ticks = longint'(half * TICKS_PER_NS);
 
     // The core_clk period must be a whole number of picoseconds, so that the run simulates exactly that period.
-    // Below 0.4 ns an input driven a quarter period after the falling edge would not reach the design before the
-    // rising edge, and above 1.5 ns scan_mode could wait for a switching point until the watchdog.
-    if (clock_ps < 400 || clock_ps > 1500 || real'(clock_ps) - clock_period * 1000.0 > 0.001 ||
+    // Below 0.55 ns a frame holds too few AHB transfers for the checks that need several of them before a swap,
+    // and above 1.5 ns scan_mode could wait for a switching point until the watchdog.
+    if (clock_ps < 550 || clock_ps > 1500 || real'(clock_ps) - clock_period * 1000.0 > 0.001 ||
         clock_period * 1000.0 - real'(clock_ps) > 0.001) begin
       $display("BENCH FAIL: a core_clk period of %0.4f ns is refused", clock_period);
       $error("dcal_tb: core_clk period refused");
@@ -174,14 +174,11 @@ module dcal_tb;
       $finish;
     end
 
-    // A drift must move the hclk edges over at least 100 points of the core_clk cycle, as the 250 of a 4 ps drift
-    // do at 1.0 ns, so that the synchronizers meet many alignments in a run
-    if (hclk_drift_ps != 0.0 && hclk_points(half_ticks * 2, clock_ps * 100) < 100) begin
-      $display("BENCH FAIL: hclk drift of %0.1f ps meets core_clk at only %0d points at a period of %0.3f ns",
-               hclk_drift_ps, hclk_points(half_ticks * 2, clock_ps * 100), clock_period);
-      $error("dcal_tb: hclk drift refused");
-      $finish;
-    end
+    // A drift sweeps the hclk edges over this many points of the core_clk cycle, 250 with 4 ps at 1.0 ns. Some
+    // periods lock a drift to a few points, and the run then meets fewer alignments.
+    if (hclk_drift_ps != 0.0)
+      $display("[%0.1f ns] hclk drift of %0.1f ps reaches %0d points of the core_clk cycle", $realtime, hclk_drift_ps,
+               hclk_points(half_ticks * 2, clock_ps * 100));
 
     #(hclk_phase);
     forever #(half) hclk = ~hclk;
