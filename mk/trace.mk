@@ -76,3 +76,16 @@ bench-trace-test: $(TRACE_DIR)/digests.txt
 	grep -q "^DIFFERS $(TRACE_WORKLOAD):" $(TRACE_DIR)/seed2_compare.txt
 	grep -q "^FAIL 24 runs: 23 same, 1 differ, 0 missing, 0 fail the bench, 0 unparsed lines$$" $(TRACE_DIR)/seed2_compare.txt
 	@echo "bench-trace-test: the comparison reports the reseeded workload run as differing"
+
+# Every run of release 1.0's bench and of ECO 1's, the SAT runs included, at
+# every core_clk period of the bench's range in steps of 5 ps, as in run B5.
+# It takes about 20 minutes with 13 threads, so CI leaves it out.
+.PHONY: bench-periods
+
+BENCH_PERIODS = python3 scripts/bench_periods.py --first 550 --last 1500 --step 5 --jobs $(SIM_THREADS)
+
+bench-periods: $(TRACE_DIR)/dcal/obj/bench $(TRACE_DIR)/dcal_eco1/obj/bench scripts/bench_periods.py
+	$(BENCH_PERIODS) --logs $(TRACE_DIR)/periods \
+		--config dcal $(TRACE_DIR)/dcal/obj/bench $(TRACE_DESIGN) - \
+		--config dcal_eco1 $(TRACE_DIR)/dcal_eco1/obj/bench $(TRACE_ECO1_DESIGN) signoff/dcal_eco1.toml \
+		> $(TRACE_DIR)/periods.txt; status=$$?; grep -v "runs pass$$" $(TRACE_DIR)/periods.txt; exit $$status
