@@ -382,6 +382,16 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - B5
+     - Both testbenches at every period from 0.55 to 1.5 ns in steps of 5 ps: all 5,157 runs pass, port traces at 1.0 ns unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - REL5
      - make release on a clean checkout: PASS for 1.0, ECO 1 and the grade (release 1.3), the databases of release 1.2
      - +60.3 (grade)
@@ -399,7 +409,7 @@ layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstr
 ``drc_samples.rst`` (D1, D2), ``release_1.0.rst`` (REL1, release 1.0, with ``signoff_REL1.txt``), ``eco1.rst`` (X1
 to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``signoff_REL2.txt``), ``grade_1100.rst`` (G0, B1 and G1, the 1100
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
-``testbench_periods.rst`` (B2 to B4, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5,
+``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5,
 release 1.3, with ``signoff_REL5.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final

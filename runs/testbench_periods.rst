@@ -1,9 +1,10 @@
-B2, B3, B4: the testbench at any core_clk period
-================================================
+B2 to B5: the testbench at any core_clk period
+==============================================
 
 Run B1 had left seven of the twelve runs of the 1100 grade stopped at 0.909 ns on the testbench's own 1.0 ns
 assumptions. B2 is the reworked testbench on the grade and on releases 1.0 and 1.1, B3 the same bench across other
-periods, and B4 the three SAT runs that ECO 1 had left untested. Every run here used Verilator 5.046 on the committed
+periods, B4 the three SAT runs that ECO 1 had left untested, and B5 both benches at every period of the range in
+steps of 5 ps. Every run here used Verilator 5.046 on the committed
 sources, with 4 threads per build.
 
 B2: the grade's twelve runs at 0.909 ns
@@ -174,3 +175,80 @@ The -24 ps drift was taken because -4 ps was refused by the released bench at 0.
 -20 ps reaches only 50 points at 1.0 ns. In ``sat_core_reset`` the bench cannot tell a clear that ended OKAY before the
 reset from one after it, because the reset clears every flag, and ``sat_enable`` corrects the model to the input cycle
 at which the lanes show that ENABLE took effect, which the interface leaves open.
+
+B5: every period in steps of 5 ps
+---------------------------------
+
+B3 had tried seven periods, and at three of them runs still failed. B5 first ran the bench of commit ``fba5398`` (ECO
+1's, 15 runs) at 16 more periods from 0.5 to 1.4 ns. Of its 240 runs, 168 passed, 62 were refused because their
+released 4 ps drift reached fewer than 100 points at that period (0.6, 0.7, 0.78, 0.9, 1.05, 1.1, 1.3 and 1.4 ns among
+them), and 10 failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Run
+     - Periods
+     - Cause
+   * - ``ahb_errors``
+     - 1.05 to 1.4 ns (six of six)
+     - After a STATUS read with LMS_BUSY the run wrote CMD.CALIBRATE and expected ERROR. Above 1.0 ns the read came
+       in the engine's short write phase, the engine committed while the write crossed to the core, and the write met
+       the waiting commit, which the interface accepts. The model never took the request, so later checks failed too.
+   * - ``swap``
+     - 0.87 ns
+     - A commit at frame position 297 with four transfers behind it, which must meet it pending. The fourth, a second
+       COMMIT, came after the swap and made a real commit, so COUNT read one more swap than the model.
+   * - ``tables``, ``ahb_errors``
+     - 0.83, 0.87 ns
+     - The bench's own stop for a capture request in a frame in which ENABLE rose within the first 64 cycles.
+   * - ``latency``
+     - 0.5 ns
+     - Refused: without drift every hclk edge falls in the 50 ps band without a signature.
+
+The fix (*DCAL testbench*, section Clock periods, items 4, 5 and 11 to 13) keeps the released frame positions where
+they leave room and ends each window where its transfers still end before the boundary, counted with the longest
+transfer of the run so far. A request that meets the LMS commit is taken as the interface says, once a STATUS read
+behind it shows the commit pending. A capture request after a fresh ENABLE waits a frame. The drift's points are
+printed instead of refused, so that every run keeps its released drift at every period.
+
+The fixed benches then ran at every period from 0.55 to 1.5 ns in steps of 5 ps (191 periods). ECO 1's passed 2860
+of 2865 runs and release 1.0's 2222 of 2292:
+
+- ``disable_abort`` (both benches, 0.595, 0.635, 0.67, 0.68 and 0.69 ns) moves its ENABLE write by halves and met
+  the cycle of the LMS engine's last write. The design counted the commit, cancelled it and set ABORTED (STATUS
+  0x20), where the bench expected 0x10. The interface did not cover that cycle. It now does (DR41), and the bench
+  takes 0x20 there when PASS_COUNT has the commit and the shadow holds the whole set.
+- ``resets`` of release 1.0's bench (65 periods) stopped on its own placement check: its write came before the pin
+  rose, by up to 1.8 ns, or within the pin's 0.1 ns copy delay. ECO 1's ``resets`` starts from another hclk phase
+  and passed. The write now waits whole hclk cycles until its address phase is the first hclk edge after the pin's
+  copy, and the check's upper bound is one hclk period plus that 0.1 ns (DR39).
+
+Below 0.55 ns a frame holds too few transfers. At 0.4 and 0.45 ns ``ahb_errors`` found no STATUS read with
+LMS_OWNS_SHADOW that left room for its three writes in four passes, and at 0.4 ns ``swap`` stopped because a frame
+can't hold a commit and four transfers. The bench now refuses periods below 0.55 ns.
+
+With all of it, ``make bench-periods`` (commit ``6d52cf1``) ran both benches at the 191 periods in 16 minutes with 13
+threads, and every run passed::
+
+    PASS 5157 runs at 191 periods from 0.550 to 1.500 ns: 5157 pass, 0 fail
+
+That is 2292 runs of release 1.0's bench and 2865 of ECO 1's, the SAT runs included. ``make bench-trace`` gave the
+same 24 port traces at 1.0 ns as the released benches::
+
+    PASS 24 runs: 24 same, 0 differ, 0 missing, 0 fail the bench, 0 unparsed lines
+
+``scripts/bench_periods.py`` was seen to fail on the bench of ``fba5398`` at 0.87 ns::
+
+    0.870 ns: 13 of 15 runs pass
+      dcal_eco1 +test=swap +hclk_phase_ns=0.129 +hclk_drift_ps=4: BENCH FAIL: 1 mismatches, 0 bus faults
+      dcal_eco1 +test=ahb_errors +hclk_phase_ns=0.207 +hclk_drift_ps=-4: BENCH FAIL: bench: ENABLE was set too close to a frame boundary
+    FAIL 15 runs at 1 periods from 0.870 to 0.870 ns: 13 pass, 2 fail
+
+At 99 of the 191 periods (95 with release 1.0's bench, 96 with ECO 1's), none of them 0.909 or 1.0 ns, one request of
+``ahb_errors`` met the LMS commit. At those
+periods the bench checks that request only by the STATUS read behind it, so a design that accepted a request in the
+last cycles of a pass would pass there. The fewest points a released drift reached was 5 (at 0.91 ns, among others),
+and such a run meets fewer alignments than at 1.0 ns. B5 tried only the 5 ps grid: a period between its points could
+still meet one of the bench's refusals, as ``latency`` does at 0.5 ns.
