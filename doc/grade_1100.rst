@@ -17,7 +17,7 @@ and 2.75 mW per 256x32 macro.
 The figures come from two runs. REL2 is the sign-off of release 1.1 at 1.0 ns (run records, release 1.1). G1 is the
 first layout of the grade at 0.909 ns with the released flow settings unchanged. Its whole sign-off passed every check
 of the layout, the constraints and the netlists, and our own checks passed on it. Only the testbench's runs at
-0.909 ns stayed open in release 1.2 (see Risks). The release runs REL3, REL4 and REL5 rebuilt G1's database byte
+0.909 ns stayed open in release 1.2 (see Risks). The release runs REL3 to REL6 rebuilt G1's database byte
 for byte.
 
 Timing budget at 0.909 ns
@@ -191,7 +191,7 @@ Risks
   1.0 ns (hclk phases that suit a 500 ps half period, an SAT sweep that takes hclk as four core cycles, a reset
   length in cycles against accesses in hclk cycles). The design was not at fault in any of them, but those runs,
   coverage and mutants gave the grade nothing, so they stayed open in release 1.2. Release 1.3 made the testbench
-  hold at any period, and the grade's twelve runs, coverage and mutants now run at 0.909 ns (runs B2 and REL5).
+  hold at any period, and the grade's twelve runs, coverage and mutants now run at 0.909 ns (runs B2, REL5 and REL6).
 
 Implementation
 --------------

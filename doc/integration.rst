@@ -389,9 +389,10 @@ Release 1.3
 -----------
 
 Release 1.3 changes the testbench only, so the block, its views and every figure above stay as in releases 1.0, 1.1
-and 1.2. The release run (REL5) rebuilt the three routed databases with their released content hashes. One figure of
-the grade moves: its power with the testbench's workload is 73.7 mW, against 73.3 mW in release 1.2, because the
-workload that gives the activity is now simulated at 0.909 ns rather than 0.910 ns. The static drop stays 1.17%.
+and 1.2. The release runs (REL5, and REL6 with the final testbench) rebuilt the three routed databases with their
+released content hashes. One figure of the grade moves: its power with the testbench's workload is 73.7 mW, against
+73.3 mW in release 1.2, because the workload that gives the activity is now simulated at 0.909 ns rather than 0.910
+ns. The static drop stays 1.17%.
 
 The testbench takes any core_clk period of whole picoseconds from 0.55 to 1.5 ns (``+period_ns``), with hclk at
 4.0 ns plus a drift of at most 36 ps and scan_clk at 10 ns, and simulates it exactly. The sign-off of releases 1.0 and

@@ -402,6 +402,16 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,192
      - 48,645
+   * - REL6
+     - make release with the testbench of B5: PASS for 1.0, ECO 1 and the grade (release 1.3), the databases and figures of REL5
+     - +60.3 (grade)
+     - +1.0 (grade, lane ports)
+     - 0
+     - +3.1 (grade)
+     -
+     - 0
+     - 7,192
+     - 48,645
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -409,8 +419,8 @@ layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstr
 ``drc_samples.rst`` (D1, D2), ``release_1.0.rst`` (REL1, release 1.0, with ``signoff_REL1.txt``), ``eco1.rst`` (X1
 to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``signoff_REL2.txt``), ``grade_1100.rst`` (G0, B1 and G1, the 1100
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
-``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5,
-release 1.3, with ``signoff_REL5.txt``).
+``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
+and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -88,8 +88,8 @@ rule for logic that changes only idle or unused values and 104 surviving. In B2 
 1.0 and for the grade, whose RTL is ECO 1's, but left it a survivor in the run of ECO 1, and in a first run of release
 1.0, both made while other simulations loaded the machine. The command keeps a mutant whose analysis does not finish within its time as a survivor, and 97's
 change (the request's address reloaded while no request is seen) is of the same kind as 104's, which no legal bus
-transfer can show (*DCAL testbench*, section Cases not checked). No run was changed for it. The release run REL5 gives
-the figures that bind.
+transfer can show (*DCAL testbench*, section Cases not checked). No run was changed for it. The release runs REL5 and
+REL6 give the figures that bind.
 
 B3: other periods
 -----------------
