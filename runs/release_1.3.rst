@@ -85,8 +85,8 @@ the runs without release bars (B2, B4). The grade's power rose by 0.5%, because 
 equals REL4's.
 
 CI (``.ci/run``) passed on clean clones of the code of REL5 (commits ``1536de6`` and ``c0b0f27``, in 15.6 and 12.2
-minutes) and of REL6 (commit ``e639909``, in 16.3 minutes with 6 threads while REL6 shared the machine): 12 steps
-passed, 0 failed, each time.
+minutes) and of REL6 (commit ``e639909``, in 16.3 minutes with 6 threads while REL6 shared the machine, and commit
+``54d1d2d``, with this record, in 14.5 minutes with 8 threads): 12 steps passed, 0 failed, each time.
 
 What was not run or judged
 --------------------------
