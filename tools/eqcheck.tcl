@@ -51,6 +51,15 @@ close $channel
 file copy $stages in/stages
 
 # Job
+# With DCAL_EQUIVALENCE_GATES=enables the netlist's clock gates may stand for the load enables of the reference's
+# registers, for the proof of a gated design against the one it was gated from.
+set gates ""
+if {[info exists ::env(DCAL_EQUIVALENCE_GATES)] && $::env(DCAL_EQUIVALENCE_GATES) ne ""} {
+    if {$::env(DCAL_EQUIVALENCE_GATES) ne "enables"} {
+        error "DCAL_EQUIVALENCE_GATES is '$::env(DCAL_EQUIVALENCE_GATES)', which is neither empty nor 'enables'"
+    }
+    set gates "\nclock_gates: as_enables"
+}
 set channel [open job.yml w]
 puts $channel "input_paths:
   - \['in/ref.v', 'in/ref.v.boxes'\]
@@ -62,7 +71,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: \['core_clk', 'hclk', 'scan_clk'\]
-control_rule: off
+control_rule: off$gates
 constants: {scan_en: 0}
 hints: \['in/stages'\]
 threads: 4

@@ -17,5 +17,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 # synthesis stages, in DIR
 EQUIVALENCE_COMMAND = tclsh tools/eqcheck.tcl $(1) $(2) $(3)
 
+# The same with the netlist's clock gates read as load enables, for a gated
+# netlist against the RTL it was gated from
+GATED_EQUIVALENCE_COMMAND = DCAL_EQUIVALENCE_GATES=enables tclsh tools/eqcheck.tcl $(1) $(2) $(3)
+
 # Pictures need a renderer, which laypnr lacks, so openroad draws them
 PICTURE_TOOL ?= openroad
