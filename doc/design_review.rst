@@ -10,8 +10,9 @@ release 1.1 found. DR25 to DR30 come from the review of the speed grade 1100 pla
 which was given only the requirements, the interface and that plan. DR31 to DR40 come from the review of the plan
 that makes the testbench hold at any core_clk period (*DCAL testbench*, sections Clock alignment, Clock periods and
 Checks), which was given only the requirements, the Verification section of *DCAL specification* and that plan. DR41 is a
-gap of the interface that the testbench found at other core_clk periods (run B5). The design or its documents now
-handle each of them. Entry into and exit from scan shift (forwarded clocks
+gap of the interface that the testbench found at other core_clk periods (run B5). DR42 to DR48 come from the review
+of the low-power revision's plan (*DCAL low-power revision plan*), which was given only the requirements, the
+interface and that plan. The design or its documents now handle each of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -361,3 +362,62 @@ Testbench runs are named by their ``+test=`` argument.
      - The interface states the outcome (section Requests that meet), and the bench takes STATUS 0x20 where PASS_COUNT
        has the commit and the shadow holds the whole set. The design is released and keeps this behaviour.
      - ``disable_abort`` at 0.595, 0.635, 0.67, 0.68 and 0.69 ns (run B5)
+   * - DR42
+     - The plan listed the capture counters' enable as a start, a sweep start (``lms_go``), a waiting or running
+       channel or a register-file read. Read as written, ``lms_go`` is one cycle, so from the second cycle of a sweep no
+       term holds, the word address freezes and the engine reads one word 511 times.
+     - high
+     - No fault in the RTL, where ``lms_go`` sets ``running`` for the whole sweep as a start sets it for a capture. The
+       plan now says so. The gate stays, since it saves its 34 flops' clock in two thirds of the cycles.
+     - ``lms`` and ``workload`` with the clock-gate watch, mutant ``count_gate_without_running`` (caught), the RTL
+       proof
+   * - DR43
+     - The product and sum enables had no reset term, and none of their registers has a reset, so after a core reset
+       their enables are built from unknown registers. In four-state simulation they stay unknown and keep the
+       groups unknown.
+     - medium
+     - A core reset opens both LMS gates, so that the groups load their idle state during the reset. The capture
+       counters have no reset in release 1.1, and every term of their enable is a reset flag. The four-state reset
+       check had found the same fault in the RTL before the review, and it now checks every gate's enable.
+     - ``make dcal_lp-reset``, which fails on the RTL without the reset terms (``make dcal_lp-reset-test``), the RTL
+       proof
+   * - DR44
+     - Response loads after the request cycle were not visibly covered: a table read answered several cycles after
+       ENABLE is cleared, and the ERROR answer to a request already up when a short core reset ends, load the
+       response registers in cycles that the plan's terms did not obviously include.
+     - medium
+     - No fault in the RTL. The response registers load only on ``req_valid`` (one cycle for each access, ERROR
+       answers included) or while ``wait_table`` or ``wait_capture`` holds (from the request until the unit answers),
+       and the gate's enable is made of those same terms. The plan now defines them.
+     - The RTL proof, ``tables``, ``ahb_errors``, ``resets`` and ``reset_short`` with the clock-gate watch, mutant
+       ``regs_gate_without_table_wait`` (caught)
+   * - DR45
+     - Only the proof checked the enables, its bad input dropped the easiest term, and a gate that runs a group when it
+       could stop changes no port. Dropping the carry term, for example, would be seen only when the last product of a
+       pass carries out of a low half.
+     - medium
+     - The revision's bench binds a clock-gate watch into the units, which checks on every edge that each gate pulses
+       only when its group may load and always when it must. Sixteen mutants of the enables are each caught by it.
+     - ``make dcal_lp-mutants`` (16 of 16 caught), sign-off ``mutants``
+   * - DR46
+     - The power figures were loose: 15% of 18.69 mW gives 64.47 mW while the goal of 64.4 mW needs 2.87 mW (15.4%),
+       the macro column adds the specification's assumed macro power to their Liberty power, not every flop is on
+       core_clk, and the product group loads every cycle in release 1.1.
+     - low
+     - Text corrected. The macro figure stays as sign-off computes it for every release, so that the revision's figure
+       compares with release 1.1's. The product group's load cycles are the cycles away from its idle state.
+     - Sign-off ``power`` and ``make power-kinds`` on the revision's layout
+   * - DR47
+     - The static IR drop is analysed with the workload's average activity, but during an LMS pass the gated groups run
+       every cycle, as in release 1.1, with the gates and their enable logic on top, so a pass draws a little more than
+       release 1.1's pass.
+     - low
+     - None in the design. Release 1.1's drop was 1.0% of the 2% limit with the same average. An analysis of a pass
+       window alone was not run.
+     - Sign-off ``ir`` on the revision's layout (average activity only)
+   * - DR48
+     - The widest enable, the comparison of 1,450 product bits, needs five or six levels of logic, not four or five.
+     - low
+     - Text corrected. The gate's clock pin stands ahead of its branch, and the timer checks each gate's enable against
+       that pin at SS and FF.
+     - Sign-off ``slack`` at SS and FF, whose endpoints include every gate's enable

@@ -5,10 +5,11 @@ The low-power revision is DCAL with clock gates on the register groups that hold
 has the function, pins, outline, latency, throughput and timing targets of release 1.1 (the released RTL with the RTL
 patch of ECO 1), and it is synthesized and laid out afresh at 1.0 GHz on release 1.0's outline and pins. It is
 configuration ``dcal_lp`` and becomes release 1.4. Its one new target is a bound on the power of the testbench's
-sustained workload at TT, 64.4 mW, which takes 15% off the standard cells' share of release 1.1's 67.3 mW.
+sustained workload at TT, 64.4 mW, which takes 2.9 mW (15.4%) off the standard cells' 18.7 mW share of release 1.1's
+67.3 mW.
 
-Release 1.1 has no clock gate outside the four lane gates, so every one of its 5,653 flops is clocked on every
-core_clk edge. In the workload most of them hold their value for thousands of cycles at a time: the active and shadow
+Release 1.1 has no clock gate outside the four lane gates, so each of its 5,327 core_clk flops outside the lanes is
+clocked on every edge (the other 326 are the AHB side's on hclk and the lanes' launch flops). In the workload most of them hold their value for thousands of cycles at a time: the active and shadow
 coefficient sets change only at a swap or a write, and the LMS engine, the capture counters and the register file's
 configuration work only during a pass or an access. We gate those groups, leave the datapath and the lanes alone, and
 prove the gated RTL equal to release 1.1's.
@@ -236,29 +237,35 @@ would load the value it already holds. Each gate takes scan_en as its test enabl
      - Booth digits, regressor window, products (``booth_*``, ``window``, ``part_sum``, ``part_carry``,
        ``part_neg``)
      - 1,450
-     - a capture word is read (``rd_valid``), or any digit or window bit is set, or any product differs from the value
+     - reset, a capture word read (``rd_valid``), any digit or window bit set, or any product away from the value
        that six zero digits give (the registers of the group themselves)
    * - ``u_lms.u_sum_gate``
      - tap and offset sums (``tap_low``, ``tap_carry``, ``tap_high``, ``ofs_sum``)
      - 1,000
-     - a clear (``clear``), a taken word (``rd_valid`` and the word's valid bit), a product (``product_taken[1]``), or
-       a low-half carry still to fold in (``tap_carry``)
+     - reset, a clear (``clear``), a taken word (``rd_valid`` and the word's valid bit), a product
+       (``product_taken[1]``), or a low-half carry still to fold in (``tap_carry``)
    * - ``u_capture.u_count_gate``
      - lag counters and word addresses of both channels (``count``, ``word``)
      - 34
-     - a capture start, a sweep start (``lms_go``), a waiting or running channel, or a register-file read
-       (``start``, ``lms_go``, ``waiting``, ``running``, ``reg_rd``)
+     - a capture start, a sweep start, a waiting or running channel, or a register-file read (``start``,
+       ``lms_go``, ``waiting``, ``running``, ``reg_rd``). ``lms_go`` sets ``running`` for the whole sweep, as a start
+       sets it for a capture.
    * - ``u_regs.u_regs_gate``
      - configuration, pass and swap counts, response data (``cfg_*``, ``pass_count``, ``swap_count``,
        ``rsp_error``, ``rsp_rdata``)
      - 95
-     - reset, an access, an access waiting for its unit, a commit or a swap (``rst``, ``req_valid``,
-       ``wait_table``, ``wait_capture``, ``lms_commit``, ``swap``)
+     - reset, a request from the bridge (``req_valid``, one cycle for each access, the ERROR answers included), a
+       table or capture access waiting for its unit (``wait_table``, ``wait_capture``, from the request until the
+       unit's answer, which loads the read data), a commit as the LMS engine makes it (``lms_commit``), or a swap
 
 The product pipeline is the one group without a load condition. In release 1.1 its registers load every cycle, but
 between passes the digits and the window are zero and each product register loads the constant that six zero digits
 give (the inverted sign bits of the six rows, 22,364,160 in the sum word and zero in the carry word). The enable
-therefore compares the group with that idle state. A shorter enable made of the pass's own flags (the digits, the
+therefore compares the group with that idle state. Its load cycles in the table above are the cycles in which the
+group is away from that state. None of the product and sum registers has a reset. Real registers flush themselves,
+because a group away from rest keeps its own gate open until it is back, but in four-state simulation an unknown
+group gives an unknown enable that never clears. A core reset therefore opens both LMS gates, the pipeline loads its
+idle state while the reset is held, and the enables are known when it ends. A shorter enable made of the pass's own flags (the digits, the
 window and ``product_taken``) would stop the same cycles after reset, but it relies on the products never being
 seen while ``product_taken`` is low, which the equivalence check could not prove register by register (no answer
 after nine minutes). The comparison costs about 420 cells, which toggle only during a pass.
@@ -370,7 +377,7 @@ routed, extracted database at SS and FF, through the gates, at every register an
 The gates also make timing checks of their own. The timer checks each gate's enable against the gate's clock pin
 with the cell's setup and hold arcs, at SS and FF. A gate stands early in the tree, so its enable has less time than
 a register's data, about the depth of the branch below it. The enables are shallow (the widest is the product
-pipeline's comparison, four or five levels from flops), so setup has hundreds of picoseconds to spare. Hold on the
+pipeline's comparison of 1,450 bits, five or six levels from flops), so setup has hundreds of picoseconds to spare. Hold on the
 enables is checked at FF with the other hold paths and repaired by the flow where it fails.
 
 Lanes, scan, power grid
@@ -397,3 +404,12 @@ gate read as the load enable of its registers, and the same netlist equals the g
 ``make dcal_lp-rtl-proof`` runs both, and ``make dcal_lp-rtl-proof-test`` shows the first failing on a gate whose
 enable misses one load (the shadow set's gate without the reset). The locked testbench with the ECO patch must pass
 unchanged, all fifteen runs, and the four-state reset simulation must show no gate enable unknown after reset.
+
+The proof says nothing about the clock that each gate lets through, and a gate that runs its group when it could stop
+leaves every port and register as it was. The revision's bench therefore binds a clock-gate watch
+(``tests/lp/dcal_gate_watch.sv``) into the units beside the locked testbench. On every core_clk edge after reset it
+checks that each gate pulses only when its group may load and always when it must, from what the group does rather
+than from the gate's enable: the shadow set on a reset or a write, the active set on a reset or a swap, the LMS
+groups within five cycles of a capture word and whenever they are away from their rest state, the counters and the
+register file on their load conditions. ``make dcal_lp-mutants`` runs the bench on mutants of the enables in
+``tests/cases/lp_mutants``, each of which a run must catch.
