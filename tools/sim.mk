@@ -85,7 +85,10 @@ scan-sim: $(SCAN_DIR)/poppy.pass $(SCAN_VERILATED)
 	grep "^scan shift" $(SCAN_DIR)/poppy.log $(SCAN_DIR)/verilator_run.log
 
 # Reset
-RESET_FILES = $(SIM_CELLS) $(RTL) $(SRAM_MODELS) tests/reset/dcal_reset_tb.sv
+# RESET_CHECKS adds checkers of a configuration's own, such as the clock-gate
+# enables of the low-power revision
+RESET_CHECKS ?=
+RESET_FILES = $(SIM_CELLS) $(RTL) $(SRAM_MODELS) tests/reset/dcal_reset_tb.sv $(RESET_CHECKS)
 
 reset-sim: $(SIM_CELLS)
 	@mkdir -p $(RESET_DIR)
