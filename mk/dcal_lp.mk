@@ -24,3 +24,111 @@ $(LP_SRC)/patched: build/dcal_eco1/src/patched $(LP_PATCHES)
 		patch -s -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis and layout, with the released flow in a folder of the revision's
+# own
+.PHONY: dcal_lp dcal_lp-synth dcal_lp-place
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) SIGNOFF_DIR=build/signoff/$(TOP)_lp \
+	CONFIG=flow/config_lp.mk RTL="$(LP_RTL)" SYNTH_SOURCES="$(LP_RTL)" POWER_SETTINGS=signoff/$(TOP)_lp_power.toml
+
+dcal_lp: dcal_lp-src
+	$(LP_MAKE) final
+
+dcal_lp-synth: dcal_lp-src
+	$(LP_MAKE) synth
+
+dcal_lp-place: dcal_lp-src
+	$(LP_MAKE) place
+
+# Proof of the gated RTL against release 1.1's RTL. The checker takes the
+# gated side as a netlist, so the gated RTL's synthesis stands in for it:
+# that netlist must equal release 1.1's RTL with every clock gate read as the
+# load enable of its registers, and equal the gated RTL with the gates read
+# as cells. The two together prove the gated RTL equal to release 1.1's.
+.PHONY: dcal_lp-rtl-proof dcal_lp-rtl-proof-test
+
+LP_PROOF = $(LP_BUILD)/rtl_proof
+
+dcal_lp-rtl-proof: dcal_lp-synth
+	$(call GATED_EQUIVALENCE_COMMAND,$(LP_BUILD)/synth/$(TOP).v,$(LP_BUILD)/synth/stages,$(LP_PROOF)/gated) \
+		$(ECO1_RTL)
+	$(call EQUIVALENCE_COMMAND,$(LP_BUILD)/synth/$(TOP).v,$(LP_BUILD)/synth/stages,$(LP_PROOF)/netlist) \
+		$(LP_RTL)
+
+# The proof must fail on a gate whose enable misses one load: the
+# shadow set's gate without the reset, which loads the default set
+LP_BAD = $(LP_PROOF)/bad
+
+dcal_lp-rtl-proof-test: dcal_lp-src
+	rm -rf $(LP_BAD)
+	mkdir -p $(LP_BAD)/synth
+	cp -r $(LP_SRC)/rtl $(LP_BAD)/
+	patch -s -d $(LP_BAD) -p1 --no-backup-if-mismatch < tests/cases/lp_gate_misses_reset.patch
+	$(call SYNTH_COMMAND,$(LP_BAD)/synth) $(patsubst $(LP_SRC)/%,$(LP_BAD)/%,$(LP_RTL)) > $(LP_BAD)/synth.log 2>&1 \
+		|| { tail -20 $(LP_BAD)/synth.log; exit 1; }
+	status=0; \
+	$(call GATED_EQUIVALENCE_COMMAND,$(LP_BAD)/synth/$(TOP).v,$(LP_BAD)/synth/stages,$(LP_BAD)/proof) \
+		$(ECO1_RTL) > $(LP_BAD)/proof.log 2>&1 || status=$$?; \
+	test $$status -eq 1
+	@echo "dcal_lp-rtl-proof-test: the proof fails on a gate whose enable misses the reset"
+
+# Our own checks of the revision's layout, its views and its bump feed points
+.PHONY: dcal_lp-reports dcal_lp-views dcal_lp-bumps dcal_lp-equivalence dcal_lp-early
+
+dcal_lp-reports: dcal_lp
+	$(LP_MAKE) clock-report lane-paths vt-util scan-sim units
+	$(MAKE) --no-print-directory dcal_lp-reset
+
+dcal_lp-views: dcal_lp
+	$(LP_MAKE) views
+
+dcal_lp-bumps: dcal_lp
+	$(LP_MAKE) bumps
+
+# Routed netlist against the gated RTL
+dcal_lp-equivalence: dcal_lp
+	$(call EQUIVALENCE_COMMAND,$(LP_BUILD)/final/$(TOP).v,$(LP_BUILD)/synth/stages,$(LP_BUILD)/equivalence) $(LP_RTL)
+
+# Early sign-off of the revision's constraints and taps on its placed design
+dcal_lp-early: dcal_lp-place
+	signoff run signoff/$(TOP)_lp.toml --early $(LP_BUILD)/place/$(TOP).def
+
+# Four-state reset simulation of the gated RTL, with every clock gate's
+# enable checked beside the outputs
+.PHONY: dcal_lp-reset dcal_lp-reset-test
+
+LP_RESET_CHECKS = tests/reset/dcal_gate_enables.sv
+
+dcal_lp-reset: dcal_lp-src
+	$(LP_MAKE) reset-sim RESET_CHECKS=$(LP_RESET_CHECKS)
+	grep "^gate enable" $(LP_BUILD)/reset/reset.log
+	test $$(grep -c "^gate enable .* 0 unknown, PASS$$" $(LP_BUILD)/reset/reset.log) -eq 10
+
+# The check must fail where the LMS engine's gates lack the reset, so that
+# their enables are built from registers that nothing has set
+LP_RESET_BAD = $(LP_BUILD)/reset_bad
+
+dcal_lp-reset-test: dcal_lp-src
+	rm -rf $(LP_RESET_BAD)
+	mkdir -p $(LP_RESET_BAD)
+	cp -r $(LP_SRC)/rtl $(LP_RESET_BAD)/
+	patch -s -d $(LP_RESET_BAD) -p1 --no-backup-if-mismatch < tests/cases/lp_enable_unreset.patch
+	! $(MAKE) --no-print-directory BUILD=$(LP_RESET_BAD) RTL="$(patsubst $(LP_SRC)/%,$(LP_RESET_BAD)/%,$(LP_RTL))" \
+		RESET_CHECKS=$(LP_RESET_CHECKS) reset-sim > $(LP_RESET_BAD)/make.log 2>&1
+	grep -q "^gate enable .*u_lms.u_product_gate.* FAIL$$" $(LP_RESET_BAD)/reset/reset.log
+	grep -q "^gate enable .*u_lms.u_sum_gate.* FAIL$$" $(LP_RESET_BAD)/reset/reset.log
+	@echo "dcal_lp-reset-test: the check fails on gate enables that no reset sets"
+
+# Mutants of the clock gates' enables, each of which the revision's bench
+# must catch with its clock-gate watch, since most change only when a clock
+# runs and leave every port as it was
+.PHONY: dcal_lp-mutants
+
+LP_MUTANTS = $(sort $(wildcard tests/cases/lp_mutants/*.patch))
+
+dcal_lp-mutants: dcal_lp-src
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	python3 scripts/eco1_mutants.py --design $(LP_DESIGN) --source $(LP_SRC) --work $(LP_BUILD)/mutants \
+		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) --threads $(SIM_THREADS) \
+		--extra-from signoff/$(TOP)_lp.toml --report $(LP_BUILD)/mutants.txt $(LP_MUTANTS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: function of release 1.0, ECO 1 and the 1100 grade, placement, equivalence, early sign-off
+# Checks of every landing: function of release 1.0, ECO 1, the 1100 grade and the low-power revision, placement,
+# equivalence, the gated RTL's proof, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,11 @@ step early signoff run signoff/dcal.toml -j "$threads" --early build/dcal/place/
 step grade-synth make NUM_CORES="$threads" dcal_1100-synth
 step grade-early signoff run signoff/dcal_1100.toml -j "$threads" --early build/dcal_1100/synth/dcal.v \
     --out "$out/grade_early"
+step lp-src make dcal_lp-src
+step lp-function signoff run signoff/dcal_lp.toml -j "$threads" --only lock,design,bench --out "$out/lp_function"
+step lp-reset make dcal_lp-reset
+step lp-proof make NUM_CORES="$threads" dcal_lp-rtl-proof
+step lp-early signoff run signoff/dcal_lp.toml -j "$threads" --early build/dcal_lp/synth/dcal.v --out "$out/lp_early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
