@@ -57,8 +57,7 @@
       "build/dcal_lp/src/model/dcal_model_pkg.sv",
       "build/dcal_lp/src/tb/dcal_bench_if.sv",
       "build/dcal_lp/src/tb/dcal_bench_pkg.sv",
-      "build/dcal_lp/src/tb/dcal_tb.sv",
-      "tests/lp/dcal_gate_watch.sv"
+      "build/dcal_lp/src/tb/dcal_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -120,15 +120,68 @@ dcal_lp-reset-test: dcal_lp-src
 	grep -q "^gate enable .*u_lms.u_sum_gate.* FAIL$$" $(LP_RESET_BAD)/reset/reset.log
 	@echo "dcal_lp-reset-test: the check fails on gate enables that no reset sets"
 
-# Mutants of the clock gates' enables, each of which the revision's bench
-# must catch with its clock-gate watch, since most change only when a clock
-# runs and leave every port as it was
-.PHONY: dcal_lp-mutants
+# The clock-gate watch: the revision's bench with tests/lp/dcal_gate_watch.sv
+# bound into the units, every run of the design file and the SAT runs. The
+# sign-off bench may not reach inside the design, so the watch runs here.
+.PHONY: dcal_lp-gate-watch dcal_lp-mutants
 
+LP_WATCH     = tests/lp/dcal_gate_watch.sv
+LP_WATCH_DIR = $(LP_BUILD)/gate_watch
+LP_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(LP_DESIGN)'))['bench']['files']))")
+LP_RUNS = $(shell python3 -c "import json, tomllib; \
+	runs = json.load(open('$(LP_DESIGN)'))['bench']['plusargs'] \
+	+ [run for bench in tomllib.load(open('signoff/$(TOP)_lp.toml', 'rb'))['extra_bench'] for run in bench['plusargs']]; \
+	print(' '.join(run.replace(' ', ',') for run in runs))")
+
+dcal_lp-gate-watch: dcal_lp-src $(SIM_CELLS) $(SRAM_MODELS) $(LP_WATCH)
+	rm -rf $(LP_WATCH_DIR)
+	@mkdir -p $(LP_WATCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-j $(SIM_THREADS) --build-jobs $(SIM_THREADS) --top-module dcal_tb -Mdir $(LP_WATCH_DIR)/obj -o bench \
+		$(SIM_CELLS) $(SRAM_MODELS) $(LP_RTL) $(LP_BENCH_FILES) $(LP_WATCH) > $(LP_WATCH_DIR)/build.log 2>&1 \
+		|| { tail -20 $(LP_WATCH_DIR)/build.log; exit 1; }
+	test -n "$(LP_RUNS)"
+	status=0; \
+	for run in $(LP_RUNS); do \
+		log=$(LP_WATCH_DIR)/$$(echo $$run | sed 's/^+test=//; s/,.*//').log; \
+		$(LP_WATCH_DIR)/obj/bench $$(echo $$run | tr , ' ') > $$log 2>&1; \
+		if [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log \
+			&& [ $$(grep -c "^gate watch" $$log) -eq 6 ]; \
+		then echo "pass $$run"; else echo "FAIL $$run, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+	grep "^gate watch" $(LP_WATCH_DIR)/workload.log
+
+# Mutants of the clock gates' enables, each of which the bench with the
+# watch must catch, since most change only when a clock runs and leave every
+# port as it was
 LP_MUTANTS = $(sort $(wildcard tests/cases/lp_mutants/*.patch))
 
 dcal_lp-mutants: dcal_lp-src
 	$(MAKE) --no-print-directory $(SIM_CELLS)
 	python3 scripts/eco1_mutants.py --design $(LP_DESIGN) --source $(LP_SRC) --work $(LP_BUILD)/mutants \
-		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) --threads $(SIM_THREADS) \
+		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(LP_WATCH) --threads $(SIM_THREADS) \
 		--extra-from signoff/$(TOP)_lp.toml --report $(LP_BUILD)/mutants.txt $(LP_MUTANTS)
+
+# Small picture of the revision's routed layout for the documents, committed
+doc/pictures/$(TOP)_lp_routed.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(LP_BUILD)/final/$(TOP).def,$@)
+
+# The DRC deck on further samples of the revision's layout, one sign-off run
+# for each seed in a folder of its own, and the windows that the samples
+# took in, with the whole sign-off's own sample first
+.PHONY: dcal_lp-drc-samples dcal_lp-drc-windows
+
+LP_DRC_SEEDS ?= 2 3 4
+LP_DRC_DIR    = build/signoff/$(TOP)_lp_drc
+
+dcal_lp-drc-samples: dcal_lp
+	for seed in $(LP_DRC_SEEDS); do \
+		signoff run signoff/$(TOP)_lp.toml --only drc --seed $$seed -j $(NUM_CORES) --out $(LP_DRC_DIR)/$$seed \
+			> $(LP_DRC_DIR).$$seed.log 2>&1 || { tail -5 $(LP_DRC_DIR).$$seed.log; exit 1; }; \
+	done
+
+dcal_lp-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --report $(LP_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_lp/drc) \
+		$(sort $(wildcard $(LP_DRC_DIR)/*/drc))

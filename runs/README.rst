@@ -412,6 +412,28 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,192
      - 48,645
+   * - LP1
+     - Low-power revision, released flow on the gated netlist, routed, whole sign-off: 62.01 mW, mutants and record
+       open
+     - +121.1
+     - +1.0 (lane ports)
+     - 0
+     - +8.3
+     - 0.10
+     - 0
+     - 7,344
+     - 50,558
+   * - LP2
+     - Low-power revision with the reset terms of the LMS enables, routed, whole sign-off: 61.89 mW, every layout
+       check passes, the design file's bench may not bind the gate watch
+     - +101.3
+     - +0.5 (lane ports)
+     - 0
+     - +4.7
+     - 0.10
+     - 0
+     - 7,282
+     - 49,618
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -420,7 +442,8 @@ layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstr
 to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``signoff_REL2.txt``), ``grade_1100.rst`` (G0, B1 and G1, the 1100
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
 ``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
-and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``).
+and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
+the gated RTL, and LP1 and LP2, the low-power revision).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

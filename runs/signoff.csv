@@ -59,3 +59,23 @@ dcal_eco1,setup_slack_ns,0.000731
 dcal_eco1,synth_cells,44126
 dcal_eco1,timed_endpoints,23152
 dcal_eco1,wire_length_um,298587
+dcal_lp,bench_cycles,4096
+dcal_lp,bench_latency_cycles,10
+dcal_lp,bench_samples_per_cycle,4
+dcal_lp,bench_stream_end_ns,19474
+dcal_lp,bench_stream_start_ns,10404
+dcal_lp,cell_area_um2,7282.26
+dcal_lp,core_area_um2,20123.9
+dcal_lp,die_area_um2,21427.5
+dcal_lp,excepted_endpoints,726
+dcal_lp,exceptions,19
+dcal_lp,hold_slack_ns,0.003393
+dcal_lp,latency_spread_cycles,0
+dcal_lp,max_delays_ns,1
+dcal_lp,multicycles,-1
+dcal_lp,period_ns,1
+dcal_lp,power_mw,61.8903
+dcal_lp,setup_slack_ns,0.000502
+dcal_lp,synth_cells,44595
+dcal_lp,timed_endpoints,23158
+dcal_lp,wire_length_um,299812

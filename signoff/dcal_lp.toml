@@ -1,4 +1,4 @@
-include = ["signoff/dcal_lp.limits.toml", "signoff/dcal_power.toml"]
+include = ["signoff/dcal_lp.limits.toml", "signoff/dcal_lp_power.toml"]
 design = "eco/dcal_lp.json"
 
 # Release 1.1's function with clock gates on the register groups that hold
