@@ -78,13 +78,45 @@ dcal_lp-rtl-proof-test: dcal_lp-src
 
 dcal_lp-reports: dcal_lp
 	$(LP_MAKE) clock-report lane-paths vt-util scan-sim units
-	$(MAKE) --no-print-directory dcal_lp-reset
+	$(MAKE) --no-print-directory dcal_lp-reset dcal_lp-power
+
+# Power by unit and kind of the revision's layout beside release 1.1's, each
+# from its configuration's sign-off run
+.PHONY: dcal_lp-power
+
+dcal_lp-power: dcal_lp
+	$(MAKE) --no-print-directory BUILD=build/dcal_eco1 SIGNOFF_DIR=build/signoff/$(TOP)_eco1 \
+		POWER_LIMITS=signoff/$(TOP)_eco1.limits.toml -o build/dcal_eco1/final/$(TOP).gds power-kinds
+	$(LP_MAKE) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml -o $(LP_BUILD)/final/$(TOP).gds power-kinds
 
 dcal_lp-views: dcal_lp
 	$(LP_MAKE) views
 
 dcal_lp-bumps: dcal_lp
 	$(LP_MAKE) bumps
+
+# The revision's LEF must carry release 1.0's size and pins, and the
+# comparison must refuse a view in which one pin's shape has changed
+.PHONY: dcal_lp-lef-pins dcal_lp-lef-pins-test dcal_lp-east-sheet
+
+dcal_lp-lef-pins: dcal_lp-views
+	python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(LP_BUILD)/views/$(TOP).lef --report $(LP_BUILD)/views/lef_pins.txt
+
+dcal_lp-lef-pins-test: dcal_lp-views
+	sed '0,/^        RECT  \([0-9.]*\) \([0-9.]*\) /s//        RECT  \1 1.000 /' $(LP_BUILD)/views/$(TOP).lef \
+		> $(LP_BUILD)/views/moved_pin.lef
+	! python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(LP_BUILD)/views/moved_pin.lef \
+		--report $(LP_BUILD)/views/moved_pin.txt
+	grep -q "^FAIL pin .* differs" $(LP_BUILD)/views/moved_pin.txt
+
+# Figures of the revision's lanes for the east interface data sheet
+dcal_lp-east-sheet:
+	$(LP_MAKE) east-sheet EAST_FIGURES=doc/east_figures_lp.rst
+
+# make views builds the hand-off views of the revision beside the released ones
+ifeq ($(BUILD),build/dcal)
+views: dcal_lp-views
+endif
 
 # Routed netlist against the gated RTL
 dcal_lp-equivalence: dcal_lp
