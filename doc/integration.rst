@@ -10,7 +10,8 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
-Release 1.3 changes only the testbench (section Release 1.3).
+Release 1.3 changes only the testbench (section Release 1.3). Section Release 1.4 gives the figures of the low-power
+revision's own layout.
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -403,11 +404,75 @@ refuses other settings with ``BENCH FAIL``. It prints how many points of the cor
 some periods a 4 ps drift reaches only 5, so a team that wants the synchronizers to meet many alignments there adds a
 run with another multiple of 4 ps.
 
+Release 1.4: low-power revision
+-------------------------------
+
+Release 1.4 is release 1.1's function with six clock gates on the register groups that hold between updates,
+synthesized and laid out afresh at 1.0 GHz (*DCAL low-power revision plan*). It drops into the slot of releases 1.0
+and 1.1 and replaces release 1.1 where power counts. The figures below come from run LP2 of the run records, whose
+database the release run REL7 rebuilt.
+
+What changes for the chip:
+
+- Power at TT with the testbench's workload is 61.9 mW against release 1.1's 67.3 mW: 13.3 mW of standard cells
+  (18.7 mW in 1.1) and the same 48.6 mW of macros with their assumed figures. That is 88.4 mA on each rail, about
+  177 mA for both instances. The static drop inside the block is 0.99% (6.9 mV) on the worse rail, with the same bump
+  array. Both are estimates, as in release 1.0. During an LMS pass the two LMS groups run every cycle, so the block
+  draws close to release 1.1's current there and a few mW less between passes, a step that a chip's dynamic supply
+  analysis should see at the start and end of each pass.
+- The core_clk tree now has six clock gates (the kit's integrated clock gate cell with a test enable) in the
+  coefficient bank, the LMS engine, the capture unit and the register file, each close to its group. The tree is
+  balanced through them. At the register and macro clock pins the mean arrival is 264.2 ps at SS and 155.1 ps at FF
+  (release 1.1: 231.9 and 136.6 ps), with 31.7 and 19.8 ps of skew, so the chip must balance the two instances, the
+  waveform core and the receiver against the later arrival. The timing models carry it in their arcs.
+- The timing models, block constraints, SPEF, netlist, GDS and LEF are written from the revision's own routed database
+  (``make dcal_lp-views``, into ``build/dcal_lp/views``), and the chip must take these with release 1.4. The LEF's
+  obstructions follow the new wiring.
+- The scan chains are stitched afresh: 16 chains of 353 or 354 flops with their own order, lockup latch and
+  inversions. The tester must load release 1.4's chain order. scan_en opens every clock gate, so shift works as
+  before. In capture (scan_mode 1, scan_en 0) a gated group is clocked only when its enable is on, which test
+  generation must model with the gate cells of the netlist.
+- ID reads as in release 1.1, so firmware tells release 1.4 from 1.1 only by the chip's configuration. Nothing it can
+  do tells them apart, since every register behaves as in 1.1.
+
+What stays as in release 1.1: the outline (179.28 x 119.52 um), every pin with its edge, layer and shape, and so the
+LEF's size and pins (``make dcal_lp-lef-pins`` compares them with release 1.0's), the macro places, the power grid and
+bump feed, every register and its behaviour, the latency of 9 or 10 cycles by input lane, the throughput, the port
+budgets and the lane window. The lanes' launch flops, gates and forwarding cells are built as in release 1.1.
+
+Hold at FF, for flat timing at the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Worst hold slack at FF (ps)
+     - Release 1.1 (REL2)
+     - Release 1.4 (LP2)
+   * - Between two of the block's registers, scan link
+     - +8.5
+     - +7.6 (``u_capture.obs_in`` to ``u_lms.part_sum``)
+   * - Between two of the block's registers, functional
+     - +12.2 (into a table macro's write data)
+     - +4.7 (into a capture macro's write data), +13.6 between flops
+   * - Lane ports
+     - +14.7
+     - +14.3 (f0_data[13])
+   * - West inputs, AHB and observation
+     - +9.2 (haddr[8]), +12.4 (obs_data[27])
+     - +10.0 (hwdata[29]), +27.3 (obs_data[42])
+
+The +4.7 ps into a capture macro's write data rests on the macro's typical-only view and is an estimate. A chip that
+reads the block's inside hold 4 to 6 ps worse in flat timing should take that pin from the block alone. The block's
+worst hold is +3.4 ps at SS on the lane ports (f0_data[13]), and its worst setup +0.5 ps at FF on the lane ports
+(f1_data[1]).
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
-``build/dcal_eco1/views`` for release 1.1 and into ``build/dcal_1100/views`` for release 1.2. They read with nothing outside
+``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2 and into
+``build/dcal_lp/views`` for release 1.4. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::

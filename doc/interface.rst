@@ -2,9 +2,10 @@ DCAL interface
 ==============
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
-It holds for release 1.1 and for speed grade 1100 (release 1.2) alike, whose registers and cycle counts are the same.
+It holds for release 1.1, for speed grade 1100 (release 1.2) and for the low-power revision (release 1.4) alike,
+whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
 Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same
-value in both, so firmware takes the grade from the chip's clock configuration.
+value in all three, so firmware takes the grade and the revision from the chip's configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -22,7 +23,7 @@ Ports
    * - core_clk
      - in
      -
-     - Datapath clock, 1.0 GHz in releases 1.0 and 1.1, and 1.1 GHz in speed grade 1100 (release 1.2).
+     - Datapath clock, 1.0 GHz in releases 1.0, 1.1 and 1.4, and 1.1 GHz in speed grade 1100 (release 1.2).
    * - core_rst_n
      - in
      - async

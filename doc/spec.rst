@@ -498,6 +498,10 @@ lane clock share the tree down to that gate. dac_ck is the inverse of the gated 
 disabled (CTRL.LANE_EN) or scan_mode is 1. The DAC samples on the rising edge of dac_ck, half a cycle after the data
 changed, in the middle of the eye.
 
+Release 1.4, the low-power revision, adds six more clock gates in the core_clk tree, on the coefficient sets, the LMS
+engine's products and sums, the capture counters and the register file. *DCAL low-power revision plan* gives their
+groups, enables and place in the tree.
+
 Behind the lane gate each data bit passes an SDFHx4 SLVT launch flop, an INVx2 SLVT and
 a BUFx6f SLVT port buffer in the row of its pin. The scan path leaves each launch flop
 through a small buffer of its own, so every launch flop drives the same load. The
