@@ -396,9 +396,11 @@ Testbench runs are named by their ``+test=`` argument.
        could stop changes no port. Dropping the carry term, for example, would be seen only when the last product of a
        pass carries out of a low half.
      - medium
-     - The revision's bench binds a clock-gate watch into the units, which checks on every edge that each gate pulses
-       only when its group may load and always when it must. Sixteen mutants of the enables are each caught by it.
-     - ``make dcal_lp-mutants`` (16 of 16 caught), sign-off ``mutants``
+     - A clock-gate watch, bound into the units in our own build of the revision's bench, checks on every edge that
+       each gate pulses only when its group may load and always when it must. Sixteen mutants of the enables are each
+       caught by it. The sign-off bench may not reach inside the design, so five such mutants stay survivors of the
+       sign-off's draw.
+     - ``make dcal_lp-gate-watch`` (15 runs), ``make dcal_lp-mutants`` (16 of 16 caught)
    * - DR46
      - The power figures were loose: 15% of 18.69 mW gives 64.47 mW while the goal of 64.4 mW needs 2.87 mW (15.4%),
        the macro column adds the specification's assumed macro power to their Liberty power, not every flop is on

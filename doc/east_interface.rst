@@ -1,8 +1,8 @@
 DCAL east interface data sheet
 ==============================
 
-DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0 and 1.1 and at 1.1 GHz
-in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
+DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1 and 1.4 and at
+1.1 GHz in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
 on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
 takes the data on the rising edge of dac_ck, half a cycle after it changed.
 
@@ -117,6 +117,51 @@ dcal_1100-east-sheet``.
 
 The window and the lane clocks move by less than 1 ps between the two, as the lane cells are the same. What the DAC
 sees shrinks with the half period, by 45.5 ps on each side.
+
+Release 1.4, low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is laid out afresh at 1.0 GHz with release 1.1's lane cells, and its new clock gates sit in the core,
+not on the lane branches, so the lanes behave as in release 1.1. The figures come from the revision's layout in the
+release run REL7, made by ``make dcal_lp-east-sheet``.
+
+.. include:: east_figures_lp.rst
+
+.. list-table:: The revision beside release 1.1, worst of the four lanes (run REL7)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1
+     - 1.4
+   * - Offsets at SS (ps)
+     - -12.3 to -10.0
+     - -12.9 to -9.9
+   * - Offsets at FF (ps)
+     - -6.5 to -3.3
+     - -6.8 to -3.1
+   * - Window margin, setup and hold at SS (ps)
+     - +1.3, +3.7
+     - +1.2, +3.4
+   * - Window margin, setup and hold at FF (ps)
+     - +0.7, +14.7
+     - +0.5, +14.3
+   * - Spread of the dac_ck falling edges, SS and FF (ps)
+     - 8.1, 3.9
+     - 5.9, 3.6
+   * - dac_ck high, shortest, SS and FF (ps)
+     - 486.1, 494.8
+     - 482.1, 495.4
+   * - Data settled before the rising dac_ck edge, least, SS and FF (ps)
+     - 517.8, 508.0
+     - 525.4, 506.6
+   * - Data held after the rising dac_ck edge, least, SS and FF (ps)
+     - 473.8, 488.3
+     - 469.9, 488.8
+
+Every figure moves by less than 8 ps, and every offset stays within -13 to -3 ps of the ±35 ps window. The lane
+clocks fall 21 to 29 ps later at SS than in release 1.1 (338.4 to 344.3 ps against 314.8 to 322.8 ps), with the
+rest of the core_clk tree, which is now balanced against the gated branches.
 
 The chip times the DACs with the functional timing models of the block (*DCAL integration notes*, section DAC lane
 interface). The ±35 ps window is checked flat on the block, because a model cannot carry the shared clock path.

@@ -406,8 +406,9 @@ enable misses one load (the shadow set's gate without the reset). The locked tes
 unchanged, all fifteen runs, and the four-state reset simulation must show no gate enable unknown after reset.
 
 The proof says nothing about the clock that each gate lets through, and a gate that runs its group when it could stop
-leaves every port and register as it was. The revision's bench therefore binds a clock-gate watch
-(``tests/lp/dcal_gate_watch.sv``) into the units beside the locked testbench. On every core_clk edge after reset it
+leaves every port and register as it was. ``make dcal_lp-gate-watch`` therefore builds the revision's bench with a
+clock-gate watch (``tests/lp/dcal_gate_watch.sv``) bound into the units beside the locked testbench, and runs all 15
+runs. The watch stays out of the design file's bench, because the sign-off bench may not reach inside the design. On every core_clk edge after reset it
 checks that each gate pulses only when its group may load and always when it must, from what the group does rather
 than from the gate's enable: the shadow set on a reset or a write, the active set on a reset or a swap, the LMS
 groups within five cycles of a capture word and whenever they are away from their rest state, the counters and the
