@@ -434,6 +434,27 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,282
      - 49,618
+   * - REL7
+     - make release on a clean checkout: PASS for 1.0, ECO 1, the grade and the low-power revision (release 1.4), the
+       revision's database that of LP2
+     - +101.3 (revision)
+     - +0.5 (revision, lane ports)
+     - 0
+     - +4.7 (revision)
+     -
+     - 0
+     - 7,282
+     - 49,618
+   * - D3
+     - DRC deck on further samples of the revision's layout
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -443,7 +464,8 @@ to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
 ``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
 and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
-the gated RTL, and LP1 and LP2, the low-power revision).
+the gated RTL, and LP1 and LP2, the low-power revision), ``release_1.4.rst`` (REL7, release 1.4, with
+``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -63,3 +63,38 @@ The three samples take in 97 different windows of the 216, and every run passed:
      - 37,653
 
 About 119 windows of the grade's layout have not been checked by the deck.
+
+D3: the low-power revision's layout
+-----------------------------------
+
+On the revision's layout (run LP2, whose database REL7 rebuilt with the same hash) the deck ran on 29 more samples
+beside the whole sign-off's own, one sign-off run for each seed from 2 to 30 with a folder of its own (``make
+dcal_lp-drc-samples LP_DRC_SEEDS="2 3 .. 30"``, here two or three side by side on 3 or 4 threads each, 4 to 12
+minutes a sample). ``scripts/drc_windows.py`` places each window clip in the 18 by 12 grid of 9.96 um windows by the
+median centre of the layers that the clip cuts short, and counts the windows that the samples took in
+(``make dcal_lp-drc-windows``). It stops on a folder without clips and on a clip that it cannot place.
+
+Every one of the 30 samples passed, with 34,811 to 37,615 markers in the 13 or 14 rules (by sample) that stock blocks
+break too, which the sign-off command does not judge. They took in 172 of the 216 windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Samples
+     - Windows checked
+   * - sign-off's own (LP2)
+     - 44
+   * - and seeds 2 to 4
+     - 117
+   * - and seeds 5 to 12
+     - 156
+   * - and seeds 13 to 22
+     - 169
+   * - and seeds 23 to 30
+     - 172
+
+The last 15 samples added only 11 windows, none after seed 26, and the 44 that no sample drew lie over the eight macros (columns 2 to 7
+and 10 to 12 of rows 0 to 3, columns 4 to 7 of rows 8 to 11), along the south edge and in the north-east corner, where
+the layout has few standard cells. The samples seem to favour windows with cells, so more seeds would add little. The
+30 samples that the plan allows have run, and those 44 windows of the revision's layout have not been checked by the
+deck.
