@@ -414,9 +414,10 @@ Testbench runs are named by their ``+test=`` argument.
        every cycle, as in release 1.1, with the gates and their enable logic on top, so a pass draws a little more than
        release 1.1's pass.
      - low
-     - None in the design. Release 1.1's drop was 1.0% of the 2% limit with the same average. An analysis of a pass
-       window alone was not run.
-     - Sign-off ``ir`` on the revision's layout (average activity only)
+     - None in the design. Run W1 analysed the window of the first LMS sweep (11,300 to 11,800 ns) on both layouts:
+       the revision draws 69.4 mW there against release 1.1's 71.2 mW, because the coefficient sets and the register
+       file stay gated, and its drop is 1.03% against 1.05%.
+     - ``make dcal_lp-pass-ir`` (run W1), sign-off ``ir`` on the revision's layout
    * - DR48
      - The widest enable, the comparison of 1,450 product bits, needs five or six levels of logic, not four or five.
      - low

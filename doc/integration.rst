@@ -417,9 +417,9 @@ What changes for the chip:
 - Power at TT with the testbench's workload is 61.9 mW against release 1.1's 67.3 mW: 13.3 mW of standard cells
   (18.7 mW in 1.1) and the same 48.6 mW of macros with their assumed figures. That is 88.4 mA on each rail, about
   177 mA for both instances. The static drop inside the block is 0.99% (6.9 mV) on the worse rail, with the same bump
-  array. Both are estimates, as in release 1.0. During an LMS pass the two LMS groups run every cycle, so the block
-  draws close to release 1.1's current there and a few mW less between passes, a step that a chip's dynamic supply
-  analysis should see at the start and end of each pass.
+  array. Both are estimates, as in release 1.0. During an LMS sweep the two LMS groups run every cycle, and the block
+  draws 69.4 mW (release 1.1: 71.2 mW in the same window) with a static drop of 1.03%, so the current steps by about
+  7.5 mW at the start and end of each sweep, which a chip's dynamic supply analysis should see (run W1).
 - The core_clk tree now has six clock gates (the kit's integrated clock gate cell with a test enable) in the
   coefficient bank, the LMS engine, the capture unit and the register file, each close to its group. The tree is
   balanced through them. At the register and macro clock pins the mean arrival is 264.2 ps at SS and 155.1 ps at FF

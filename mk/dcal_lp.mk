@@ -217,3 +217,30 @@ dcal_lp-drc-samples: dcal_lp
 dcal_lp-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --report $(LP_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_lp/drc) \
 		$(sort $(wildcard $(LP_DRC_DIR)/*/drc))
+
+# Power and static IR drop in a window of one LMS sweep of the workload
+# (the first pass reads the capture from 11,297.5 to 11,809.5 ns), when the
+# gated LMS groups run every cycle, for the revision and for release 1.1.
+# Each configuration is copied with the window in place of the workload's,
+# into the build, and only the power and IR checks run on the copy.
+.PHONY: dcal_lp-pass-ir
+
+LP_PASS_WINDOW = 11300 11800
+
+# $(call PASS_CONFIG,NAME,POWER_FILE)
+PASS_CONFIG = mkdir -p build/pass && \
+	sed -e 's/^from_ns = .*/from_ns = $(word 1,$(LP_PASS_WINDOW))/' -e 's/^to_ns = .*/to_ns = $(word 2,$(LP_PASS_WINDOW))/' \
+		$(2) > build/pass/$(1)_power.toml && \
+	grep -q "^from_ns = $(word 1,$(LP_PASS_WINDOW))$$" build/pass/$(1)_power.toml && \
+	sed 's|"$(2)"|"build/pass/$(1)_power.toml"|' signoff/$(1).toml > build/pass/$(1).toml && \
+	grep -q '"build/pass/$(1)_power.toml"' build/pass/$(1).toml && \
+	signoff run build/pass/$(1).toml --only power,ir -j $(NUM_CORES) --out build/signoff/$(1)_pass > build/pass/$(1).log 2>&1; \
+	tail -n 2 build/pass/$(1).log | head -n 1
+
+dcal_lp-pass-ir: dcal_lp
+	$(call PASS_CONFIG,$(TOP)_eco1,signoff/$(TOP)_power.toml)
+	$(call PASS_CONFIG,$(TOP)_lp,signoff/$(TOP)_lp_power.toml)
+	python3 -c "import json; \
+		[print(name, *(f'{key} {json.load(open(f\"build/signoff/{name}_pass/report.json\"))[\"figures\"][key]:.3f}' \
+		for key in ('power_mw', 'clock_power_mw', 'sequential_power_mw', 'combinational_power_mw', 'ir_drop_pct'))) \
+		for name in ('$(TOP)_eco1', '$(TOP)_lp')]"

@@ -445,6 +445,17 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,282
      - 49,618
+   * - W1
+     - Power and static IR drop of release 1.1 and the revision in the window of one LMS sweep: 71.17 and 69.37 mW,
+       1.05% and 1.03%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - D3
      - DRC deck on further samples of the revision's layout
      -
@@ -464,7 +475,7 @@ to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
 ``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
 and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
-the gated RTL, and LP1 and LP2, the low-power revision), ``release_1.4.rst`` (REL7, release 1.4, with
+the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS sweep), ``release_1.4.rst`` (REL7, release 1.4, with
 ``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final

@@ -1,5 +1,5 @@
-Low-power revision: runs Q1 to Q3, LP1 and LP2
-===============================================
+Low-power revision: runs Q1 to Q3, LP1, LP2 and W1
+==================================================
 
 The revision is release 1.1's function with six clock gates (*DCAL low-power revision plan*), synthesized and laid out
 afresh at 1.0 ns with release 1.0's flow settings, outline and pins. Five runs decided its shape: three proofs of the
@@ -172,3 +172,45 @@ simulators. ``make power-kinds`` on its sign-off run breaks the 61.89 mW down as
 
 The standard cells draw 13.31 mW against 18.69 mW, 28.8% less. By unit, the LMS engine went from 4.46 to 2.03 mW,
 the coefficient bank from 1.10 to 0.04 mW and the register file from 0.17 to 0.05 mW, as the plan expected.
+
+W1: power and IR drop during an LMS sweep
+-----------------------------------------
+
+The sign-off's power and static IR drop take the workload's average over 9,070 cycles. During an LMS sweep the gated
+LMS groups run every cycle, so review finding DR47 asked for the drop in such a window. ``make dcal_lp-pass-ir`` copies
+the configurations of release 1.1 and of the revision with the power window set to the first sweep (11,300 to 11,800
+ns, inside the capture read of 11,297.5 to 11,809.5 ns) and runs the sign-off's power and IR checks on each, on the
+layouts of REL7 (the same databases as REL2 and LP2). Both passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sweep window (mW unless named)
+     - Release 1.1
+     - Revision
+     - Revision, whole workload
+   * - Power
+     - 71.17
+     - 69.37
+     - 61.89
+   * - Clock tree
+     - 3.65
+     - 3.14
+     - 1.90
+   * - Sequential
+     - 9.60
+     - 8.52
+     - 5.05
+   * - Combinational
+     - 9.33
+     - 9.12
+     - 6.37
+   * - Static IR drop (% of VDD)
+     - 1.05
+     - 1.03
+     - 0.99
+
+The revision draws less than release 1.1 even during a sweep, because the coefficient sets, the register file and
+the capture counters stay gated, and its drop stays near half the 2% limit. The step between a sweep and the rest of
+the workload is about 7.5 mW.

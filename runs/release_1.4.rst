@@ -123,6 +123,6 @@ What was not run or judged
   when a clock runs and the sign-off bench may not reach inside the design. ``make dcal_lp-gate-watch`` and ``make
   dcal_lp-mutants`` catch the same kinds of change with the watch bound in, outside the sign-off. Survivors 29 and
   111 are the released RTL's survivors 28 and 104, equivalent at the ports by reasoning only.
-- The static IR drop was analysed with the workload's average activity only, not with a window of an LMS pass
-  (DR47).
+- The release's static IR drop rests on the workload's average activity. Run W1 (``low_power.rst``), after REL7 on
+  the same layouts, analysed the window of one LMS sweep.
 - The synchronizers' failure rate was not computed, and power, IR drop and macro paths remain estimates.
