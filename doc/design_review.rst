@@ -422,5 +422,6 @@ Testbench runs are named by their ``+test=`` argument.
      - The widest enable, the comparison of 1,450 product bits, needs five or six levels of logic, not four or five.
      - low
      - Text corrected. The gate's clock pin stands ahead of its branch, and the timer checks each gate's enable against
-       that pin at SS and FF.
+       that pin at SS and FF. In REL7 the worst enable setup slack is +167.0 ps at SS (the product gate) and the
+       worst hold slack +122.7 ps at FF.
      - Sign-off ``slack`` at SS and FF, whose endpoints include every gate's enable

@@ -114,6 +114,55 @@ Slacks are the sign-off's, with every corner and both modes.
 The power figures rest on the macros' typical-only views and on the specification's assumed macro power, and the
 static drop with them, so they are estimates, as in every release.
 
+Clock-gate checks
+-----------------
+
+The sign-off's timing checks each gate's enable against the gate's own clock pin. The worst slacks of the six new
+gates in REL7, functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Gate
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``u_lms.u_product_gate``
+     - +167.0
+     - +526.7
+     - +269.2
+     - +140.1
+   * - ``u_lms.u_sum_gate``
+     - +216.9
+     - +550.3
+     - +272.8
+     - +141.7
+   * - ``u_regs.u_regs_gate``
+     - +273.0
+     - +612.4
+     - +262.0
+     - +135.6
+   * - ``u_coef_bank.u_shadow_gate``
+     - +355.7
+     - +644.4
+     - +229.1
+     - +122.7
+   * - ``u_capture.u_count_gate``
+     - +373.4
+     - +654.4
+     - +236.6
+     - +124.2
+   * - ``u_coef_bank.u_active_gate``
+     - +451.3
+     - +695.3
+     - +280.5
+     - +154.4
+
+The two LMS enables start from the core reset synchronizer's second stage, whose net reaches every reset flop of the
+core, and are the latest. The lane gates keep their released margins (hold at FF +67.7 to +78.1 ps).
+
 What was not run or judged
 --------------------------
 
