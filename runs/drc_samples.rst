@@ -69,7 +69,7 @@ D3: the low-power revision's layout
 
 On the revision's layout (run LP2, whose database REL7 rebuilt with the same hash) the deck ran on 29 more samples
 beside the whole sign-off's own, one sign-off run for each seed from 2 to 30 with a folder of its own (``make
-dcal_lp-drc-samples LP_DRC_SEEDS="2 3 .. 30"``, here two or three side by side on 3 or 4 threads each, 4 to 12
+dcal_lp-drc-samples LP_DRC_SEEDS="$(seq 2 30)"``, here two or three side by side on 3 or 4 threads each, 4 to 12
 minutes a sample). ``scripts/drc_windows.py`` places each window clip in the 18 by 12 grid of 9.96 um windows by the
 median centre of the layers that the clip cuts short, and counts the windows that the samples took in
 (``make dcal_lp-drc-windows``). It stops on a folder without clips and on a clip that it cannot place.
