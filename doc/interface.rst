@@ -2,10 +2,12 @@ DCAL interface
 ==============
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
-It holds for release 1.1, for speed grade 1100 (release 1.2) and for the low-power revision (release 1.4) alike,
-whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
-Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same
-value in all three, so firmware takes the grade and the revision from the chip's configuration.
+It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4) and for the
+2:1 derivative (release 1.5) alike, whose registers and cycle counts are the same. The clock gates of release 1.4
+change nothing that is seen here. The derivative differs in one outcome only, the lanes after a core reset (section
+Resets). Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads
+the same value in all four, so firmware takes the grade, the revision and the derivative from the chip's
+configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -353,9 +355,17 @@ their contents.
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
        has lasted long enough to fill the pipeline with zero samples. A synchronized reset of only one or two
        cycles does not: the samples that were already in the pipeline can still leave on the lanes after it ends,
-       as in release 1.0 (*DCAL design review*, DR24). Every AHB access
+       as in release 1.0 (*DCAL design review*, DR24). The derivative (release 1.5) holds the lanes instead, after
+       a reset of any length, as the next row gives. Every AHB access
        gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
        when the reset came does not set it.
+   * - Lanes after a core reset, release 1.5
+     - Within two core_clk cycles of the synchronized reset the coarse lanes drive 0x80 and the fine lanes 0, and
+       they keep these codes, whatever the reset's length, until the first sample taken after the reset reaches
+       them. That sample is cycle 0 of frame 0, and the launch flops take the word of output cycle 9 (counted from
+       the edge that took cycle 0 into the input register) as their first word after the reset. From that edge on,
+       every lane word is the model's, in which the residuals before cycle 0 are 0 and the coarse codes before it
+       are 0x80 (DCAL specification, section Arithmetic), so no sample from before the reset leaves the block.
    * - core_rst_n falls while an AHB access is in the bridge
      - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
        that met the reset may or may not have been made, and every register is reset anyway.

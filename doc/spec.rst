@@ -102,6 +102,12 @@ run during reset. The coarse delay line and the coarse launch flops reset to cod
 0 (DR8). The macros are not reset. What a reset of one domain alone does, and what the first access after it sees, is
 given in *DCAL interface*, section Resets.
 
+The 2:1 derivative (release 1.5) adds a lane hold to the core reset (DR24). A counter that the core reset clears
+counts the first eight edges after the reset, and while it runs the transport stage of every lane loads the lane's
+reset code in place of stage 7. The word of output cycle 9, the first that carries a sample taken after the reset,
+therefore reaches the launch flops first, and the samples and FIR stages that have no reset drain unseen. The hold
+changes nothing else: with the hold released the derivative's RTL is the low-power revision's.
+
 Units
 -----
 
@@ -238,6 +244,7 @@ Residual
 
 Coarse lanes
    Coarse output sample ``t`` carries ``code[t - D]``. With ``D = 36 + d`` this is input sample ``t - 36 - d``.
+   Codes before the first sample after reset are 0x80.
 
 FIR
    Output sample ``n`` of phase ``q = n mod 4`` is
