@@ -353,7 +353,7 @@ their contents.
    * - core_rst_n low, alone
      - Samples and observation words are ignored. The coarse lanes drive 0x80 and the fine lanes 0 within two
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
-       has lasted long enough to fill the pipeline with zero samples. A synchronized reset of only one or two
+       has lasted long enough to fill the pipeline with zero samples. A synchronized reset of only one to three
        cycles does not: the samples that were already in the pipeline can still leave on the lanes after it ends,
        as in release 1.0 (*DCAL design review*, DR24). The derivative (release 1.5) holds the lanes instead, after
        a reset of any length, as the next row gives. Every AHB access
@@ -362,10 +362,11 @@ their contents.
    * - Lanes after a core reset, release 1.5
      - Within two core_clk cycles of the synchronized reset the coarse lanes drive 0x80 and the fine lanes 0, and
        they keep these codes, whatever the reset's length, until the first sample taken after the reset reaches
-       them. That sample is cycle 0 of frame 0, and the launch flops take the word of output cycle 9 (counted from
-       the edge that took cycle 0 into the input register) as their first word after the reset. From that edge on,
-       every lane word is the model's, in which the residuals before cycle 0 are 0 and the coarse codes before it
-       are 0x80 (DCAL specification, section Arithmetic), so no sample from before the reset leaves the block.
+       them. That sample is cycle 0 of frame 0, and it leaves in output cycle 9 (counted from the edge that took it
+       into the input register). From then on every lane word is the model's, in which the residuals before cycle 0
+       are 0 and the coarse codes before it are 0x80 (DCAL specification, section Arithmetic), so no sample from
+       before the reset leaves the block. Because ENABLE is 0 after the reset, the lanes in fact show the idle codes
+       until the first sample taken with ENABLE set reaches them.
    * - core_rst_n falls while an AHB access is in the bridge
      - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
        that met the reset may or may not have been made, and every register is reset anyway.
