@@ -83,7 +83,10 @@ $(NETLIST): $(STAMPS)/synth.sha
 # taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(CONFIG_FILES) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+# A configuration with an outline and floorplan of its own names its scripts
+OUTLINE_SCRIPT    ?= flow/outline.tcl
+FLOORPLAN_SCRIPTS ?= $(OUTLINE_SCRIPT) flow/floorplan.tcl flow/pins.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(CONFIG_FILES) $(FLOORPLAN_SCRIPTS) \
 	flow/scan_swap.tcl flow/pdn.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST),$(DONT_USE_CELLS)))
 
@@ -92,7 +95,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(FUNC_SDC))' > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	$(call ORFS_RUN,flow/outline.tcl,2_0_outline)
+	$(call ORFS_RUN,$(OUTLINE_SCRIPT),2_0_outline)
 	$(ORFS) do-floorplan
 
 # Placement: first placement, scan chains, timing-driven placement, repair

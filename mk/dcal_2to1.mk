@@ -24,3 +24,117 @@ $(D21_SRC)/patched: build/dcal_lp/src/patched $(D21_PATCHES)
 		patch -s -d $(D21_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis and layout, with the released flow in a folder of the
+# derivative's own and the derivative's outline, macro rows and pins
+.PHONY: dcal_2to1 dcal_2to1-synth dcal_2to1-floorplan dcal_2to1-place
+
+D21_MAKE = $(MAKE) --no-print-directory BUILD=$(D21_BUILD) SIGNOFF_DIR=build/signoff/$(TOP)_2to1 \
+	CONFIG=flow/config_2to1.mk RTL="$(D21_RTL)" SYNTH_SOURCES="$(D21_RTL)" \
+	POWER_SETTINGS=signoff/$(TOP)_2to1_power.toml OUTLINE_SCRIPT=flow/outline_2to1.tcl \
+	FLOORPLAN_SCRIPTS="flow/outline_2to1.tcl flow/floorplan_2to1.tcl flow/pins_2to1.tcl"
+
+dcal_2to1: dcal_2to1-src
+	$(D21_MAKE) final
+
+dcal_2to1-synth: dcal_2to1-src
+	$(D21_MAKE) synth
+
+dcal_2to1-floorplan: dcal_2to1-src
+	$(D21_MAKE) floorplan
+
+dcal_2to1-place: dcal_2to1-src
+	$(D21_MAKE) place
+
+# The floorplan check under the derivative's settings must refuse release
+# 1.4's placement, whose outline, rows and observation pins are the 3:2 ones
+.PHONY: dcal_2to1-checks-test
+
+dcal_2to1-checks-test: dcal_2to1-place dcal_lp-place
+	! python3 scripts/check_floorplan.py --def $(LP_BUILD)/place/$(TOP).def --config flow/config_2to1.mk \
+		--report $(D21_BUILD)/place/released_floorplan_check.txt
+	grep -q "^FAIL die .* is 2:1" $(D21_BUILD)/place/released_floorplan_check.txt
+	grep -q "^FAIL table row starts" $(D21_BUILD)/place/released_floorplan_check.txt
+	grep -q "^FAIL observation pins end" $(D21_BUILD)/place/released_floorplan_check.txt
+	@echo "dcal_2to1-checks-test: the check refuses the 3:2 floorplan under the derivative's settings"
+
+# Our own checks of the derivative's layout, its views and its bump feed
+# points
+.PHONY: dcal_2to1-reports dcal_2to1-views dcal_2to1-bumps dcal_2to1-equivalence dcal_2to1-early dcal_2to1-power
+
+dcal_2to1-reports: dcal_2to1
+	$(D21_MAKE) clock-report lane-paths vt-util scan-sim units
+	$(MAKE) --no-print-directory dcal_2to1-reset dcal_2to1-power
+
+# Power by unit and kind of the derivative's layout beside release 1.4's,
+# each from its configuration's sign-off run
+dcal_2to1-power: dcal_2to1
+	$(LP_MAKE) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml -o $(LP_BUILD)/final/$(TOP).gds power-kinds
+	$(D21_MAKE) POWER_LIMITS=signoff/$(TOP)_2to1.limits.toml -o $(D21_BUILD)/final/$(TOP).gds power-kinds
+
+dcal_2to1-views: dcal_2to1
+	$(D21_MAKE) views
+
+dcal_2to1-bumps: dcal_2to1
+	$(D21_MAKE) bumps
+
+dcal_2to1-equivalence: dcal_2to1
+	$(call EQUIVALENCE_COMMAND,$(D21_BUILD)/final/$(TOP).v,$(D21_BUILD)/synth/stages,$(D21_BUILD)/equivalence) $(D21_RTL)
+
+dcal_2to1-early: dcal_2to1-place
+	signoff run signoff/$(TOP)_2to1.toml --early $(D21_BUILD)/place/$(TOP).def
+
+# The derivative's LEF keeps release 1.0's 337 pins, with their directions,
+# uses and layers, in the new size; the comparison must refuse a view that
+# lost a pin
+.PHONY: dcal_2to1-lef-pins dcal_2to1-lef-pins-test
+
+D21_LEF_SIZE = 207.36 103.68
+
+dcal_2to1-lef-pins: dcal_2to1-views
+	python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(D21_BUILD)/views/$(TOP).lef --names-only --size $(D21_LEF_SIZE) \
+		--report $(D21_BUILD)/views/lef_pins.txt
+
+dcal_2to1-lef-pins-test: dcal_2to1-views
+	awk '/^  PIN scan_out\[15\]/ {skip = 1} !skip {print} /^  END scan_out\[15\]/ {skip = 0}' \
+		$(D21_BUILD)/views/$(TOP).lef > $(D21_BUILD)/views/lost_pin.lef
+	! python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(D21_BUILD)/views/lost_pin.lef --names-only --size $(D21_LEF_SIZE) \
+		--report $(D21_BUILD)/views/lost_pin.txt
+	grep -q "^FAIL pin scan_out\[15\] is missing" $(D21_BUILD)/views/lost_pin.txt
+
+# Documents generated from the derivative's layout
+.PHONY: dcal_2to1-east-sheet dcal_2to1-pin-map
+
+dcal_2to1-east-sheet:
+	$(D21_MAKE) east-sheet EAST_FIGURES=doc/east_figures_2to1.rst
+
+dcal_2to1-pin-map: dcal_2to1
+	python3 scripts/pin_map.py --def $(D21_BUILD)/final/$(TOP).def --run $(DOC_RUN) --out doc/pins_2to1.rst
+
+# make views builds the derivative's hand-off views beside the released ones
+ifeq ($(BUILD),build/dcal)
+views: dcal_2to1-views
+endif
+
+# Small picture of the derivative's routed layout for the documents, committed
+doc/pictures/$(TOP)_2to1_routed.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(D21_BUILD)/final/$(TOP).def,$@)
+
+# The DRC deck on further samples of the derivative's layout, one sign-off
+# run for each seed in a folder of its own, and the windows that the
+# samples took in, with the whole sign-off's own sample first
+.PHONY: dcal_2to1-drc-samples dcal_2to1-drc-windows
+
+D21_DRC_SEEDS ?= 2 3 4
+D21_DRC_DIR    = build/signoff/$(TOP)_2to1_drc
+
+dcal_2to1-drc-samples: dcal_2to1
+	for seed in $(D21_DRC_SEEDS); do \
+		signoff run signoff/$(TOP)_2to1.toml --only drc --seed $$seed -j $(NUM_CORES) --out $(D21_DRC_DIR)/$$seed \
+			> $(D21_DRC_DIR).$$seed.log 2>&1 || { tail -5 $(D21_DRC_DIR).$$seed.log; exit 1; }; \
+	done
+
+dcal_2to1-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --report $(D21_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_2to1/drc) \
+		$(sort $(wildcard $(D21_DRC_DIR)/*/drc))

@@ -135,11 +135,18 @@ class Report:
         self.lines.append("NOTE " + text)
 
 
-def outline_and_utilization(design, sizes, outline, report):
+def outline_and_utilization(design, sizes, config, outline, report):
     dbu = design["dbu"]
     x0, y0, x1, y1 = [value / dbu for value in design["die"]]
     width, height = x1 - x0, y1 - y0
-    report.check(abs(width / height - ASPECT) < 0.005, f"die {width:.2f} x {height:.2f} um is 3:2 with west and east short")
+    aspect = float(config.get("DCAL_ASPECT", ASPECT))
+    shape = {1.5: "3:2", 2.0: "2:1"}.get(aspect, f"{aspect:g}:1")
+    report.check(abs(width / height - aspect) < 0.005,
+                 f"die {width:.2f} x {height:.2f} um is {shape} with west and east short")
+    if "DIE_AREA" in config:
+        given = [float(value) for value in config["DIE_AREA"].split()]
+        report.check(len(given) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(given, (x0, y0, x1, y1))),
+                     f"die is the settings' DIE_AREA {config['DIE_AREA']}")
 
     rows = design["rows"]
     heights = sorted({row[1] for row in rows})
@@ -203,6 +210,15 @@ def macros(design, sizes, config, core, report):
     obs = [entry[1][0] for entry in captures if "u_cap_obs" in entry[0]]
     ref = [entry[1][0] for entry in captures if "u_cap_ref" in entry[0]]
     report.check(bool(obs) and bool(ref) and max(obs) < min(ref), "observation captures lie west of the residual captures")
+    if config.get("DCAL_FLOORPLAN") == "staggered":
+        capture_west = min((entry[1][0] for entry in captures), default=core[2])
+        capture_east = max((entry[1][2] for entry in captures), default=core[2])
+        table_west = min((entry[1][0] for entry in tables), default=core[0])
+        report.check(capture_west < core[0] + WEST_STRIP_UM + 1.0,
+                     f"capture row starts at the west strip ({capture_west:.2f} um)")
+        report.check(table_west >= capture_east,
+                     f"table row starts at {table_west:.2f} um, east of the capture row's end at {capture_east:.2f} um,"
+                     " so the rows do not overlap in x")
 
     # Each macro faces a partner across a channel
     for row in (tables, captures):
@@ -264,8 +280,12 @@ def pins(design, config, core, capture_top, report):
 
     samples, ahb, observation = span(EDGES[0][1]), span(EDGES[2][1]), span(EDGES[1][1])
     report.check(samples[0] > ahb[1] and ahb[0] > observation[1], "west pins run samples, AHB, observation from north to south")
-    report.check(capture_top <= observation[0] <= capture_top + 5.0,
-                 f"observation pins start {observation[0] - capture_top:.1f} um north of the capture row")
+    if config.get("DCAL_FLOORPLAN") == "staggered":
+        report.check(observation[1] <= capture_top,
+                     f"observation pins end {capture_top - observation[1]:.1f} um below the capture row's top, beside it")
+    else:
+        report.check(capture_top <= observation[0] <= capture_top + 5.0,
+                     f"observation pins start {observation[0] - capture_top:.1f} um north of the capture row")
 
     lanes = []
     for index, bus in enumerate(("c0_data", "c1_data", "f0_data", "f1_data")):
@@ -376,7 +396,7 @@ def main():
     design = read_def(args.def_file)
     report = Report()
 
-    core = outline_and_utilization(design, sizes, args.outline if args.outline and os.path.exists(args.outline) else None, report)
+    core = outline_and_utilization(design, sizes, config, args.outline if args.outline and os.path.exists(args.outline) else None, report)
     capture_top = macros(design, sizes, config, core, report)
     pins(design, config, core, capture_top, report)
     chains(design, report)

@@ -46,6 +46,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("view")
+    parser.add_argument("--names-only", action="store_true",
+                        help="compare names, directions, uses and layers, not positions, for a new outline")
+    parser.add_argument("--size", nargs=2, metavar=("WIDTH", "HEIGHT"), help="size the view must have, in um")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -56,18 +59,26 @@ def main():
     except (OSError, ValueError) as error:
         lines.append(f"FAIL {error}")
     else:
-        if size != reference_size:
-            lines.append(f"FAIL size {size[0]} x {size[1]} um, reference {reference_size[0]} x {reference_size[1]} um")
+        expected = tuple(args.size) if args.size else reference_size
+        if tuple(float(value) for value in size) != tuple(float(value) for value in expected):
+            lines.append(f"FAIL size {size[0]} x {size[1]} um, expected {expected[0]} x {expected[1]} um")
         for name in sorted(set(reference_pins) | set(pins)):
             if name not in pins:
                 lines.append(f"FAIL pin {name} is missing")
             elif name not in reference_pins:
                 lines.append(f"FAIL pin {name} is not in the reference")
+            elif args.names_only:
+                ours = (pins[name]["direction"], pins[name]["use"], sorted({shape[0] for shape in pins[name]["shapes"]}))
+                theirs = (reference_pins[name]["direction"], reference_pins[name]["use"],
+                          sorted({shape[0] for shape in reference_pins[name]["shapes"]}))
+                if ours != theirs:
+                    lines.append(f"FAIL pin {name} differs: {ours} against {theirs}")
             elif pins[name] != reference_pins[name]:
                 lines.append(f"FAIL pin {name} differs: {pins[name]} against {reference_pins[name]}")
         if not lines:
+            kept = "directions, uses and layers" if args.names_only else "directions, uses, layers and shapes"
             lines.append(f"PASS size {size[0]} x {size[1]} um and {len(pins)} pins equal to the reference's, "
-                         "with their directions, uses, layers and shapes")
+                         f"with their {kept}")
 
     with open(args.report, "w") as report:
         report.write(f"LEF pins of {args.view} against {args.reference}\n")

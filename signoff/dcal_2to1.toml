@@ -1,4 +1,4 @@
-include = ["signoff/dcal_2to1.limits.toml"]
+include = ["signoff/dcal_2to1.limits.toml", "signoff/dcal_2to1_power.toml"]
 design = "eco/dcal_2to1.json"
 
 # The low-power revision's function with the core reset's lane hold, laid out
@@ -24,15 +24,18 @@ sdc = ["constraints/dcal_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcal_shift.sdc"]
 
-# SAT runs beside the twelve of the design file: an access cut by hresetn, a
-# clear that meets a core reset, and ENABLE edges while lanes saturate
+# Runs beside the twelve of the design file, which holds no more. The SAT runs
+# cut an access by hresetn, meet a clear with a core reset and move ENABLE
+# while lanes saturate, and reset_hold checks the lanes after core resets of
+# every length (DR24).
 [[extra_bench]]
 top = "dcal_tb"
 files = ["build/dcal_2to1/src/model/dcal_model_pkg.sv", "build/dcal_2to1/src/tb/dcal_bench_if.sv",
          "build/dcal_2to1/src/tb/dcal_bench_pkg.sv", "build/dcal_2to1/src/tb/dcal_tb.sv"]
 plusargs = ["+test=sat_hreset +hclk_phase_ns=0.337 +hclk_drift_ps=-24",
             "+test=sat_core_reset +hclk_phase_ns=0.661 +hclk_drift_ps=4",
-            "+test=sat_enable +hclk_phase_ns=0.919 +hclk_drift_ps=-24"]
+            "+test=sat_enable +hclk_phase_ns=0.919 +hclk_drift_ps=-24",
+            "+test=reset_hold +hclk_phase_ns=0.863 +hclk_drift_ps=-4"]
 
 # Macros, with our own simulation models in which a write replaces the word
 [[macro]]
