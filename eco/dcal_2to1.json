@@ -19,6 +19,7 @@
     "build/dcal_2to1/src/rtl/dcal_ahb_slave.sv",
     "build/dcal_2to1/src/rtl/dcal_cdc_bridge.sv",
     "build/dcal_2to1/src/rtl/dcal_regs.sv",
+    "build/dcal_2to1/src/rtl/dcal_lane_hold.sv",
     "build/dcal_2to1/src/rtl/dcal.sv"
   ],
   "inc": [],
