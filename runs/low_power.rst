@@ -85,7 +85,10 @@ with the power at 61.89 mW and failed one:
 The design file's bench had the clock-gate watch bound into the units (DR45), which the sign-off bench may not do,
 and the sign-off's mutants run a flattened copy of the design, in which the watch's binds find no module. The watch
 therefore moved out of the design file into ``make dcal_lp-gate-watch`` and ``make dcal_lp-mutants``, which build the
-bench with it. It catches all 16 mutants of the enables there, five of which also survive in the sign-off draw (92,
+bench with it. Release 1.4's record said it caught all 16 mutants of the enables there, but the mutant script took
+the watch's summary lines, printed after ``BENCH PASS``, for a failed run. Run again with the script corrected during
+release 1.5, it catches 14: ``input_held_booth_low`` and ``product_held_sum_low``, which drop terms of the product
+gate's enable, pass every run with the watch. Five mutants of the enables also survive in the sign-off draw (92,
 96, 99, 100 and 112); the sign-off proved three more of the draw equivalent at the ports (5, 26 and 105). Its control
 draw then reached 70% (14 of 20), the bar. The function checks of the final design file (lock, design, bench,
 coverage, mutants, gatesim) were run again on LP2's layout and passed.

@@ -19,6 +19,9 @@ stay signed off. Every one of our own checks passed, and each bad-input test fai
 clock report, lane paths, Vt share and utilization, the scan shift through all 16 chains in both simulators, the
 four-state reset run with all ten gate enables known, the power by kind beside release 1.1's, the equivalence of the
 routed netlist, the LEF pins against release 1.0's, the RTL proof, the gate watch in all 15 runs and its 16 mutants.
+The last was wrong: the mutant script took the watch's summary lines after ``BENCH PASS`` for a failed run. With the
+script corrected during release 1.5 the watch catches 14 of the 16 (*Low-power revision: runs Q1 to Q3, LP1, LP2
+and W1*, section LP2).
 
 Databases
 ---------

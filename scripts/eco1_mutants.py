@@ -10,6 +10,9 @@ import sys
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
+# Summary lines of the watches that a bench build may bind into the design
+WATCH_LINES = ("gate watch ", "hold watch: ")
+
 RUN_SECONDS = 120
 
 
@@ -65,10 +68,15 @@ def judge(name, args, design):
                 code = result.returncode
             except subprocess.TimeoutExpired:
                 return f"{plusargs} hangs"
-        # The simulator's own report lines, which start with "- ", follow the bench's last line
+        # The simulator's own report lines, which start with "- ", and the summaries of watches bound into the
+        # design, which their final blocks print, follow the bench's last line. A watch that failed says so in its
+        # summary.
         with open(log_path) as log:
             lines = [line.strip() for line in log if line.strip() and not line.startswith("- ")]
-        if code != 0 or not lines or lines[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
+        watches = [line for line in lines if line.startswith(WATCH_LINES)]
+        lines = [line for line in lines if not line.startswith(WATCH_LINES)]
+        if code != 0 or not lines or lines[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines) \
+                or any("FAIL" in line for line in watches):
             return f"{plusargs} fails"
     return None
 
