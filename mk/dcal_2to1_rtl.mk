@@ -43,8 +43,10 @@ dcal_2to1-rtl-proof: dcal_2to1-synth dcal_lp-src
 # Each half of the proof must fail on a wrong fix. With the hold released, a
 # transport stage reset by the hold alone has lost its reset, and loads a
 # stale word on the first reset edge, which the launch flops send after a
-# one-edge reset. With the hold held, a hold that also stops the frame
-# counter shifts every frame.
+# one-edge reset. With the hold held, a hold that also stops the forwarded
+# clocks takes dac_ck off the lanes. A hold that also stops the frame counter
+# made the checker end without an answer, because only a register read
+# frames later shows it, so it stays a mutant for the bench.
 D21_PROOF_BAD = $(D21_PROOF)/bad
 
 # $(call D21_BAD_PROOF,MUTANT,STUB,REFERENCE)
@@ -68,7 +70,7 @@ dcal_2to1-rtl-proof-test: dcal_2to1-src dcal_lp-src
 	cp -r $(LP_SRC)/rtl $(D21_PROOF_BAD)/lp_held/
 	patch -s -d $(D21_PROOF_BAD)/lp_held -p1 --no-backup-if-mismatch < tests/cases/lp_transport_held.patch
 	$(call D21_BAD_PROOF,transport_reset_from_hold,tests/cases/dcal_lane_hold_released.sv,$(LP_RTL))
-	$(call D21_BAD_PROOF,frame_held,tests/cases/dcal_lane_hold_held.sv,$(patsubst $(LP_SRC)/%,$(D21_PROOF_BAD)/lp_held/%,$(LP_RTL)))
+	$(call D21_BAD_PROOF,forward_held,tests/cases/dcal_lane_hold_held.sv,$(patsubst $(LP_SRC)/%,$(D21_PROOF_BAD)/lp_held/%,$(LP_RTL)))
 	@echo "dcal_2to1-rtl-proof-test: each half of the proof fails on its wrong fix"
 
 # Four-state reset run of the derivative, with every clock gate's enable and
@@ -112,3 +114,16 @@ dcal_2to1-mutants: dcal_2to1-src
 		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) --jobs 1 \
 		--extra-from signoff/$(TOP)_2to1.toml --equivalent tests/cases/2to1_mutants_equivalent.txt \
 		--report $(D21_BUILD)/mutants.txt $(D21_MUTANTS)
+
+# The judge must let an unchanged design through with the watches bound in:
+# a mutant that only rewords a comment survives every run, so the target
+# fails and names it
+.PHONY: dcal_2to1-mutants-test
+
+dcal_2to1-mutants-test: dcal_2to1-src
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	! python3 scripts/eco1_mutants.py --design $(D21_DESIGN) --source $(D21_SRC) --work $(D21_BUILD)/mutants_none \
+		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) --jobs 1 \
+		--extra-from signoff/$(TOP)_2to1.toml --report $(D21_BUILD)/mutants_none.txt tests/cases/2to1_mutant_none.patch
+	grep -q "^FAIL 2to1_mutant_none survives every run" $(D21_BUILD)/mutants_none.txt
+	@echo "dcal_2to1-mutants-test: an unchanged design passes every run with the watches bound in"
