@@ -138,3 +138,73 @@ dcal_2to1-drc-samples: dcal_2to1
 dcal_2to1-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --report $(D21_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_2to1/drc) \
 		$(sort $(wildcard $(D21_DRC_DIR)/*/drc))
+
+# Worst slack by class of endpoint at SS and FF, the derivative's sign-off
+# run beside release 1.4's, and where the LMS product gate's enable logic
+# stands against its gate in each layout
+.PHONY: dcal_2to1-slack-classes dcal_2to1-gate-cone
+
+dcal_2to1-slack-classes:
+	python3 scripts/slack_classes.py build/signoff/$(TOP)_lp --report $(LP_BUILD)/slack_classes.txt
+	python3 scripts/slack_classes.py build/signoff/$(TOP)_2to1 --report $(D21_BUILD)/slack_classes.txt
+
+D21_GATE = u_lms.u_product_gate.u_icg
+
+dcal_2to1-gate-cone:
+	$(LP_MAKE) -o $(LP_BUILD)/final/$(TOP).gds GATE_CONE=$(D21_GATE) gate-cone
+	$(D21_MAKE) -o $(D21_BUILD)/final/$(TOP).gds GATE_CONE=$(D21_GATE) gate-cone
+
+.PHONY: gate-cone
+
+gate-cone: $(FINAL)/$(TOP).gds
+	$(call ORFS_RUN,scripts/gate_cone.tcl,7_gate_cone) DCAL_GATE=$(GATE_CONE) \
+		DCAL_CONE_REPORT=$(abspath $(BUILD)/gate_cone.txt) > /dev/null
+	cat $(BUILD)/gate_cone.txt
+
+# The clock-gate watch of release 1.4 and the lane hold watch, bound into the
+# derivative's bench: every run of the design file and the extra runs. The
+# sign-off bench may not reach inside the design, so the watches run here.
+.PHONY: dcal_2to1-gate-watch dcal_2to1-gate-mutants
+
+D21_WATCH       = $(LP_WATCH) tests/d21/dcal_hold_watch.sv
+D21_WATCH_DIR   = $(D21_BUILD)/gate_watch
+D21_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(D21_DESIGN)'))['bench']['files']))")
+D21_RUNS = $(shell python3 -c "import json, tomllib; \
+	runs = json.load(open('$(D21_DESIGN)'))['bench']['plusargs'] \
+	+ [run for bench in tomllib.load(open('signoff/$(TOP)_2to1.toml', 'rb'))['extra_bench'] for run in bench['plusargs']]; \
+	print(' '.join(run.replace(' ', ',') for run in runs))")
+
+dcal_2to1-gate-watch: dcal_2to1-src $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH)
+	rm -rf $(D21_WATCH_DIR)
+	@mkdir -p $(D21_WATCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-j $(SIM_THREADS) --build-jobs $(SIM_THREADS) --top-module dcal_tb -Mdir $(D21_WATCH_DIR)/obj -o bench \
+		$(SIM_CELLS) $(SRAM_MODELS) $(D21_RTL) $(D21_BENCH_FILES) $(D21_WATCH) > $(D21_WATCH_DIR)/build.log 2>&1 \
+		|| { tail -20 $(D21_WATCH_DIR)/build.log; exit 1; }
+	test -n "$(D21_RUNS)"
+	status=0; \
+	for run in $(D21_RUNS); do \
+		log=$(D21_WATCH_DIR)/$$(echo $$run | sed 's/^+test=//; s/,.*//').log; \
+		$(D21_WATCH_DIR)/obj/bench $$(echo $$run | tr , ' ') > $$log 2>&1; \
+		if [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log \
+			&& [ $$(grep -c "^gate watch" $$log) -eq 6 ] && grep -q "^hold watch: .* 0 wrong, PASS$$" $$log; \
+		then echo "pass $$run"; else echo "FAIL $$run, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+	grep "^gate watch\|^hold watch" $(D21_WATCH_DIR)/workload.log $(D21_WATCH_DIR)/reset_hold.log
+
+# Release 1.4's mutants of the clock gates' enables on the derivative's
+# sources, each of which the bench with the watches must catch
+dcal_2to1-gate-mutants: dcal_2to1-src
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	python3 scripts/eco1_mutants.py --design $(D21_DESIGN) --source $(D21_SRC) --work $(D21_BUILD)/gate_mutants \
+		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) \
+		--extra-from signoff/$(TOP)_2to1.toml --report $(D21_BUILD)/gate_mutants.txt $(LP_MUTANTS)
+
+# Where the pipeline stages stand along the long axis, the derivative beside
+# release 1.4
+.PHONY: dcal_2to1-stage-spans
+
+dcal_2to1-stage-spans:
+	python3 scripts/stage_spans.py --def $(LP_BUILD)/final/$(TOP).def --report $(LP_BUILD)/stage_spans.txt
+	python3 scripts/stage_spans.py --def $(D21_BUILD)/final/$(TOP).def --report $(D21_BUILD)/stage_spans.txt
