@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: function of release 1.0, ECO 1, the 1100 grade and the low-power revision, placement,
-# equivalence, the gated RTL's proof, early sign-off
+# Checks of every landing: function of release 1.0, ECO 1, the 1100 grade, the low-power revision and the 2:1
+# derivative, placement, equivalence, the gated RTL's and the lane hold's proofs, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,6 +51,12 @@ step lp-function signoff run signoff/dcal_lp.toml -j "$threads" --only lock,desi
 step lp-reset make dcal_lp-reset
 step lp-proof make NUM_CORES="$threads" dcal_lp-rtl-proof
 step lp-early signoff run signoff/dcal_lp.toml -j "$threads" --early build/dcal_lp/synth/dcal.v --out "$out/lp_early"
+step d21-src make dcal_2to1-src
+step d21-function signoff run signoff/dcal_2to1.toml -j "$threads" --only lock,design,bench --out "$out/d21_function"
+step d21-reset make dcal_2to1-reset
+step d21-proof make NUM_CORES="$threads" dcal_2to1-rtl-proof
+step d21-place make NUM_CORES="$threads" dcal_2to1-place
+step d21-early signoff run signoff/dcal_2to1.toml -j "$threads" --early build/dcal_2to1/place/dcal.def --out "$out/d21_early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
