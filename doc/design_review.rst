@@ -12,7 +12,9 @@ that makes the testbench hold at any core_clk period (*DCAL testbench*, sections
 Checks), which was given only the requirements, the Verification section of *DCAL specification* and that plan. DR41 is a
 gap of the interface that the testbench found at other core_clk periods (run B5). DR42 to DR48 come from the review
 of the low-power revision's plan (*DCAL low-power revision plan*), which was given only the requirements, the
-interface and that plan. The design or its documents now handle each of them. Entry into and exit from scan shift (forwarded clocks
+interface and that plan. DR49 to DR52 come from the review of the 2:1 derivative's plan (*DCAL 2:1 derivative
+plan*), which was given only the requirements, the interface and that plan. The design or its documents now handle
+each of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -214,10 +216,13 @@ Testbench runs are named by their ``+test=`` argument.
        after it ends. Release 1.0 does the same. Its ``reset_short`` run has ENABLE at 0, and its ``resets`` run
        holds the reset long enough, so neither saw it.
      - low
-     - None in release 1.1, which changes nothing but SAT. The interface now states the behaviour (section
-       Resets). A reset that clears the datapath's stages, or a rule on the pin's low time, needs a later change.
+     - None in releases 1.1 to 1.4, which state the behaviour in the interface (section Resets). Fixed in the 2:1
+       derivative (release 1.5) by a lane hold: the transport stages load the reset codes for the first eight
+       edges after every core reset (*DCAL 2:1 derivative plan*, section DR24 fix). Resets of one to three cycles
+       leak in the earlier releases (DR51).
      - ECO testbench, ``+test=resets``: one- and two-cycle core resets while every lane saturates, with the lane
-       comparison left out for 16 cycles after them, as its README says
+       comparison left out for 16 cycles after them, as its README says. The derivative's ``reset_hold`` run,
+       which ``make dcal_2to1-dr24`` shows failing on release 1.4's RTL and passing on the derivative's
    * - DR25
      - The capture and register file, the bridge's core side and the transport class came out with as much slack at
        0.909 ns as at 1.0 ns or more, although the period lost 91 ps. Were any of them still checked against a bound
@@ -397,10 +402,12 @@ Testbench runs are named by their ``+test=`` argument.
        pass carries out of a low half.
      - medium
      - A clock-gate watch, bound into the units in our own build of the revision's bench, checks on every edge that
-       each gate pulses only when its group may load and always when it must. Sixteen mutants of the enables are each
-       caught by it. The sign-off bench may not reach inside the design, so five such mutants stay survivors of the
+       each gate pulses only when its group may load and always when it must. It catches 14 of 16 mutants of the
+       enables. The sign-off bench may not reach inside the design, so five such mutants stay survivors of the
        sign-off's draw.
-     - ``make dcal_lp-gate-watch`` (15 runs), ``make dcal_lp-mutants`` (16 of 16 caught)
+     - ``make dcal_lp-gate-watch`` (15 runs), ``make dcal_lp-mutants``: 14 of 16 caught, and two dropped terms of
+       the product gate's enable listed as equivalent at the ports by reasoning only (release 1.4's record said 16
+       caught, a fault of the mutant script corrected in release 1.5)
    * - DR46
      - The power figures were loose: 15% of 18.69 mW gives 64.47 mW while the goal of 64.4 mW needs 2.87 mW (15.4%),
        the macro column adds the specification's assumed macro power to their Liberty power, not every flop is on
@@ -425,3 +432,43 @@ Testbench runs are named by their ``+test=`` argument.
        that pin at SS and FF. In REL7 the worst enable setup slack is +167.0 ps at SS (the product gate) and the
        worst hold slack +122.7 ps at FF.
      - Sign-off ``slack`` at SS and FF, whose endpoints include every gate's enable
+   * - DR49
+     - The plan's north-west region could not hold what it listed: the LMS engine alone needed 5,690 um2 at the
+       placement density against 5,500 um2 of rows, the register file and bridge came on top, and the area figures
+       mixed the synthesized and the routed netlist.
+     - medium
+     - Region table rebuilt from release 1.4's routed cells (REL7, 7,282 um2), counting the capture channels that
+       open into the LMS engine's region (6,240 um2 of rows for 6,000 needed) and putting the register file and
+       bridge outside it. At the first placement (run T1) 2,101 of the LMS engine's 2,556 registers stood in that
+       region and 283 in the west strip, and the register file and bridge went where the LMS and FIR regions meet.
+     - Run T1, registers by region from the placed DEF, and the floorplan check
+   * - DR50
+     - After a one-cycle core reset the stage-3 registers, which have no reset, would carry a saturated sample
+       from before the reset into SAT.
+     - none
+     - No fault. The saturation flags at stage 3 and the enable marks of stages 0 to 2 have a synchronous reset, so
+       the flag that the first edge after a one-cycle reset takes is 0. The plan now says which stage-3 registers
+       have a reset.
+     - ECO testbench, ``+test=resets``, which reads SAT after one- and two-cycle resets that meet saturating
+       samples, on the derivative's RTL in every sign-off and CI bench run
+   * - DR51
+     - A synchronized reset of three cycles also leaks: stage 5 takes a word from before the reset on the first
+       reset edge, and it reaches stage 7 on the third, so the interface's "one or two cycles" was short, and a run
+       of one and two cycles would not show the fix for three.
+     - low
+     - The interface says one to three cycles for releases 1.0 to 1.4. ``reset_hold`` runs synchronized resets of
+       exactly 1, 2, 3, 4, 5, 8 and 12 cycles, each checked by the bench's own copy of the synchronizer.
+     - ``make dcal_2to1-dr24``: on release 1.4's RTL the run stops at its first words from before a one-cycle
+       reset, and on the derivative's no word differs through 79 resets of one to twelve cycles. The leak after
+       three cycles rests on the review's analysis.
+   * - DR52
+     - ENABLE is 0 after a core reset, so every word after the hold is idle too, and any hold from six to about
+       sixteen edges gives the same ports. A hold one edge short or long passes every port check, and the
+       interface's "first word in output cycle 9" cannot be seen at the ports.
+     - low
+     - The interface says what the ports show (idle codes until the first sample taken with ENABLE set arrives). A
+       hold watch bound into the lane hold in our own bench build checks that the hold covers exactly the first eight
+       edges after every core reset. The sign-off bench may not reach inside the design, so the watch is not part
+       of it.
+     - ``make dcal_2to1-gate-watch`` (every run, 80 resets in ``reset_hold``) and ``make dcal_2to1-mutants``, which
+       must catch the hold one edge short and one edge long

@@ -199,7 +199,8 @@ dcal_2to1-gate-mutants: dcal_2to1-src
 	$(MAKE) --no-print-directory $(SIM_CELLS)
 	python3 scripts/eco1_mutants.py --design $(D21_DESIGN) --source $(D21_SRC) --work $(D21_BUILD)/gate_mutants \
 		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) \
-		--extra-from signoff/$(TOP)_2to1.toml --report $(D21_BUILD)/gate_mutants.txt $(LP_MUTANTS)
+		--extra-from signoff/$(TOP)_2to1.toml --equivalent tests/cases/lp_mutants_equivalent.txt \
+		--report $(D21_BUILD)/gate_mutants.txt $(LP_MUTANTS)
 
 # Where the pipeline stages stand along the long axis, the derivative beside
 # release 1.4

@@ -193,7 +193,8 @@ dcal_lp-mutants: dcal_lp-src
 	$(MAKE) --no-print-directory $(SIM_CELLS)
 	python3 scripts/eco1_mutants.py --design $(LP_DESIGN) --source $(LP_SRC) --work $(LP_BUILD)/mutants \
 		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(LP_WATCH) --threads $(SIM_THREADS) \
-		--extra-from signoff/$(TOP)_lp.toml --report $(LP_BUILD)/mutants.txt $(LP_MUTANTS)
+		--extra-from signoff/$(TOP)_lp.toml --equivalent tests/cases/lp_mutants_equivalent.txt \
+		--report $(LP_BUILD)/mutants.txt $(LP_MUTANTS)
 
 # Small picture of the revision's routed layout for the documents, committed
 doc/pictures/$(TOP)_lp_routed.png: scripts/picture.tcl

@@ -88,7 +88,8 @@ therefore moved out of the design file into ``make dcal_lp-gate-watch`` and ``ma
 bench with it. Release 1.4's record said it caught all 16 mutants of the enables there, but the mutant script took
 the watch's summary lines, printed after ``BENCH PASS``, for a failed run. Run again with the script corrected during
 release 1.5, it catches 14: ``input_held_booth_low`` and ``product_held_sum_low``, which drop terms of the product
-gate's enable, pass every run with the watch. Five mutants of the enables also survive in the sign-off draw (92,
+gate's enable, pass every run with the watch, and are listed as equivalent at the ports by reasoning only (a stopped
+product group holds values that no sum takes before the next read reloads them). Five mutants of the enables also survive in the sign-off draw (92,
 96, 99, 100 and 112); the sign-off proved three more of the draw equivalent at the ports (5, 26 and 105). Its control
 draw then reached 70% (14 of 20), the bar. The function checks of the final design file (lock, design, bench,
 coverage, mutants, gatesim) were run again on LP2's layout and passed.
