@@ -59,7 +59,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco1-views dcal_1100-views dcal_lp-views
+all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -125,13 +125,13 @@ ci-place: place checks-test
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade
-# and the low-power revision, each from layout to GDS and views, the sign-off
-# command, then our own checks of each routed design and their bad-input
-# tests. The grade's and the revision's checks all run even where their
-# sign-off is open or fails, and the target fails at the end if any of them
-# did.
-signoff: views eco1-views dcal_1100-views dcal_lp-views
+# Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade,
+# the low-power revision and the 2:1 derivative, each from layout to GDS and
+# views, the sign-off command, then our own checks of each routed design and
+# their bad-input tests. The checks of the grade, the revision and the
+# derivative all run even where their sign-off is open or fails, and the
+# target fails at the end if any of them did.
+signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test
@@ -150,11 +150,22 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views
 	$(MAKE) -k dcal_lp-reports dcal_lp-equivalence dcal_lp-lef-pins dcal_lp-lef-pins-test dcal_lp-rtl-proof \
 		dcal_lp-rtl-proof-test dcal_lp-reset-test dcal_lp-gate-watch dcal_lp-mutants \
 		|| echo "own checks" >> $(LP_BUILD)/signoff.failed
+	@mkdir -p $(D21_BUILD)
+	rm -f $(D21_BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_2to1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+		|| echo "sign-off" >> $(D21_BUILD)/signoff.failed
+	$(MAKE) -k dcal_2to1-reports dcal_2to1-equivalence dcal_2to1-checks-test dcal_2to1-lef-pins \
+		dcal_2to1-lef-pins-test dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 \
+		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
+		dcal_2to1-stage-spans dcal_2to1-gate-cone \
+		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
 	@status=0; \
 	if test -s $(GRADE_BUILD)/signoff.failed; then \
 		echo "1100 grade failed: $$(tr '\n' ' ' < $(GRADE_BUILD)/signoff.failed)"; status=1; fi; \
 	if test -s $(LP_BUILD)/signoff.failed; then \
 		echo "low-power revision failed: $$(tr '\n' ' ' < $(LP_BUILD)/signoff.failed)"; status=1; fi; \
+	if test -s $(D21_BUILD)/signoff.failed; then \
+		echo "2:1 derivative failed: $$(tr '\n' ' ' < $(D21_BUILD)/signoff.failed)"; status=1; fi; \
 	exit $$status
 
 # The same with the release bars of the sign-off command, under which

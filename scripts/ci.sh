@@ -54,6 +54,7 @@ step lp-early signoff run signoff/dcal_lp.toml -j "$threads" --early build/dcal_
 step d21-src make dcal_2to1-src
 step d21-function signoff run signoff/dcal_2to1.toml -j "$threads" --only lock,design,bench --out "$out/d21_function"
 step d21-reset make dcal_2to1-reset
+step d21-dr24 make dcal_2to1-dr24
 step d21-proof make NUM_CORES="$threads" dcal_2to1-rtl-proof
 step d21-place make NUM_CORES="$threads" dcal_2to1-place
 step d21-early signoff run signoff/dcal_2to1.toml -j "$threads" --early build/dcal_2to1/place/dcal.def --out "$out/d21_early"
