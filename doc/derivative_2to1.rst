@@ -222,6 +222,10 @@ shorter than its release 1.0 counterpart. The capture side has two one-cycle hop
 pair's write pins (20 to 40 um), and the residual history at stage 4 to the residual pair's write pins through the
 register ref_in (40 to 70 um).
 
+As laid out (run T1), the placer moved the input registers to x = 95 to 108 um, beside the west end of the table row,
+where their loads stand. The pins reach them through about 100 um of M4 within the input budget (+219 ps of setup slack
+at SS), and stage 0 to 1 is short. The transport stage stands beside the lanes, so stage 7 to 8 carries about 50 um.
+
 Clocks
 ------
 
@@ -267,7 +271,18 @@ carries a sample taken after the reset, output cycle 9, is the first one the lau
 clock and the lane timing window are untouched. The counter runs on core_clk behind no gate and is on a scan chain like
 every flop.
 
-The patch applies to the revision's gated RTL in a copy that make builds. The derivative's bench is the locked testbench
+The patch applies to the revision's gated RTL in a copy that make builds.
+
+The derivative's bench adds the run ``reset_hold``. It keeps samples valid in every cycle with ENABLE on, with codes
+that are never 0x80 and more than a third of the residuals saturating, and applies core resets of 1, 2, 3, 4, 5, 8
+and 12 synchronized cycles: in steady state at D = 38 and 44, after 1 to 12 input cycles of traffic, while the lanes
+still hold for an earlier reset, and around a swap at a frame boundary. core_rst_n falls an eighth of a period after
+a falling core_clk edge and rises whole periods later, so exactly that many rising edges take it low, and the run stops
+unless the bench's own copy of the synchronizer held its second flop low for exactly the cycles asked for. Every lane
+word must be 0x80 and 0 from two cycles after the synchronized reset to output cycle 8, and the model's from output
+cycle 9. A word that differs prints a ``MISMATCH`` line with the output cycle and the reset's length, and says when it
+is made of samples taken before the reset. The design file holds the sign-off's limit of twelve runs, so
+``reset_hold`` is one of the configuration's extra runs, beside the three SAT runs of ECO 1. The derivative's bench is the locked testbench
 with the ECO patch and a patch of its own, which adds a run of one- and two-cycle and longer resets at several fill
 states of the pipeline under saturating traffic and compares every lane with the idle codes until output cycle 9 and
 with the model after it, with synchronized resets of exactly one, two, three and four cycles and longer. That run

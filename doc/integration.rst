@@ -10,8 +10,8 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
-Release 1.3 changes only the testbench (section Release 1.3). Section Release 1.4 gives the figures of the low-power
-revision's own layout.
+Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4 and Release 1.5 give the figures
+of the low-power revision's and the 2:1 derivative's own layouts.
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -467,12 +467,71 @@ reads the block's inside hold 4 to 6 ps worse in flat timing should take that pi
 worst hold is +3.4 ps at SS on the lane ports (f0_data[13]), and its worst setup +0.5 ps at FF on the lane ports
 (f1_data[1]).
 
+Release 1.5: 2:1 derivative
+---------------------------
+
+Release 1.5 is release 1.4's function with the lane hold of DR24, laid out afresh at 1.0 GHz in a slot of 2:1
+(*DCAL 2:1 derivative plan*). It is the block for chips that give it 207.36 x 103.68 um instead of 179.28 x 119.52
+um. The figures below come from run T1 of the run records.
+
+What changes for the chip:
+
+- The outline is 207.36 x 103.68 um (21,499 um2), west and east still the short edges. The LEF has the new size, and
+  the chip's floorplan must give the block that slot.
+- Every pin keeps its name, edge and layer (M4 on west and east, M5 on north and south) and its place in the order
+  along its edge, but the positions are new. The 206 west pins spread over the whole edge at 0.461 um, samples in
+  the north (y 72 to 102 um), AHB in the middle and the observation inputs in the south (y 3 to 25 um). Each lane
+  sits in its own quarter of the east edge at 0.48 um. The table below gives every position. The channels to the
+  waveform core, the receiver and the DACs must be routed to these.
+- After a core reset the lanes drive 0x80 and 0 until the first sample taken after the reset reaches them, whatever
+  the reset's length (*DCAL interface*, section Resets). In releases 1.0 to 1.4 a reset of one to three cycles let
+  samples from before it out on the lanes, so a chip that filtered them no longer needs to.
+- The core_clk arrival at the register and macro clock pins is 231.2 ps on average at SS and 135.9 ps at FF, with
+  27.5 and 19.5 ps of skew, 33 ps earlier than release 1.4's at SS. The lane clocks fall 12 to 14 ps later on C0 and
+  C1 than on F0 and F1 at SS (spread 13.7 ps). The timing models carry both.
+- The views (GDS, LEF, Liberty, block constraints, SPEF, netlist) are written from the derivative's own routed database
+  (``make dcal_2to1-views``, into ``build/dcal_2to1/views``). The scan chains are stitched afresh: 16 chains of 353
+  or 354 flops with their own order, four flops more than release 1.4 for the hold's counter.
+- The static drop is 1.05% on VSS and 0.88% on VDD with the same bump array (16 um bumps every 40 um), of which this
+  die holds 15 VDD and 10 VSS bumps. The worst VSS drop is in the north band, which is farthest from a VSS bump row.
+  These are estimates, as in every release.
+
+What stays as in release 1.4: the pin names, edges, layers and order, every register and its behaviour (ID reads the
+same), the latency of 9 or 10 cycles by input lane, the throughput, the port budgets, the lane window and the lane
+cells, the clock gates, and the power, 61.9 mW in the workload at TT (estimate).
+
+Hold at FF, for flat timing at the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Worst hold slack at FF (ps)
+     - Release 1.4 (LP2)
+     - Release 1.5 (T1)
+   * - Between two of the block's registers
+     - +4.7 (into a capture macro's write data)
+     - +9.0 (a sample copy's scan input), +11.6 into a table macro's write data
+   * - Lane ports
+     - +14.3 (f0_data[13])
+     - +13.7 (f0_data[14])
+   * - West inputs, samples and observation
+     - +10.0 (hwdata[29]), +27.3 (obs_data[42])
+     - +10.1 (smp_data[63]), +17.4 (obs_data[46])
+
+The block's worst hold is +2.1 ps at SS on the lane ports (f0_data[15]), and its worst setup +1.9 ps at FF on the lane
+ports.
+
+Pins of release 1.5:
+
+.. include:: pins_2to1.rst
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
-``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2 and into
-``build/dcal_lp/views`` for release 1.4. They read with nothing outside
+``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2, into
+``build/dcal_lp/views`` for release 1.4 and into ``build/dcal_2to1/views`` for release 1.5. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::

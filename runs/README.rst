@@ -466,6 +466,17 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      -
      -
+   * - T1
+     - 2:1 derivative, staggered macro rows, release 1.4's settings, routed, whole sign-off: 61.88 mW, every check
+       passes but the record, which had no row yet
+     - +126.7
+     - +1.9 (lane ports)
+     - 0
+     - +9.0
+     - 0.10
+     - 0
+     - 7,318
+     - 49,879
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -476,7 +487,8 @@ grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt
 ``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
 and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
 the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS sweep), ``release_1.4.rst`` (REL7, release 1.4, with
-``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout).
+``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout), ``derivative_2to1.rst`` (T1, the 2:1
+derivative), ``drc_samples.rst`` (D4, the derivative's layout).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

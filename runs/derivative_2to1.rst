@@ -1,0 +1,178 @@
+2:1 derivative: run T1
+======================
+
+The derivative is release 1.4's gated RTL with the lane hold of DR24, synthesized and laid out at 1.0 ns in the 2:1
+outline of 207.36 x 103.68 um (*DCAL 2:1 derivative plan*). One layout run, T1, decided it: the first floorplan met
+every target, so no second floorplan and no flow setting change was needed.
+
+T1: the staggered floorplan
+---------------------------
+
+T1 ran the derivative's synthesis (44,796 cells, 201 more than release 1.4, for the hold and the transport stages'
+hold term) and the flow with release 1.4's settings and the derivative's outline, macro rows and pins, from floorplan
+to GDS in about six minutes on 8 threads. The outline step found 52.5% starting utilization. The floorplan put the
+capture row at x = 18.20 to 114.19 um and the table row at 116.21 to 178.84 um.
+
+The plan was judged at placement before the clock tree. The placement check gave +33.1 ps on core_clk (release 1.4:
++23.1 ps) and the floorplan check passed all 60 items. Counting each unit's registers by region of the plan in the
+placed DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Unit
+     - Registers
+     - Where they stood
+   * - LMS engine
+     - 2,556
+     - 2,101 north-west, 283 in the west strip, 48 south-east, the rest between
+   * - FIR
+     - 870
+     - 746 south-east, 105 in the east strip
+   * - Coefficient bank
+     - 901
+     - 886 south-east, x 138 to 170 um
+   * - Coarse-code units
+     - 436
+     - in the table channels and west of the table row, x 102 to 161 um
+   * - Coarse delay
+     - 192
+     - in the east table channel and east of the row, x 159 to 182 um
+   * - Register file, bridge
+     - 174
+     - where the LMS and FIR regions meet, x 101 to 137 um, not in the west strip
+
+Global routing found no overflow (20.6% of the routing resource used, the tightest spot at 96% of what detailed
+routing can fill, at the west end of the capture row's top). The post-route stage found every scene within its margins
+and kept the routed design:
+
+::
+
+    ECO before: WC 114.0 24.8 BC 316.2 9.2 shift_WC 948.3 25.6 shift_BC 971.9 9.7, slew and capacitance violations 0
+
+The first whole sign-off passed 29 checks and failed one, the record, because the run record had no row for the
+derivative yet:
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dcal_2to1: run once with --record, and commit it
+    SIGNOFF FAIL dcal_2to1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record row was written by the next run with ``--record`` on the same database.
+
+What the outline cost
+---------------------
+
+The derivative's figures from T1's sign-off run beside release 1.4's from REL7. Slacks by class come from
+``make dcal_2to1-slack-classes``, stage positions from ``make dcal_2to1-stage-spans`` and the enable cone from
+``make dcal_2to1-gate-cone``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 1.4 (REL7)
+     - 1.5 (T1)
+   * - Setup at SS: registers, input ports, macro pins, gate enables (ps)
+     - +101.3, +191.3, +428.1, +167.0
+     - +126.7, +219.3, +424.6, +188.4
+   * - Hold at SS: registers, input ports, macro pins, gate enables (ps)
+     - +23.9, +29.4, +56.9, +141.8
+     - +26.6, +26.8, +70.4, +149.4
+   * - Setup at FF: registers, input ports, macro pins, gate enables (ps)
+     - +497.0, +299.4, +653.8, +526.7
+     - +504.7, +316.5, +656.8, +528.3
+   * - Hold at FF: registers, input ports, macro pins, gate enables (ps)
+     - +7.6, +10.0, +4.7, +67.7
+     - +9.0, +10.1, +11.6, +71.9
+   * - Lane ports, setup and hold at SS (ps)
+     - +1.2, +3.4
+     - +2.4, +2.1
+   * - Lane ports, setup and hold at FF (ps)
+     - +0.5, +14.3
+     - +1.9, +13.7
+   * - Lane offsets at SS, at FF (ps)
+     - -12.9 to -9.9, -6.8 to -3.1
+     - -14.2 to -11.0, -7.5 to -4.4
+   * - Lane clock spread at SS, at FF (ps)
+     - 5.9, 3.6
+     - 13.7, 8.5
+   * - core_clk skew and insertion delay at SS (ps)
+     - 31.7, 285.2
+     - 27.5, 247.9
+   * - core_clk skew and insertion delay at FF (ps)
+     - 19.8, 168.3
+     - 19.5, 147.3
+   * - Static IR drop, VDD and VSS (%)
+     - 0.99, 0.86
+     - 0.88, 1.05
+   * - Power in the workload at TT, standard cells (mW)
+     - 61.89, 13.31
+     - 61.88, 13.30
+   * - Wire length, sign-off and global route (um)
+     - 299,812, 387,262
+     - 311,286, 399,368
+   * - Cells after synthesis, placed cells, cell area (um2)
+     - 44,595, 49,618, 7,282
+     - 44,796, 49,879, 7,318
+   * - Repair buffers, hold buffers
+     - 1,834, 2,219
+     - 1,678, 2,364
+   * - Input register, transport stage, launch flops, median x (um)
+     - 7.3, 150.5, 174.7
+     - 101.7, 200.2, 202.8
+   * - LMS product enable logic from its gate, median and farthest (um)
+     - 46.7, 112.1
+     - 37.6, 94.5
+   * - Starting and placed utilization, SLVT share
+     - 52.6%, 57.6%, 1.2%
+     - 52.5%, 57.7%, 1.4%
+
+The longer axis cost 3.8% of wire, 11,500 um, and no timing. The placer moved the 64 input registers from the west
+strip to x = 95 to 108 um, beside the west end of the table row, because their loads (the table address multiplexers
+and the sample copies) now stand there. A sample therefore crosses about 100 um of unbuffered M4 from its pin to the
+input register inside the input budget, where the input ports still have +219 ps at SS, and the first stage that the
+plan expected to carry the distance is short. The FIR output crosses about 50 um to the transport stage, which stands
+beside the lanes. The worst register setup slack at SS grew by 25 ps.
+
+The shorter east edge moved the C0 and C1 lane gates away from the F lanes' and from the tree's root: their dac_ck
+falls 12 to 14 ps later at SS than the F lanes', so the lane clock spread grew from 5.9 to 13.7 ps against the 100 ps
+limit. Within each lane nothing changed: the lane ports keep +1.9 ps of setup margin at FF and +2.1 ps of hold margin at
+SS, against +0.5 and +3.4 ps in release 1.4. The tree itself is shorter, with 37 ps less insertion delay at SS,
+because the farthest sinks are nearer the root than in the 3:2 outline.
+
+The shorter west edge cost nothing measurable: with the observation pins beside the capture row, the 206 pins spread
+at 0.461 um, wider than release 1.4's 0.33 um. The capture macros' write data, where release 1.4 had its worst hold at
+FF (+4.7 ps), now has +12.7 ps, the worst macro pin is a table's write data from the bridge at +11.6 ps, and the worst
+hold at FF inside the block is +9.0 ps into a sample copy's scan input.
+
+The grid has 10 VSS bumps over this die against 12, and the worst VSS drop, 1.05%, is in the north band at (136.1,
+100.4) um, in the table row's west channel, 30 um from the nearest VSS bump row, as the review expected. VDD drops 0.88%. Both are
+estimates on the macros' assumed power and typical-only views.
+
+The LMS product gate's enable logic (723 cells in its fan-in cone) stands a median 37.6 um from the gate, against 46.7
+um in release 1.4, with the whole LMS engine in one region; its enable setup slack at SS is +188.4 ps.
+
+The DR24 fix
+------------
+
+``make dcal_2to1-dr24`` builds the derivative's bench with release 1.4's RTL, where ``reset_hold`` stops at its first
+lane word from before a one-cycle reset, and with the derivative's, where 79 resets of 1 to 12 cycles give 3,428 lane
+words against the idle codes with none off and 17,226 cycles against the model after them. ``make
+dcal_2to1-rtl-proof`` proves the derivative's RTL, with the hold released, equal to release 1.4's RTL, with the hold
+held, equal to release 1.4 with its transport stages loading their reset codes, and the netlist equal to the RTL, in
+44 s. ``make dcal_2to1-rtl-proof-test`` shows each half ending not equivalent on a wrong fix.
+
+Of twelve mutants of the hold, the bench with the lane hold watch bound in catches eleven (``make dcal_2to1-mutants``).
+The hold one edge short and one edge long, and the count that the reset does not clear, pass every port check,
+because ENABLE is 0 after a reset, and only the watch catches them. The hold moved to the launch flops survives both
+the ports and the watch and is listed, since it changes only which flops hold.
+
+What was not run
+----------------
+
+No second floorplan was tried, since T1 met every target. The synchronizer's failure rate was not computed. The power,
+IR drop and macro paths rest on the macros' typical-only views and assumed power and are estimates.
