@@ -1,7 +1,7 @@
 DCAL east interface data sheet
 ==============================
 
-DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1 and 1.4 and at
+DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1, 1.4 and 1.5 and at
 1.1 GHz in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
 on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
 takes the data on the rising edge of dac_ck, half a cycle after it changed.
@@ -165,3 +165,50 @@ rest of the core_clk tree, which is now balanced against the gated branches.
 
 The chip times the DACs with the functional timing models of the block (*DCAL integration notes*, section DAC lane
 interface). The ±35 ps window is checked flat on the block, because a model cannot carry the shared clock path.
+
+Release 1.5, 2:1 derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.4's lane cells and their structure, with each lane in its own quarter of a 103.68 um
+east edge instead of a 119.52 um one. The figures come from the derivative's layout in run T1, made by ``make
+dcal_2to1-east-sheet``.
+
+.. include:: east_figures_2to1.rst
+
+.. list-table:: The derivative beside release 1.4, worst of the four lanes
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.4 (REL7)
+     - 1.5 (T1)
+   * - Offsets at SS (ps)
+     - -12.9 to -9.9
+     - -14.2 to -11.0
+   * - Offsets at FF (ps)
+     - -6.8 to -3.1
+     - -7.5 to -4.4
+   * - Window margin, setup and hold at SS (ps)
+     - +1.2, +3.4
+     - +2.4, +2.1
+   * - Window margin, setup and hold at FF (ps)
+     - +0.5, +14.3
+     - +1.9, +13.7
+   * - Spread of the dac_ck falling edges, SS and FF (ps)
+     - 5.9, 3.6
+     - 13.7, 8.5
+   * - dac_ck high, shortest, SS and FF (ps)
+     - 482.1, 495.4
+     - 486.0, 494.5
+   * - Data settled before the rising dac_ck edge, least, SS and FF (ps)
+     - 525.4, 506.6
+     - 518.5, 508.8
+   * - Data held after the rising dac_ck edge, least, SS and FF (ps)
+     - 469.9, 488.8
+     - 473.4, 487.6
+
+The offsets move by at most 1.3 ps and stay within -15 to -4 ps of the ±35 ps window. The C0 and C1 lane clocks fall
+12 to 14 ps later at SS than F0's and F1's, because their gates stand farther from the tree's root at the middle of the
+north edge, so the spread of the lane clocks grows to 13.7 ps against the 100 ps limit. The lane clocks fall 16 to 34
+ps earlier at SS than in release 1.4 (308.6 to 322.2 ps against 338.4 to 344.3 ps), with the rest of the shorter tree.
+
