@@ -135,8 +135,10 @@ dcal_2to1-drc-samples: dcal_2to1
 			> $(D21_DRC_DIR).$$seed.log 2>&1 || { tail -5 $(D21_DRC_DIR).$$seed.log; exit 1; }; \
 	done
 
+# The sign-off cuts this die into 231 windows, 21 along the long axis and 11
+# across
 dcal_2to1-drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --report $(D21_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_2to1/drc) \
+	$(PYTHON_EXE) scripts/drc_windows.py --columns 21 --rows 11 --report $(D21_BUILD)/drc_windows.txt $(wildcard build/signoff/$(TOP)_2to1/drc) \
 		$(sort $(wildcard $(D21_DRC_DIR)/*/drc))
 
 # Worst slack by class of endpoint at SS and FF, the derivative's sign-off

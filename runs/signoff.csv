@@ -39,6 +39,26 @@ dcal_1100,setup_slack_ns,0.000952
 dcal_1100,synth_cells,44468
 dcal_1100,timed_endpoints,23154
 dcal_1100,wire_length_um,305157
+dcal_2to1,bench_cycles,4096
+dcal_2to1,bench_latency_cycles,10
+dcal_2to1,bench_samples_per_cycle,4
+dcal_2to1,bench_stream_end_ns,19474
+dcal_2to1,bench_stream_start_ns,10404
+dcal_2to1,cell_area_um2,7317.8
+dcal_2to1,core_area_um2,20174.1
+dcal_2to1,die_area_um2,21499.1
+dcal_2to1,excepted_endpoints,734
+dcal_2to1,exceptions,19
+dcal_2to1,hold_slack_ns,0.002128
+dcal_2to1,latency_spread_cycles,0
+dcal_2to1,max_delays_ns,1
+dcal_2to1,multicycles,-1
+dcal_2to1,period_ns,1
+dcal_2to1,power_mw,61.8785
+dcal_2to1,setup_slack_ns,0.001899
+dcal_2to1,synth_cells,44796
+dcal_2to1,timed_endpoints,23178
+dcal_2to1,wire_length_um,311286
 dcal_eco1,bench_cycles,4096
 dcal_eco1,bench_latency_cycles,10
 dcal_eco1,bench_samples_per_cycle,4
