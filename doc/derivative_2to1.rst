@@ -282,7 +282,10 @@ unless the bench's own copy of the synchronizer held its second flop low for exa
 word must be 0x80 and 0 from two cycles after the synchronized reset to output cycle 8, and the model's from output
 cycle 9. A word that differs prints a ``MISMATCH`` line with the output cycle and the reset's length, and says when it
 is made of samples taken before the reset. The design file holds the sign-off's limit of twelve runs, so
-``reset_hold`` is one of the configuration's extra runs, beside the three SAT runs of ECO 1. The derivative's bench is the locked testbench
+``reset_hold`` is one of the configuration's extra runs, beside the three SAT runs of ECO 1. The sign-off judges a
+release by the design file's runs alone, so the patch also changes the run ``resets``: its core resets of one and two
+cycles under saturating traffic, which left the lanes unchecked for 16 cycles, become resets of one, two and three
+cycles with every lane compared with the model throughout. The derivative's bench is the locked testbench
 with the ECO patch and a patch of its own, which adds a run of one- and two-cycle and longer resets at several fill
 states of the pipeline under saturating traffic and compares every lane with the idle codes until output cycle 9 and
 with the model after it, with synchronized resets of exactly one, two, three and four cycles and longer. That run

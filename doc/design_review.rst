@@ -221,8 +221,9 @@ Testbench runs are named by their ``+test=`` argument.
        edges after every core reset (*DCAL 2:1 derivative plan*, section DR24 fix). Resets of one to three cycles
        leak in the earlier releases (DR51).
      - ECO testbench, ``+test=resets``: one- and two-cycle core resets while every lane saturates, with the lane
-       comparison left out for 16 cycles after them, as its README says. The derivative's ``reset_hold`` run,
-       which ``make dcal_2to1-dr24`` shows failing on release 1.4's RTL and passing on the derivative's
+       comparison left out for 16 cycles after them, as its README says. In the derivative's bench the same run
+       resets for one, two and three cycles with every lane compared throughout, and the run ``reset_hold``, which
+       ``make dcal_2to1-dr24`` shows failing on release 1.4's RTL and passing on the derivative's, adds 79 more
    * - DR25
      - The capture and register file, the bridge's core side and the transport class came out with as much slack at
        0.909 ns as at 1.0 ns or more, although the period lost 91 ps. Were any of them still checked against a bound

@@ -19,7 +19,30 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
        if (!core_up) begin
          if (reset_age < 2) return;
          if (lane_seen[0] === 1'b1 && lane_c0 !== 16'h8080) mismatch($sformatf("C0 %h in reset", lane_c0));
-@@ -4657,6 +4661,273 @@
+@@ -3222,18 +3226,16 @@
+         steady_lanes = 0;
+       end
+ 
+-      // Core resets of one and two cycles while every lane saturates. The samples in the pipeline then must not set
+-      // a flag once the reset has ended. The lanes are not compared through these resets, because the datapath
+-      // puts out the samples that were in flight after a reset this short.
+-      for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
++      // Core resets of one to three cycles while every lane saturates. The samples in the pipeline then must not
++      // set a flag once the reset has ended, and the lanes hold the reset codes until the first sample after the
++      // reset reaches them, so every lane stays compared with the model through the reset.
++      for (int low_cycles = 1; low_cycles <= 3; low_cycles++) begin
+         set_enable(1);
+         saturate_steady(4'hF, -SAT_FAR);
+         wait_cycles(40);
+         check_sat(4'hF, "with every lane saturating");
+-        checks_on = 0;
+         core_reset_pulse(low_cycles);
+         wait_cycles(16);
+-        checks_on = 1;
+         wait_hclk(2);
+         check_sat(4'h0, $sformatf("after a core reset of %0d cycles that met saturating samples", low_cycles));
+         steady_lanes = 0;
+@@ -4657,6 +4659,273 @@
        measure_latency();
      endtask
  
@@ -293,7 +316,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
      function new(virtual dcal_bench_if bus);
        vif = bus;
        ahb = new(bus);
-@@ -4729,6 +5000,7 @@
+@@ -4729,6 +4998,7 @@
          "sat_hreset": run_sat_hreset();
          "sat_core_reset": run_sat_core_reset();
          "sat_enable": run_sat_enable();
