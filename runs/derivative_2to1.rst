@@ -156,6 +156,66 @@ estimates on the macros' assumed power and typical-only views.
 The LMS product gate's enable logic (723 cells in its fan-in cone) stands a median 37.6 um from the gate, against 46.7
 um in release 1.4, with the whole LMS engine in one region; its enable setup slack at SS is +188.4 ps.
 
+Power by unit and kind in the workload at TT (``make dcal_2to1-power``: each layout's sign-off power, the
+derivative's from T1 and release 1.4's from LP2, whose database REL7 rebuilt, with the clock pins from a second
+analysis with only the clocks toggling), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 12 12
+
+   * - Kind
+     - 1.4
+     - 1.5
+     - Unit
+     - 1.4
+     - 1.5
+   * - Clock tree
+     - 1.894
+     - 2.003
+     - FIR
+     - 5.585
+     - 5.658
+   * - Register clock pins
+     - 3.047
+     - 3.052
+     - LMS engine
+     - 2.027
+     - 2.035
+   * - Other sequential
+     - 1.978
+     - 1.941
+     - Coarse-code units
+     - 1.297
+     - 1.130
+   * - Combinational
+     - 6.317
+     - 6.230
+     - Lane outputs
+     - 0.912
+     - 0.908
+   * - Leakage
+     - 0.077
+     - 0.079
+     - Capture
+     - 0.839
+     - 0.761
+   * - Macros (assumed figures included)
+     - 48.577
+     - 48.574
+     - Clock trees (layout)
+     - 1.630
+     - 1.744
+   * - Total
+     - 61.890
+     - 61.879
+     - Standard cells
+     - 13.313
+     - 13.305
+
+The derivative's clock tree draws 0.11 mW more (0.11 mW in the tree cells of the layout), the coarse-code units 0.17
+mW and the capture 0.08 mW less, and the total is within 0.02%.
+
 The DR24 fix
 ------------
 
