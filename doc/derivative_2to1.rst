@@ -41,8 +41,8 @@ Outline, core and rows
 
 The margin stays 2.16 um, so the core height is a whole number of rows and the width a whole number of sites. The
 revision's synthesized netlist has 6,365 um2 of cells and 4,213 um2 of macros, 10,578 um2 in all, which fills the
-new core to 52.4%. The DR24 fix adds a four-bit counter and one gate per lane bit, about 10 um2, so the derivative
-starts within a tenth of a percent of that and within 1% of the specification's 53%. The outline is the
+new core to 52.4%. The DR24 fix adds four flops and a hold term on the reset of each lane's transport stage. Run T1's
+synthesis came to 6,368 um2 of cells, 52.5% of the core, within 1% of the specification's 53%. The outline is the
 specification's and is not derived from the area, so the flow's outline step only checks the starting utilization.
 
 Macro places
@@ -265,11 +265,11 @@ the samples that were in them still reach the lanes. From four cycles on, stage 
 the reset cleared. The saturation flags and the stage-0 to stage-2 enable marks do have a reset, so a sample from
 before the reset cannot set SAT after it.
 
-The fix is a four-bit counter that the core reset clears and that counts the first eight edges after the reset. While
-it runs, the transport stage of every lane loads the lane's reset code in place of stage 7. The first word that
-carries a sample taken after the reset, output cycle 9, is the first one the launch flops take. The launch flops, their
-clock and the lane timing window are untouched. The counter runs on core_clk behind no gate and is on a scan chain like
-every flop.
+The fix is a three-bit counter and a hold flop, which the core reset clears and sets, and which count the first eight
+edges after the reset. While the hold is set, the transport stage of every lane loads the lane's reset code in place
+of stage 7. The first word that carries a sample taken after the reset, output cycle 9, is the first one the launch
+flops take. The launch flops, their clock and the lane timing window are untouched. The four flops run on core_clk
+behind no gate and are on the scan chains like every flop.
 
 The patch applies to the revision's gated RTL in a copy that make builds.
 
