@@ -170,8 +170,8 @@ Release 1.5, 2:1 derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative keeps release 1.4's lane cells and their structure, with each lane in its own quarter of a 103.68 um
-east edge instead of a 119.52 um one. The figures come from the derivative's layout in run T1, made by ``make
-dcal_2to1-east-sheet``.
+east edge instead of a 119.52 um one. The figures come from the derivative's layout in the release run REL8, whose
+database is run T1's, made by ``make dcal_2to1-east-sheet``.
 
 .. include:: east_figures_2to1.rst
 
@@ -181,7 +181,7 @@ dcal_2to1-east-sheet``.
 
    * - Figure
      - 1.4 (REL7)
-     - 1.5 (T1)
+     - 1.5 (REL8)
    * - Offsets at SS (ps)
      - -12.9 to -9.9
      - -14.2 to -11.0

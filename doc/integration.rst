@@ -472,7 +472,7 @@ Release 1.5: 2:1 derivative
 
 Release 1.5 is release 1.4's function with the lane hold of DR24, laid out afresh at 1.0 GHz in a slot of 2:1
 (*DCAL 2:1 derivative plan*). It is the block for chips that give it 207.36 x 103.68 um instead of 179.28 x 119.52
-um. The figures below come from run T1 of the run records.
+um. The figures below come from run T1 of the run records, whose database the release run REL8 rebuilt.
 
 What changes for the chip:
 

@@ -477,6 +477,27 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,318
      - 49,879
+   * - REL8
+     - make release on a clean checkout: PASS for 1.0, ECO 1, the grade, the low-power revision and the 2:1 derivative
+       (release 1.5), the derivative's database that of T1
+     - +126.7 (derivative)
+     - +1.9 (derivative, lane ports)
+     - 0
+     - +9.0 (derivative)
+     -
+     - 0
+     - 7,318
+     - 49,879
+   * - D4
+     - DRC deck on further samples of the derivative's layout: 30 samples, 179 of 231 windows
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -488,7 +509,8 @@ grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt
 and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
 the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS sweep), ``release_1.4.rst`` (REL7, release 1.4, with
 ``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout), ``derivative_2to1.rst`` (T1, the 2:1
-derivative), ``drc_samples.rst`` (D4, the derivative's layout).
+derivative), ``drc_samples.rst`` (D4, the derivative's layout), ``release_1.5.rst`` (REL8, release 1.5, with
+``signoff_REL8.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

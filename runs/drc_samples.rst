@@ -98,3 +98,36 @@ and 10 to 12 of rows 0 to 3, columns 4 to 7 of rows 8 to 11), along the south ed
 the layout has few standard cells. The samples seem to favour windows with cells, so more seeds would add little. The
 30 samples that the plan allows have run, and those 44 windows of the revision's layout have not been checked by the
 deck.
+
+D4: the 2:1 derivative's layout
+-------------------------------
+
+On the derivative's layout (run T1, whose database REL8 rebuilt with the same hash) the deck ran on 29 more samples
+beside the whole sign-off's own, one sign-off run for each seed from 2 to 30 with a folder of its own (``make
+dcal_2to1-drc-samples``, two side by side on 3 or 4 threads each, 8 to 14 minutes a sample). The sign-off cuts this
+die into 231 windows, 21 along the long axis and 11 across, so ``make dcal_2to1-drc-windows`` runs
+``scripts/drc_windows.py`` with that grid. Every sample took in 47 windows.
+
+Every one of the 30 samples passed, with 34,640 to 38,142 markers in the 13 or 14 rules (by sample) that stock blocks
+break too, which the sign-off command does not judge. They took in 179 of the 231 windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Samples
+     - Windows checked
+   * - sign-off's own (T1)
+     - 46
+   * - and seeds 2 to 4
+     - 119
+   * - and seeds 5 to 12
+     - 167
+   * - and seeds 13 to 22
+     - 178
+   * - and seeds 23 to 30
+     - 179
+
+The 52 windows that no sample drew lie over the capture row (columns 2 to 11 of rows 0 to 3) and the table row
+(columns 14 to 18 of rows 6 to 10), and at a few corners of the die, where the layout has few standard cells. As for
+the revision, the samples favour windows with cells, and the last eight added one window. The 30 samples that the plan
+allows have run, and those 52 windows of the derivative's layout have not been checked by the deck.
