@@ -226,10 +226,11 @@ dcal_2to1-rtl-proof`` proves the derivative's RTL, with the hold released, equal
 held, equal to release 1.4 with its transport stages loading their reset codes, and the netlist equal to the RTL, in
 44 s. ``make dcal_2to1-rtl-proof-test`` shows each half ending not equivalent on a wrong fix.
 
-Of twelve mutants of the hold, the bench with the lane hold watch bound in catches eleven (``make dcal_2to1-mutants``).
-The hold one edge short and one edge long, and the count that the reset does not clear, pass every port check,
-because ENABLE is 0 after a reset, and only the watch catches them. The hold moved to the launch flops survives both
-the ports and the watch and is listed, since it changes only which flops hold.
+Of thirteen mutants of the hold, the bench with the lane hold watch bound in catches twelve (``make
+dcal_2to1-mutants``). The hold one edge short and one edge long pass every port check, because ENABLE is 0 after a
+reset, and only the watch catches them. The count that the reset does not clear passes the ports too and is caught by
+the watch in ``reset_hold``. The hold moved to the launch flops survives both the ports and the watch and is listed,
+since it changes only which flops hold.
 
 What was not run
 ----------------
