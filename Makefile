@@ -121,7 +121,7 @@ $(PLACED)/checked: $(STAMPS)/place_checks.sha
 
 ci-place: place checks-test
 
-# Checks of every landing, the README's test command
+# Checks of every landing, the README's test command, in four lanes side by side
 ci:
 	scripts/ci.sh
 
@@ -261,3 +261,7 @@ FORCE:
 # the simulation settings first, since their cell models are prerequisites
 include tools/sim.mk
 include $(sort $(wildcard mk/*.mk))
+
+# Cell models of the simulations, made once before CI's lanes share them
+.PHONY: sim-cells
+sim-cells: $(SIM_CELLS)

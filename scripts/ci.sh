@@ -6,23 +6,29 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-threads=${NUM_CORES:-8}
+rm -f "$out"/*.result
+threads=${NUM_CORES:-$(nproc)}
 
+# Four lanes of independent configurations run side by side, each with a
+# quarter of the threads, rounded up
+lane_threads=$(( (threads + 3) / 4 ))
+[ "$lane_threads" -ge 1 ] || lane_threads=1
+
+# $1 lane, $2 step name, then the command. A step's log goes to build/ci,
+# its verdict to the lane's result file.
 step() {
-    local name=$1
-    shift
-    echo "== $name: $*"
+    local lane=$1
+    local name=$2
+    shift 2
+    local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   passed"
+        printf 'passed %s %ds: %s\n' "$name" $((SECONDS - start)) "$*" >> "$out/$lane.result"
     else
-        failed=$((failed + 1))
-        echo "   FAILED, last lines of $out/$name.log:"
-        tail -25 "$out/$name.log" | sed 's/^/   | /'
+        printf 'FAILED %s %ds: %s\n' "$name" $((SECONDS - start)) "$*" >> "$out/$lane.result"
     fi
 }
+
+failed=0
 
 # Tools this run needs
 for tool in signoff make python3 verilator openroad; do
@@ -32,32 +38,99 @@ for tool in signoff make python3 verilator openroad; do
     fi
 done
 
-step function signoff run signoff/dcal.toml -j "$threads" --only lock,design,bench,coverage,mutants --out "$out/function"
-step eco1-src make eco1-src
-step eco1-function signoff run signoff/dcal_eco1.toml -j "$threads" --only lock,design,bench,coverage,mutants \
-    --out "$out/eco1_function"
-step grade-function signoff run signoff/dcal_1100.toml -j "$threads" --only lock,design,bench --out "$out/grade_function"
-step grade-refuse make dcal_1100-bench-refuse dcal_1100-sat-runs
-step trace make bench-trace bench-trace-test
-step reset make reset-sim
-step place make NUM_CORES="$threads" ci-place
-step equivalence make NUM_CORES="$threads" equivalence
-step early signoff run signoff/dcal.toml -j "$threads" --early build/dcal/place/dcal.def --out "$out/early"
-step grade-synth make NUM_CORES="$threads" dcal_1100-synth
-step grade-early signoff run signoff/dcal_1100.toml -j "$threads" --early build/dcal_1100/synth/dcal.v \
-    --out "$out/grade_early"
-step lp-src make dcal_lp-src
-step lp-function signoff run signoff/dcal_lp.toml -j "$threads" --only lock,design,bench --out "$out/lp_function"
-step lp-reset make dcal_lp-reset
-step lp-proof make NUM_CORES="$threads" dcal_lp-rtl-proof
-step lp-early signoff run signoff/dcal_lp.toml -j "$threads" --early build/dcal_lp/synth/dcal.v --out "$out/lp_early"
-step d21-src make dcal_2to1-src
-step d21-function signoff run signoff/dcal_2to1.toml -j "$threads" --only lock,design,bench --out "$out/d21_function"
-step d21-reset make dcal_2to1-reset
-step d21-dr24 make dcal_2to1-dr24
-step d21-proof make NUM_CORES="$threads" dcal_2to1-rtl-proof
-step d21-place make NUM_CORES="$threads" dcal_2to1-place
-step d21-early signoff run signoff/dcal_2to1.toml -j "$threads" --early build/dcal_2to1/place/dcal.def --out "$out/d21_early"
+# Sources of the patched configurations and the cell models, which several
+# lanes read, are made once before the lanes start
+step prepare sources make eco1-src dcal_lp-src dcal_2to1-src sim-cells
+
+# Release 1.0 with coverage and mutants, its placement, proof and early sign-off
+lane_release() {
+    local lane=release
+    local j=$lane_threads
+    step $lane function signoff run signoff/dcal.toml -j "$j" --only lock,design,bench,coverage,mutants \
+        --out "$out/function"
+    step $lane reset make reset-sim
+    step $lane place make NUM_CORES="$j" ci-place
+    step $lane equivalence make NUM_CORES="$j" equivalence
+    step $lane early signoff run signoff/dcal.toml -j "$j" --early build/dcal/place/dcal.def --out "$out/early"
+}
+
+# ECO 1 with coverage and mutants, and the 1100 grade
+lane_eco1() {
+    local lane=eco1
+    local j=$lane_threads
+    step $lane eco1-function signoff run signoff/dcal_eco1.toml -j "$j" \
+        --only lock,design,bench,coverage,mutants --out "$out/eco1_function"
+    step $lane grade-function signoff run signoff/dcal_1100.toml -j "$j" --only lock,design,bench \
+        --out "$out/grade_function"
+    step $lane grade-refuse make SIM_THREADS="$j" dcal_1100-bench-refuse dcal_1100-sat-runs
+    step $lane grade-synth make NUM_CORES="$j" dcal_1100-synth
+    step $lane grade-early signoff run signoff/dcal_1100.toml -j "$j" --early build/dcal_1100/synth/dcal.v \
+        --out "$out/grade_early"
+}
+
+# Port traces of the benches at 1.0 ns, and the low-power revision
+lane_lp() {
+    local lane=lp
+    local j=$lane_threads
+    step $lane trace make SIM_THREADS="$j" bench-trace bench-trace-test
+    step $lane lp-function signoff run signoff/dcal_lp.toml -j "$j" --only lock,design,bench --out "$out/lp_function"
+    step $lane lp-reset make dcal_lp-reset
+    step $lane lp-proof make NUM_CORES="$j" dcal_lp-rtl-proof
+    step $lane lp-early signoff run signoff/dcal_lp.toml -j "$j" --early build/dcal_lp/synth/dcal.v \
+        --out "$out/lp_early"
+}
+
+# The 2:1 derivative
+lane_derivative() {
+    local lane=derivative
+    local j=$lane_threads
+    step $lane d21-function signoff run signoff/dcal_2to1.toml -j "$j" --only lock,design,bench \
+        --out "$out/d21_function"
+    step $lane d21-reset make dcal_2to1-reset
+    step $lane d21-dr24 make SIM_THREADS="$j" dcal_2to1-dr24
+    step $lane d21-proof make NUM_CORES="$j" dcal_2to1-rtl-proof
+    step $lane d21-place make NUM_CORES="$j" dcal_2to1-place
+    step $lane d21-early signoff run signoff/dcal_2to1.toml -j "$j" --early build/dcal_2to1/place/dcal.def \
+        --out "$out/d21_early"
+}
+
+lanes="release eco1 lp derivative"
+if grep -q '^FAILED' "$out/prepare.result"; then
+    echo "preparation failed, lanes not started"
+else
+    lane_release &
+    lane_eco1 &
+    lane_lp &
+    lane_derivative &
+    wait
+fi
+
+# Every lane must have reported each of its steps
+expected="release:5 eco1:5 lp:5 derivative:6"
+passed=0
+for lane in prepare $lanes; do
+    echo "== $lane"
+    if [ ! -s "$out/$lane.result" ]; then
+        echo "   no result"
+        failed=$((failed + 1))
+        continue
+    fi
+    sed 's/^/   /' "$out/$lane.result"
+    passed=$((passed + $(grep -c '^passed' "$out/$lane.result")))
+    failed=$((failed + $(grep -c '^FAILED' "$out/$lane.result")))
+    for name in $(sed -n 's/^FAILED \([^ ]*\) .*/\1/p' "$out/$lane.result"); do
+        echo "   last lines of $out/$name.log:"
+        tail -25 "$out/$name.log" | sed 's/^/   | /'
+    done
+done
+for entry in $expected; do
+    lane=${entry%%:*}
+    count=${entry##*:}
+    if [ -f "$out/$lane.result" ] && [ "$(wc -l < "$out/$lane.result")" -ne "$count" ]; then
+        echo "lane $lane reported $(wc -l < "$out/$lane.result") of its $count steps"
+        failed=$((failed + 1))
+    fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
