@@ -157,7 +157,7 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 	$(MAKE) -k dcal_2to1-reports dcal_2to1-equivalence dcal_2to1-checks-test dcal_2to1-lef-pins \
 		dcal_2to1-lef-pins-test dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 \
 		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
-		dcal_2to1-stage-spans dcal_2to1-gate-cone \
+		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
 	@status=0; \
 	if test -s $(GRADE_BUILD)/signoff.failed; then \

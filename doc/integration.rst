@@ -489,6 +489,10 @@ What changes for the chip:
 - The core_clk arrival at the register and macro clock pins is 231.2 ps on average at SS and 135.9 ps at FF, with
   27.5 and 19.5 ps of skew, 33 ps earlier than release 1.4's at SS. The lane clocks fall 12 to 14 ps later on C0 and
   C1 than on F0 and F1 at SS (spread 13.7 ps). The timing models carry both.
+- The sample input pins load the waveform core's drivers with 6.7 to 20.7 fF in the timing models (15.1 fF on the
+  mean), against 0.7 to 1.5 fF in release 1.4, because the input registers stand about 100 um east of the pins and
+  each pin's own net crosses that distance. The input paths still keep +314.5 ps of setup at SS and +9.1 ps of hold
+  at FF (run I1, on REL8's databases). The chip's drivers must be sized for that load.
 - The views (GDS, LEF, Liberty, block constraints, SPEF, netlist) are written from the derivative's own routed database
   (``make dcal_2to1-views``, into ``build/dcal_2to1/views``). The scan chains are stitched afresh: 16 chains of 353
   or 354 flops with their own order, four flops more than release 1.4 for the hold's counter.

@@ -211,3 +211,49 @@ dcal_2to1-gate-mutants: dcal_2to1-src
 dcal_2to1-stage-spans:
 	python3 scripts/stage_spans.py --def $(LP_BUILD)/final/$(TOP).def --report $(LP_BUILD)/stage_spans.txt
 	python3 scripts/stage_spans.py --def $(D21_BUILD)/final/$(TOP).def --report $(D21_BUILD)/stage_spans.txt
+
+# Sample input paths of release 1.4 and the derivative: the pins' loads in
+# the hand-off timing models, the routed wire, delays and slacks from the
+# west pins to the input registers, and the slacks of the paths behind the
+# registers. The routed databases and views are read from the builds or
+# from the folders that D21_INPUTS_FROM and LP_INPUTS_FROM name.
+.PHONY: dcal_2to1-input-paths dcal_2to1-input-paths-test input-paths-measure
+
+D21_INPUTS_FROM ?= $(D21_BUILD)
+LP_INPUTS_FROM  ?= $(LP_BUILD)
+D21_INPUTS_DIR   = $(D21_BUILD)/input_paths
+
+dcal_2to1-input-paths:
+	rm -rf $(D21_INPUTS_DIR) $(D21_BUILD)/input_paths.txt
+	@mkdir -p $(D21_INPUTS_DIR)
+	status=0; \
+	for corner in SS FF; do \
+		$(LP_MAKE) INPUTS_FROM=$(LP_INPUTS_FROM) INPUTS_CORNER=$$corner \
+			INPUTS_FILE=$(D21_INPUTS_DIR)/lp_$$corner.txt input-paths-measure || status=1; \
+		$(D21_MAKE) INPUTS_FROM=$(D21_INPUTS_FROM) INPUTS_CORNER=$$corner \
+			INPUTS_FILE=$(D21_INPUTS_DIR)/2to1_$$corner.txt input-paths-measure || status=1; \
+	done; \
+	DCAL_INPUT_STEP=compare DCAL_INPUT_CONFIGS="1.4 $(D21_INPUTS_DIR)/lp 1.5 $(D21_INPUTS_DIR)/2to1" \
+		DCAL_INPUT_REPORT=$(D21_BUILD)/input_paths.txt tclsh scripts/input_paths.tcl > /dev/null || status=1; \
+	tail -n 1 $(D21_BUILD)/input_paths.txt; \
+	exit $$status
+
+# Sample nets without parasitics must stop the measurement
+dcal_2to1-input-paths-test:
+	@mkdir -p $(D21_BUILD)
+	rm -f $(D21_BUILD)/input_paths_bare.txt
+	! $(D21_MAKE) INPUTS_FROM=$(D21_INPUTS_FROM) INPUTS_CORNER=SS INPUTS_SPEF=$(abspath tests/cases/clock_bare.spef) \
+		INPUTS_FILE=$(D21_BUILD)/input_paths_bare.txt input-paths-measure
+	grep -q "^FAIL SS: cannot trace the sample paths: .* has no parasitics" $(D21_BUILD)/input_paths_bare.txt
+
+# One configuration at one corner, SS with the WC views and FF with the BC
+INPUTS_VIEW  = $(if $(filter SS,$(INPUTS_CORNER)),wc,bc)
+INPUTS_SPEF ?= $(INPUTS_FROM)/views/$(TOP)_$(INPUTS_VIEW).spef
+
+input-paths-measure:
+	$(call ORFS_RUN,scripts/input_paths.tcl,7_input_paths_$(INPUTS_CORNER)) DCAL_INPUT_STEP=measure \
+		DCAL_INPUT_CORNER=$(INPUTS_CORNER) \
+		DCAL_INPUT_ODB=$(abspath $(INPUTS_FROM)/final/$(TOP).odb) \
+		DCAL_INPUT_SPEF=$(abspath $(INPUTS_SPEF)) \
+		DCAL_INPUT_LIBERTY=$(abspath $(INPUTS_FROM)/views/$(TOP)_func_$(INPUTS_VIEW).lib) \
+		DCAL_INPUT_FILE=$(abspath $(INPUTS_FILE)) > /dev/null

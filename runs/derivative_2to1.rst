@@ -237,3 +237,96 @@ What was not run
 
 No second floorplan was tried, since T1 met every target. The synchronizer's failure rate was not computed. The power,
 IR drop and macro paths rest on the macros' typical-only views and assumed power and are estimates.
+
+Input registers (run I1)
+------------------------
+
+T1 placed the 64 sample input registers (``x_s0`` of the four coarse-code units) at x = 95 to 109 um, about 100 um
+east of their pins on the west edge, where release 1.4 keeps them at x = 4 to 15 um. Run I1 measured what that costs,
+on REL8's routed databases of both configurations and without changing either layout. ``make dcal_2to1-input-paths``
+(here with ``D21_INPUTS_FROM`` and ``LP_INPUTS_FROM`` pointing at REL8's build) times each design at SS with the
+SPEF of its WC views and at FF with that of its BC views, under the functional constraints, reads the pin
+capacitance from each configuration's hand-off timing models, follows every sample pin to its register and the
+registers on to the stage behind them, and writes ``build/dcal_2to1/input_paths.txt``. Its worst slacks agree with
+REL8's sign-off timing of the same ports within 1.5 ps (the derivative's setup at SS +314.5 ps in both, its hold at FF
++9.1 ps against +10.1 ps), the difference being the views' extraction against the sign-off's own.
+
+Figures over the 64 data pins as min / mean / max, unless the row says otherwise. Path delays run from the edge that
+the input delay sets to the register's data pin and include the driving cell of the constraints, whose delay grows
+with the pin's load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.4 (REL8)
+     - 1.5 (REL8)
+   * - Pin capacitance in the SS timing model, all 65 pins (fF)
+     - 0.74 / 1.07 / 1.52
+     - 6.71 / 15.05 / 20.71
+   * - Pin capacitance in the FF timing model, all 65 pins (fF)
+     - 0.82 / 1.14 / 1.59
+     - 6.79 / 15.13 / 20.79
+   * - Input register x, median (um)
+     - 7.7
+     - 102.2
+   * - Routed wire from pin to register (um)
+     - 7.8 / 19.4 / 33.4
+     - 96.6 / 108.0 / 126.2
+   * - Routed wire of smp_valid to its worst register, 64 loads (um)
+     - 33.8
+     - 187.1
+   * - Cells from pin to register
+     - 4 to 5
+     - 2
+   * - Driving cell delay at SS (ps)
+     - 1.2 / 1.7 / 2.4
+     - 11.3 / 18.7 / 24.4
+   * - Wire delay at SS (ps)
+     - 0.4 / 0.8 / 1.5
+     - 6.8 / 12.7 / 21.3
+   * - Path delay at SS (ps)
+     - 122.2 / 130.6 / 145.9
+     - 74.1 / 89.4 / 104.4
+   * - Setup slack at SS, all 65 pins: worst, spread (ps)
+     - +270.5, 73.8
+     - +314.5, 68.5
+   * - Hold slack at FF, all 65 pins: worst, spread (ps)
+     - +15.7, 14.3
+     - +9.1, 19.1
+   * - Registers to table address, 32 pins: setup at SS, hold at FF, worst (ps)
+     - +582.0, +29.4
+     - +582.1, +18.4
+   * - Registers to sample copies, 64 registers: setup at SS, hold at FF, worst (ps)
+     - +658.7, +38.6
+     - +719.3, +26.6
+
+The long wire is the pin's own net. The derivative's input buffer stands beside its register, so the neighbouring
+core's driver sees 15 fF on the mean instead of 1 fF, and the driving cell takes 17 ps longer at SS. Yet the
+derivative's input paths are 41 ps faster than release 1.4's, not slower. In release 1.4 a register next to its pin
+left the hold check at FF short, since the input delay's minimum is 0, and hold repair put two or three buffers in
+front of each register, 189 on the 64 data bits. In the derivative the wire itself delays the data enough, and each
+path keeps only the input buffer and the valid gate. The input setup slack at SS is 44 ps better than release 1.4's
+(the worst is smp_valid in both), and the worst input hold slack at FF is 6.6 ps lower, on smp_data[63], whose path is
+the fastest.
+
+The same figures give an estimate for input registers placed in the west strip as release 1.4 places them (the estimate
+lines of the report). The inputs would most likely get release 1.4's paths back, hold buffers included: worst setup
+slack at SS about +273 ps (41 ps less than now) and worst hold slack at FF about +21.5 ps. The wire would move behind
+the registers. The pin nets now cost 31.4 ps on the mean (42.2 ps at most) in driving cell and wire, against 2.5 ps
+in release 1.4, and with that added the table address would keep about +553 ps of setup at SS (+543 ps for the
+costliest pin) and the sample copies about +690 ps. A register's own output is weaker than the constraints' driving
+cell and feeds all four coarse units, so repair would likely add a buffer there.
+
+The west strip would therefore gain no input slack. It would cost about 41 ps of input setup slack, about 190 hold
+buffers and about 30 ps on the table address path, none of them close to a limit, and it would give the neighbouring
+core a pin load of about 1 fF instead of up to 21 fF and the inputs about 12 ps more hold margin at FF. The layout
+stays as released, and the decision on changing it is left to later work.
+
+``make dcal_2to1-input-paths-test`` shows the measurement stopping when the sample nets have no parasitics. By hand,
+it also stopped on a copy of the derivative's database with one input register renamed (``FAIL SS: 63 input registers
+u_coarse*.x_s0, not 64``) and on a build folder without the views' SPEF, and the comparison stopped on a part file
+without its table address section. No layout with the registers in the west strip was run, so the estimate above is
+arithmetic on the measured figures. The paths to the table address end at the macros' typical-only timing views, so
+their slacks are estimates.
