@@ -54,7 +54,7 @@ lane_release() {
     step $lane early signoff run signoff/dcal.toml -j "$j" --early build/dcal/place/dcal.def --out "$out/early"
 }
 
-# ECO 1 with coverage and mutants, and the 1100 grade
+# ECO 1 with coverage and mutants, and the 1100 grade's function
 lane_eco1() {
     local lane=eco1
     local j=$lane_threads
@@ -63,12 +63,9 @@ lane_eco1() {
     step $lane grade-function signoff run signoff/dcal_1100.toml -j "$j" --only lock,design,bench \
         --out "$out/grade_function"
     step $lane grade-refuse make SIM_THREADS="$j" dcal_1100-bench-refuse dcal_1100-sat-runs
-    step $lane grade-synth make NUM_CORES="$j" dcal_1100-synth
-    step $lane grade-early signoff run signoff/dcal_1100.toml -j "$j" --early build/dcal_1100/synth/dcal.v \
-        --out "$out/grade_early"
 }
 
-# Port traces of the benches at 1.0 ns, and the low-power revision
+# Port traces of the benches at 1.0 ns, the low-power revision and the 1100 grade's early sign-off
 lane_lp() {
     local lane=lp
     local j=$lane_threads
@@ -78,6 +75,9 @@ lane_lp() {
     step $lane lp-proof make NUM_CORES="$j" dcal_lp-rtl-proof
     step $lane lp-early signoff run signoff/dcal_lp.toml -j "$j" --early build/dcal_lp/synth/dcal.v \
         --out "$out/lp_early"
+    step $lane grade-synth make NUM_CORES="$j" dcal_1100-synth
+    step $lane grade-early signoff run signoff/dcal_1100.toml -j "$j" --early build/dcal_1100/synth/dcal.v \
+        --out "$out/grade_early"
 }
 
 # The 2:1 derivative
@@ -106,7 +106,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:5 lp:5 derivative:6"
+expected="release:5 eco1:3 lp:7 derivative:6"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
