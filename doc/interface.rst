@@ -280,11 +280,24 @@ CTRL.CAL_AUTO repeats capture, LMS pass and commit for as long as it is set. The
 the updates of the specification (section Arithmetic, LMS update), waits until no commit is pending, writes the shadow set and commits.
 PASS_COUNT counts LMS commits.
 
+An LMS pass takes a fixed number of cycles. When no commit is pending as it gets ready to write, the pass on the capture
+of frame ``f`` makes its commit in input cycle ``512 f + max(CAP_LAG, 5) + 1037 + 4 TAPS``, which is
+``512 f + max(CAP_LAG, 5) + 1061`` as built, with CAP_LAG as it was when the capture started. A STATUS read performed
+in that cycle (section Requests that meet) still shows LMS_BUSY, and one performed in the next cycle shows
+COMMIT_PENDING.
+
 Requests that meet
 ------------------
 
-The bridge carries one AHB transfer at a time, so register accesses are in AHB order. The cases below can meet on one
-resource, and each row gives the outcome.
+The bridge carries one AHB transfer at a time, so register accesses are in AHB order. The register file takes each
+access in one core cycle, and the access is said to be performed in that input cycle, whose frame position a FRAME
+read performed there returns. The front end hands a transfer to the bridge on the fourth hclk edge after its address
+phase, because the acknowledge of the transfer before has always fallen by then at the specification's clock rates.
+The access is then performed in the input cycle taken on the fourth core_clk rising edge after that hclk edge, or on
+the fifth when the request synchronizer resolves one edge late. In a simulation without delays it is always the
+fourth.
+
+The cases below can meet on one resource, and each row gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +324,8 @@ resource, and each row gives the outcome.
      - The engine waits for the swap and then writes and commits its own set, which is swapped at a later boundary.
    * - CMD.CAPTURE or CMD.CALIBRATE while ENABLE is 0, or while a capture or LMS pass is running or requested
      - ERROR. An LMS pass ends with its commit, so a request while that commit waits for its swap is accepted, and
-       its capture starts at the first boundary after the swap.
+       its capture starts at the first boundary after the swap. A request that meets the commit itself gets the
+       outcome of the table below.
    * - CMD written with 0, or with several bits set
      - 0 is accepted and does nothing. Several bits are taken together or, if any of them would get ERROR, not at
        all.
@@ -335,6 +349,30 @@ resource, and each row gives the outcome.
      - The bit stays set (section Saturation flags).
    * - SAT write while ENABLE is 1
      - Accepted. Saturations keep setting bits while and after it is performed.
+
+A CMD.CAPTURE or CMD.CALIBRATE write performed in the input cycle of an LMS commit or earlier gets ERROR, and one
+performed later gets OKAY. Seen from the bus, take ``c`` as the input cycle of the commit (section Capture and
+calibration) and ``k`` as the input cycle taken on the fourth core_clk rising edge after the hclk edge that hands the
+write to the bridge. Because the synchronizer may take one edge more, the write is performed in ``k`` or ``k + 1``,
+which gives a span of one core_clk cycle in which either outcome is allowed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle ``k``
+     - Outcome
+   * - ``k < c``
+     - ERROR. The pass is still running, and nothing is requested.
+   * - ``k = c``
+     - ERROR, or OKAY with the request taken as one made while the commit waits for its swap.
+   * - ``k > c``
+     - OKAY. The request is made while the commit waits, and its capture starts at the first boundary after the swap.
+
+In time, the span is the core_clk cycle between the rising edges that take input cycles ``c - 4`` and ``c - 3``, and
+a write handed over inside it may get either answer. With CAP_LAG at 12 and the capture of frame 52, for example, the
+commit is made in input cycle 27697. A write handed over after the rising edge that takes input cycle 27694 gets OKAY,
+and one handed over before the rising edge that takes input cycle 27693 gets ERROR.
 
 Resets
 ------

@@ -510,6 +510,18 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - B6
+     - Both testbenches at every period from 0.55 to 1.5 ns in steps of 5 ps with the exact check of a request that
+       meets the LMS commit: all 5,157 runs pass, a request after the commit's span at 99 periods and in it at none,
+       port traces at 1.0 and 0.909 ns unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -517,7 +529,7 @@ layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstr
 ``drc_samples.rst`` (D1, D2), ``release_1.0.rst`` (REL1, release 1.0, with ``signoff_REL1.txt``), ``eco1.rst`` (X1
 to X4, the layout ECO of ECO 1), ``release_1.1.rst`` (REL2, release 1.1, with ``signoff_REL2.txt``), ``grade_1100.rst`` (G0, B1 and G1, the 1100
 grade), ``release_1.2.rst`` (REL3 and REL4, release 1.2, with ``signoff_REL3.txt`` and ``signoff_REL4.txt``),
-``testbench_periods.rst`` (B2 to B5, the testbench at any period and the SAT runs), ``release_1.3.rst`` (REL5
+``testbench_periods.rst`` (B2 to B6, the testbench at any period, the SAT runs and the exact check of a request that meets the LMS commit), ``release_1.3.rst`` (REL5
 and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``low_power.rst`` (Q1 to Q3, the proof of
 the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS sweep), ``release_1.4.rst`` (REL7, release 1.4, with
 ``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout), ``derivative_2to1.rst`` (T1, the 2:1

@@ -1,11 +1,11 @@
-B2 to B5: the testbench at any core_clk period
+B2 to B6: the testbench at any core_clk period
 ==============================================
 
 Run B1 had left seven of the twelve runs of the 1100 grade stopped at 0.909 ns on the testbench's own 1.0 ns
 assumptions. B2 is the reworked testbench on the grade and on releases 1.0 and 1.1, B3 the same bench across other
 periods, B4 the three SAT runs that ECO 1 had left untested, and B5 both benches at every period of the range in
-steps of 5 ps. Every run here used Verilator 5.046 on the committed
-sources, with 4 threads per build.
+steps of 5 ps. B6 repeats B5 with an exact check of a request that meets the LMS commit. Every run here used
+Verilator 5.046 on the committed sources, with 4 threads per build, except where B6 says otherwise.
 
 B2: the grade's twelve runs at 0.909 ns
 ---------------------------------------
@@ -252,3 +252,88 @@ periods the bench checks that request only by the STATUS read behind it, so a de
 last cycles of a pass would pass there. The fewest points a released drift reached was 5 (at 0.91 ns, among others),
 and such a run meets fewer alignments than at 1.0 ns. B5 tried only the 5 ps grid: a period between its points could
 still meet one of the bench's refusals, as ``latency`` does at 0.5 ns.
+
+B6: a request that meets the LMS commit
+---------------------------------------
+
+In B5 the bench held a CMD.CALIBRATE or CMD.CAPTURE that met the LMS commit only by a STATUS read behind an OKAY,
+which had to show the commit pending. That read is performed one transfer after the request, so a design that took
+the request in the last cycles of the pass passed (*DCAL testbench*, section Clock periods, item 12).
+
+*DCAL interface* now gives the input cycle of the LMS commit of a pass that no commit holds back, the input cycle in
+which an access is performed, counted from the hclk edge that hands it to the bridge, and for such a request ERROR
+before the commit and OKAY after it. Because the request synchronizer may take a third edge, there is a span of one
+core_clk cycle in which either answer stands. The bench places each request and the commit by those rules and holds
+the answer to them, and the STATUS read is gone. Every request prints where it fell, for example at 1.2 ns::
+
+    [ahb_errors 30048.1 ns] LMS commit request: CMD 00000002 before the span, 128 input cycles before the commit, ERROR
+    [ahb_errors 30235.9 ns] LMS commit request: CMD 00000004 after the span, 32 input cycles after the commit, OKAY
+
+Before we relied on it, a probe of the core's commit and of the cycles in which it performed the requests (not kept)
+agreed with the bench's placement of every request of ``ahb_errors`` at 1.0, 1.2 and 0.909 ns.
+
+The bad input, ``tests/cases/lms_request_before_commit.patch``, makes the register file stop counting the LMS engine
+as busy once the engine owns the shadow set, so it takes a request up to 30 cycles before the commit. With the
+released hclk phase and drift of ``ahb_errors`` (0.207 ns, -4 ps) the last request before the commit at 0.846 ns is
+performed 24 input cycles ahead of it. There the bench of commit ``6db887b`` passes on the patched copy::
+
+    [ahb_errors 26084.1 ns] CMD 00000002 met the LMS commit and was accepted, capture of frame 62
+    BENCH PASS
+
+and the exact bench fails::
+
+    [ahb_errors 26040.1 ns] LMS commit request: CMD 00000002 before the span, 24 input cycles before the commit, OKAY
+    MISMATCH [ahb_errors] cycle 30760 at 26040.141 ns: CMD 00000002 accepted in input cycle 30745, before the LMS commit in 30769
+    BENCH FAIL: 1 mismatches, 0 bus faults
+
+``make ahb-errors-exact-test`` makes that run and passes only on this failure. The unpatched design passes the same
+run. The patched copy is caught only where a request falls inside its 30 cycles, which with that hclk setting
+happened at 7 of the 951 periods from 0.55 to 1.5 ns in steps of 1 ps (0.845, 0.846, 0.847, 0.849, 0.872, 0.899 and
+0.911 ns). Elsewhere the last request before the commit came at least 31 cycles ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Request against the commit
+     - B5
+     - B6
+   * - Performed before the commit's span
+     - ERROR, or OKAY with the commit pending at the next STATUS read
+     - ERROR
+   * - Performed in the span
+     - as before the span
+     - ERROR or OKAY
+   * - Performed after the span
+     - ERROR, or OKAY with the commit pending at the next STATUS read
+     - OKAY
+   * - Patched copy, ``ahb_errors`` at 0.846 ns
+     - pass
+     - fail
+
+With the code final, ``make bench-periods`` ran both benches at the 191 periods with 8 threads, on the working tree
+before commit, in 22 minutes, and every run passed::
+
+    dcal: LMS commit requests in the span at 0 periods (0 with OKAY, 0 with ERROR), before it at 191 and after it at 95
+    dcal_eco1: LMS commit requests in the span at 0 periods (0 with OKAY, 0 with ERROR), before it at 191 and after it at 96
+    PASS 5157 runs at 191 periods from 0.550 to 1.500 ns: 5157 pass, 0 fail
+
+A request fell after the span, and got OKAY, at 99 periods (95 with release 1.0's bench, 96 with ECO 1's), as many
+as had met the commit in B5. The closest request before the span came 30 input cycles ahead of the commit and the
+closest one after it 19 cycles behind it. No request fell in the span at any period, so the OKAY that the interface
+allows there was never seen.
+
+``make bench-trace`` gave the same 24 port traces at 1.0 ns as the released benches, and ``make bench-trace-test``
+still saw the reseeded workload run differ::
+
+    PASS 24 runs: 24 same, 0 differ, 0 missing, 0 fail the bench, 0 unparsed lines
+
+At 0.909 ns the 36 runs of ``dcal``, ``dcal_eco1`` and ``dcal_1100`` gave the same port traces as those of the bench
+of ``6db887b`` (``scripts/trace_runs.py`` with ``--extra +period_ns=0.909`` on both, then
+``scripts/compare_traces.py``)::
+
+    PASS 36 runs: 36 same, 0 differ, 0 missing, 0 fail the bench, 0 unparsed lines
+
+The sign-off command's ``--only lock,design,bench`` passed for all five configurations, each with 17 of 17 bench
+items, and ``make dcal_2to1-dr24 dcal_2to1-reset`` passed. ECO 1's bench patch and the derivative's still apply as
+they are. Mutants, coverage and the gate-level runs were not repeated for this change.

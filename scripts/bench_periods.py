@@ -4,12 +4,14 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 RUN_SECONDS = 600
+REQUEST = re.compile(r"LMS commit request: CMD [0-9a-f]{8} (before|in|after) the span\b.*, (OKAY|ERROR)$")
 
 
 def plusargs_of(design_path, toml_path):
@@ -39,6 +41,21 @@ def verdict(log_path, code):
     return None
 
 
+def requests(log_path):
+    """Where each request of the run fell against the LMS commit's span, with its answer, or None for a line that
+    does not parse."""
+    found = []
+    with open(log_path, errors="replace") as log:
+        for line in log:
+            if "LMS commit request:" not in line:
+                continue
+            match = REQUEST.search(line.strip())
+            if not match:
+                return None
+            found.append(match.groups())
+    return found
+
+
 def run_one(job):
     config, bench, plusargs, period, log_path = job
     command = [bench] + plusargs.split() + [f"+period_ns={period}"]
@@ -46,8 +63,12 @@ def run_one(job):
         with open(log_path, "w") as log:
             code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_SECONDS).returncode
     except subprocess.TimeoutExpired:
-        return config, plusargs, period, f"no end after {RUN_SECONDS} s"
-    return config, plusargs, period, verdict(log_path, code)
+        return config, plusargs, period, f"no end after {RUN_SECONDS} s", []
+    reason = verdict(log_path, code)
+    placed = requests(log_path)
+    if placed is None:
+        return config, plusargs, period, reason or "unparsed LMS commit request line", []
+    return config, plusargs, period, reason, placed
 
 
 def main():
@@ -86,8 +107,21 @@ def main():
         at_period = [result for result in results if result[2] == period]
         bad = [result for result in at_period if result[3] is not None]
         print(f"{period} ns: {len(at_period) - len(bad)} of {len(at_period)} runs pass")
-        for config, plusargs, _, reason in bad:
+        for config, plusargs, _, reason, _ in bad:
             print(f"  {config} {plusargs}: {reason}")
+
+    # Periods at which a request of a configuration fell before, in or after the span of the LMS commit
+    for config, _, _, _ in args.config:
+        counts = {}
+        for place in ("before", "in", "after"):
+            for answer in ("OKAY", "ERROR"):
+                counts[place, answer] = len({result[2] for result in results
+                                             if result[0] == config and (place, answer) in result[4]})
+            counts[place] = len({result[2] for result in results
+                                 if result[0] == config and any(seen == place for seen, _ in result[4])})
+        print(f"{config}: LMS commit requests in the span at {counts['in']} periods "
+              f"({counts['in', 'OKAY']} with OKAY, {counts['in', 'ERROR']} with ERROR), "
+              f"before it at {counts['before']} and after it at {counts['after']}")
     word = "PASS" if not failed else "FAIL"
     print(f"{word} {len(results)} runs at {len(periods)} periods from {periods[0]} to {periods[-1]} ns: "
           f"{len(results) - len(failed)} pass, {len(failed)} fail")

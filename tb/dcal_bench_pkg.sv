@@ -376,6 +376,10 @@ package dcal_bench_pkg;
     longint lane_edges_checked = 0;
     logic [3:0] lane_seen = 0;
 
+    // The last input cycle that the model took on core_clk, and its time in ticks
+    longint input_cycle = -1;
+    longint input_ticks = 0;
+
     // Bench copy of the core reset synchronizer, and the time at which the last reset pulse ended
     logic sync_first = 0;
     logic sync_second = 0;
@@ -428,6 +432,13 @@ package dcal_bench_pkg;
     task automatic wait_hclk(int count);
       repeat (count) @(posedge vif.hclk);
     endtask
+
+    // The time in ticks of 10 fs. Verilator 5.046 takes $realtime as whole ns inside a product, so it is copied first.
+    function longint ticks_now();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 100000.0);
+    endfunction
 
     function real hclk_period();
       return real'(hclk_period_ticks) / 100000.0;
@@ -661,6 +672,10 @@ package dcal_bench_pkg;
       end else begin
         model.take_cycle(drive_data, drive_valid, drive_obs, drive_obs_valid);
         capture_progress();
+        if (!scan_hold) begin
+          input_cycle = model.cycle;
+          input_ticks = ticks_now();
+        end
       end
       if (checks_on) begin
         check_lane_clocks();
@@ -1374,35 +1389,77 @@ package dcal_bench_pkg;
       return now + 1;
     endfunction
 
-    // CMD.CALIBRATE or CMD.CAPTURE just after STATUS showed the LMS pass running. The engine can commit while the
-    // write crosses to the core, and a request that meets the waiting commit is accepted. An OKAY therefore stands
-    // only if a STATUS read behind it shows the commit pending in the same frame, and the model then takes the
-    // request as one made while the commit waited. STATUS shows LMS_BUSY again by then, for the new request. A run
-    // sends no further requests in that attempt, as each one would start another pass.
+    // Input cycle of the LMS commit of the pass in flight: the pass commits max(CAP_LAG, 5) + 1037 + 4 TAPS cycles
+    // after its capture frame starts, unless a commit pending before it holds it back. -1 where the bench can't
+    // tell that cycle.
+    function longint lms_commit_cycle();
+      longint commit;
+      int passes;
+      commit = -1;
+      passes = 0;
+      foreach (pending[i])
+        if (pending[i].kind == LMS_SWAP) begin
+          passes++;
+          commit = pending[i].capture_frame * FRAME_CYCLES + (model.cap_lag > 5 ? model.cap_lag : 5) + 1037 + 4 * taps;
+        end
+      if (passes != 1 || model.commit_pending) return -1;
+      return commit;
+    endfunction
+
+    // Input cycle in which the core performs an access whose address phase came at a given time: the one taken on
+    // the fourth core_clk rising edge after the fourth hclk edge from the address phase, where the request
+    // synchronizer takes the second edge, as it always does here. The rising edge that takes input cycle m comes
+    // three quarters of a period before the model takes m, and the edges are counted from the last input cycle.
+    // -1 where that cycle is not on the core_clk schedule.
+    function longint performed_cycle(realtime address_time);
+      longint distance;
+      longint edges;
+      distance = longint'(address_time * 100000.0) + 4 * hclk_period_ticks - (input_ticks - 3 * core_period_ticks / 4);
+      if (!core_up || scan_hold || input_cycle < 0 || ticks_now() - input_ticks > core_period_ticks)
+        return -1;
+      edges = (distance >= 0) ? distance / core_period_ticks : -((core_period_ticks - 1 - distance) / core_period_ticks);
+      return input_cycle + edges + 4;
+    endfunction
+
+    // CMD.CALIBRATE or CMD.CAPTURE just after STATUS showed the LMS pass running. A request performed in the input
+    // cycle of the LMS commit or earlier gets ERROR, and one performed later is taken as made while the commit
+    // waits, so it gets OKAY and its capture starts at the first boundary after the swap. A synchronizer that takes
+    // a third edge performs the request one cycle later, so where the bench places it in the commit's cycle either
+    // answer stands, and the model follows the one given. A run sends no further requests in an attempt once one
+    // is accepted, as each one would start another pass.
     task automatic request_while_running(input bit [31:0] command, output bit accepted);
       int status;
       bit [31:0] unused;
-      bit [31:0] status_word;
-      longint now;
+      longint commit;
+      longint performed;
+      string place;
+      string answer;
       accepted = 0;
       if (capture_frame >= 0) begin
         access(1, CMD_ADDR, command, ERROR, status, unused);
         return;
       end
+      commit = lms_commit_cycle();
       access(1, CMD_ADDR, command, EITHER, status, unused);
+      performed = performed_cycle(ahb.address_time);
+      if (commit < 0 || performed < 0 || commit % FRAME_CYCLES < 8)
+        stop_failed("bench: a request during the LMS pass could not be placed against the commit");
+      if (performed < commit) place = $sformatf("before the span, %0d input cycles before the commit", commit - performed);
+      else if (performed == commit) place = "in the span, in the cycle of the commit";
+      else place = $sformatf("after the span, %0d input cycles after the commit", performed - commit);
+      answer = "ERROR";
+      if (status == OKAY) answer = "OKAY";
+      note($sformatf("LMS commit request: CMD %h %s, %s", command, place, answer));
+      if (performed < commit && status == OKAY)
+        mismatch($sformatf("CMD %h accepted in input cycle %0d, before the LMS commit in %0d", command, performed, commit));
+      if (performed > commit && status != OKAY)
+        mismatch($sformatf("CMD %h refused in input cycle %0d, after the LMS commit in %0d", command, performed, commit));
       if (status != OKAY) return;
       accepted = 1;
-      now = frame_now();
-      read_status(status_word);
-      if (!status_word[ST_PENDING]) begin
-        mismatch($sformatf("CMD %h accepted while the LMS pass ran (STATUS %h after it)", command, status_word));
-        return;
-      end
-      if (frame_now() != now) stop_failed("bench: a request that met the LMS commit could not be placed in a frame");
-      capture_frame = now + 2;
+      capture_frame = commit / FRAME_CYCLES + 2;
+      if (performed / FRAME_CYCLES + 1 > capture_frame) capture_frame = performed / FRAME_CYCLES + 1;
       capture_calibrate = command[2];
       capture_done = 0;
-      note($sformatf("CMD %h met the LMS commit and was accepted, capture of frame %0d", command, capture_frame));
     endtask
 
     // The middle of a frame for a capture request. Where ENABLE rose in the first 64 cycles of the frame, the
