@@ -311,8 +311,8 @@ happened at 7 of the 951 periods from 0.55 to 1.5 ns in steps of 1 ps (0.845, 0.
      - pass
      - fail
 
-With the code final, ``make bench-periods`` ran both benches at the 191 periods with 8 threads, on the working tree
-before commit, in 22 minutes, and every run passed::
+With the code final, ``make bench-periods`` ran both benches at the 191 periods with 8 threads, on the code of commit
+``1252e04``, in 22 minutes, and every run passed::
 
     dcal: LMS commit requests in the span at 0 periods (0 with OKAY, 0 with ERROR), before it at 191 and after it at 95
     dcal_eco1: LMS commit requests in the span at 0 periods (0 with OKAY, 0 with ERROR), before it at 191 and after it at 96
