@@ -134,7 +134,8 @@ ci:
 signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
-	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test
+	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test \
+		ahb-errors-exact-test
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test eco1-sat-test
 	@mkdir -p $(GRADE_BUILD)

@@ -65,11 +65,12 @@ lane_eco1() {
     step $lane grade-refuse make SIM_THREADS="$j" dcal_1100-bench-refuse dcal_1100-sat-runs
 }
 
-# Port traces of the benches at 1.0 ns, the low-power revision and the 1100 grade's early sign-off
+# Port traces of the benches at 1.0 ns, the exact check's bad input, the low-power revision and the 1100 grade's early sign-off
 lane_lp() {
     local lane=lp
     local j=$lane_threads
     step $lane trace make SIM_THREADS="$j" bench-trace bench-trace-test
+    step $lane exact make SIM_THREADS="$j" ahb-errors-exact-test
     step $lane lp-function signoff run signoff/dcal_lp.toml -j "$j" --only lock,design,bench --out "$out/lp_function"
     step $lane lp-reset make dcal_lp-reset
     step $lane lp-proof make NUM_CORES="$j" dcal_lp-rtl-proof
@@ -106,7 +107,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:7 derivative:6"
+expected="release:5 eco1:3 lp:8 derivative:6"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
