@@ -129,8 +129,9 @@ ci:
 # the low-power revision and the 2:1 derivative, each from layout to GDS and
 # views, the sign-off command, then our own checks of each routed design and
 # their bad-input tests. The checks of the grade, the revision and the
-# derivative all run even where their sign-off is open or fails, and the
-# target fails at the end if any of them did.
+# derivative all run even where their sign-off is open or fails, and so do
+# the proofs of the sign-off's survivors; the target fails at the end if any
+# of them did.
 signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
@@ -160,6 +161,10 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
 		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
+	rm -f $(SURVIVOR_BUILD)/signoff.failed
+	@mkdir -p $(SURVIVOR_BUILD)
+	$(MAKE) -k -j 4 survivor-proofs survivor-proofs-test survivor-hold survivor-hold-test \
+		|| echo "survivor proofs" >> $(SURVIVOR_BUILD)/signoff.failed
 	@status=0; \
 	if test -s $(GRADE_BUILD)/signoff.failed; then \
 		echo "1100 grade failed: $$(tr '\n' ' ' < $(GRADE_BUILD)/signoff.failed)"; status=1; fi; \
@@ -167,6 +172,8 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 		echo "low-power revision failed: $$(tr '\n' ' ' < $(LP_BUILD)/signoff.failed)"; status=1; fi; \
 	if test -s $(D21_BUILD)/signoff.failed; then \
 		echo "2:1 derivative failed: $$(tr '\n' ' ' < $(D21_BUILD)/signoff.failed)"; status=1; fi; \
+	if test -s $(SURVIVOR_BUILD)/signoff.failed; then \
+		echo "survivors failed: $$(tr '\n' ' ' < $(SURVIVOR_BUILD)/signoff.failed)"; status=1; fi; \
 	exit $$status
 
 # The same with the release bars of the sign-off command, under which
