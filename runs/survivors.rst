@@ -1,0 +1,109 @@
+Mutant survivors (run M1)
+=========================
+
+REL8 left three survivors of the sign-off's mutant draws that our records held equivalent at the ports by reasoning
+alone. Run M1 put each to a prover or to a directed run. Two are proved equal to the RTL in functional use in every
+configuration that draws them, and the third is not equal at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Survivor (REL8 numbers)
+     - Result
+     - Make target
+   * - Register file, bit 3 of the zero read outside the register block (ECO 1's and the grade's 28, the revision's
+       29, the derivative's 30)
+     - proved, with 3 or more core_clk edges in every hclk period
+     - ``survivor-regs-eco1``, ``survivor-regs-lp``, ``survivor-regs-2to1``
+   * - Bridge, transfer fields taken on every core_clk edge (release 1.0's, ECO 1's and the grade's 104, the
+       revision's 111, the derivative's 112)
+     - proved, with 2 or more core_clk edges in every hclk period; not equal in scan mode
+     - ``survivor-bridge-rel``, ``survivor-bridge-eco1``, ``survivor-bridge-lp``, ``survivor-bridge-2to1``
+   * - Lane hold, count reset to 2, a hold of six edges (the derivative's 7)
+     - not equal, shown at the coarse lanes
+     - ``survivor-hold``, ``survivor-hold-test``
+
+The mutants are RTL patches in ``tests/cases/survivors/``, each naming the sign-off mutant it reproduces, and
+``tests/cases/signoff_survivors.txt`` gives the reason for each result.
+
+How the proofs are made
+-----------------------
+
+``tests/proofs/survivor_proof.py`` builds two copies of a configuration's RTL, one with the mutant, and keeps the part
+of the block that can see the change: the AHB front end, the bridge, the register file, the coarse units, the capture
+unit, the lane outputs and the top level. The coefficient bank, the LMS engine, the FIR, the coarse delay and the SRAM
+wrappers are cut out. Their outputs become free inputs that both copies share, and everything the part drives into
+them is compared with the block's ports, so a proof on the part holds for the whole block. Both copies start with every
+register at 0, hold core_rst_n and hresetn low for four edges of their trees, and see free inputs after that. The two
+clocks are free edges of a multi-clock model (``tests/proofs/survivor_env.v``), with the one limit that each hclk
+period holds at least a given number of core_clk edges. The specification's 4 ns against 1.0 or 0.909 ns gives four,
+and at least three with the bench's drift. yosys-abc's ``dprove`` decides each miter, two differently rewritten copies
+side by side, and only "Networks are equivalent" is a pass. A run without an answer within 300 s fails.
+
+The equivalence checker of the flow matches registers one to one, which a sequential mutant breaks. On the register
+file's survivor, synthesized, it had no answer after 7.5 minutes, so the open prover stands in for it here.
+
+Results
+-------
+
+``make -j2 survivor-proofs`` took 264 s::
+
+    PROVED bridge_rel: the mutant equals the RTL at the part's ports (functional use, 2 or more core_clk edges per hclk period, 3311 registers, 55 s)
+    PROVED bridge_eco1 ... (51 s)
+    PROVED bridge_lp ... (52 s)
+    PROVED bridge_2to1 ... (50 s)
+    PROVED regs_eco1 ... (functional use, 3 or more core_clk edges per hclk period, 143 s)
+    PROVED regs_lp ... (72 s)
+    PROVED regs_2to1 ... (87 s)
+
+``make survivor-proofs-test`` shows the same setup finding a difference where there is one (519 s)::
+
+    DIFFERENT regs_eco1_high_bit ... step 76: hrdata: RTL 0x0, mutant 0x10
+    DIFFERENT bridge_rel_failed ... step 65: hreadyout: RTL 0x0, mutant 0x1; hresp: RTL 0x1, mutant 0x0
+    DIFFERENT bridge_rel_scan ... step 31 (scan_mode 1, AHB reset rules): u_dcal.u_table0.we: RTL 0x1, mutant 0x0
+
+The first two are mutants that the bench catches (``tests/cases/eco1_mutants/read_high_bit.patch`` and REL8's caught
+mutant 8, ``tests/cases/survivors/bridge_failed_inverted.patch``). The third is the bridge's survivor itself in scan
+mode, where both trees run on scan_clk. An hresetn pulse of five edges, within the AHB reset rules, takes a table
+write's request down one edge after it rose, and a transfer offered in the first cycle after the release loads the
+front end's write flag on the edge where the core side takes the request. The mutant then makes the table access a
+read and the table keeps its old word. On that input the bridge's own assertion that the fields stay steady during the
+core's access fails on the RTL as well, so no passing bench run can show the mutant, and the survivor stays listed for
+scan mode.
+
+With two core_clk edges in some hclk periods, the register file's miter is not equal: the prover finds a core reset, an
+AHB reset and a stale acknowledge after which the RTL itself answers a refused read with OKAY. That needs hclk
+periods shorter than the specification's clocks give, so the proof is made with three edges. It is not shown that a
+fixed core_clk of 1.5 ns, the slowest period of the bench's sweep, reaches that case, since the model's clocks are
+freer than any fixed pair.
+
+The six-edge hold
+-----------------
+
+The derivative's survivor 7 starts the hold's count at 2, so the transport stages are released after six edges
+instead of eight. The reasoning kept in release 1.5 said that a hold of six to sixteen edges looks the same at the
+ports. It does not. ``tests/d21/dcal_hold_delay_tb.sv`` drives live coarse codes (0xC0), a core reset of one
+synchronized cycle, and a COARSE_DELAY write of 44 whose request rises just after the synchronized reset edge. The core
+side performs the write on the third edge after the reset, so the deepest delay is in force while the stage-3 word of
+the last live sample is still in the delay chain, and that word reaches the transport stage on the seventh edge. The
+released hold covers it, and the mutant's does not::
+
+    HOLD DELAY PASS                                  (derivative's RTL, and hold_at_launch)
+    172.5 ns: lanes c0c0 c0c0 0000000 0000000, expected 8080 8080 ...
+    HOLD DELAY FAIL, 1 errors                        (lane_hold_count_two)
+
+``make survivor-hold`` passes on the derivative's RTL and on ``hold_at_launch``, whose reason in
+``tests/cases/2to1_mutants_equivalent.txt`` was rewritten to the real margin, and ``make survivor-hold-test`` fails on
+the mutant as it must.
+
+What the proofs leave out
+-------------------------
+
+- Registers without reset start at 0 in both copies, not at any equal pair of values.
+- The proofs cover functional use. The bridge's survivor is not equal in scan mode, as above.
+- The register file's proof needs three core_clk edges in every hclk period, and the bridge's two.
+- The enable survivors of releases 1.4 and 1.5 (92, 96, 99, 100, 112 and 113) were not put to the prover. They change
+  only when a clock runs and stay with the clock-gate watch outside the sign-off.
+- The AHB front end loads its write flag and address when it takes a transfer even while in reset, which the bridge's
+  comment ("takes no new transfer while in reset") does not say. No check depends on it, and the RTL is locked.
