@@ -9,10 +9,14 @@ mkdir -p "$out"
 rm -f "$out"/*.result
 threads=${NUM_CORES:-$(nproc)}
 
-# Four lanes of independent configurations run side by side, each with a
-# quarter of the threads, rounded up
-lane_threads=$(( (threads + 3) / 4 ))
-[ "$lane_threads" -ge 1 ] || lane_threads=1
+# Four lanes of independent configurations run side by side and share the
+# threads, the two lanes with mutants first taking any that are left over
+share=$(( threads / 4 ))
+left=$(( threads % 4 ))
+[ "$share" -ge 1 ] || { share=1; left=0; }
+threads_of() {
+    echo $(( share + ($1 < left ? 1 : 0) ))
+}
 
 # $1 lane, $2 step name, then the command. A step's log goes to build/ci,
 # its verdict to the lane's result file.
@@ -45,7 +49,7 @@ step prepare sources make eco1-src dcal_lp-src dcal_2to1-src sim-cells
 # Release 1.0 with coverage and mutants, its placement, proof and early sign-off
 lane_release() {
     local lane=release
-    local j=$lane_threads
+    local j=$(threads_of 0)
     step $lane function signoff run signoff/dcal.toml -j "$j" --only lock,design,bench,coverage,mutants \
         --out "$out/function"
     step $lane reset make reset-sim
@@ -57,7 +61,7 @@ lane_release() {
 # ECO 1 with coverage and mutants, and the 1100 grade's function
 lane_eco1() {
     local lane=eco1
-    local j=$lane_threads
+    local j=$(threads_of 1)
     step $lane eco1-function signoff run signoff/dcal_eco1.toml -j "$j" \
         --only lock,design,bench,coverage,mutants --out "$out/eco1_function"
     step $lane grade-function signoff run signoff/dcal_1100.toml -j "$j" --only lock,design,bench \
@@ -68,7 +72,7 @@ lane_eco1() {
 # Port traces of the benches at 1.0 ns, the exact check's bad input, the low-power revision and the 1100 grade's early sign-off
 lane_lp() {
     local lane=lp
-    local j=$lane_threads
+    local j=$(threads_of 3)
     step $lane trace make SIM_THREADS="$j" bench-trace bench-trace-test
     step $lane exact make SIM_THREADS="$j" ahb-errors-exact-test
     step $lane lp-function signoff run signoff/dcal_lp.toml -j "$j" --only lock,design,bench --out "$out/lp_function"
@@ -84,7 +88,7 @@ lane_lp() {
 # The 2:1 derivative
 lane_derivative() {
     local lane=derivative
-    local j=$lane_threads
+    local j=$(threads_of 2)
     step $lane d21-function signoff run signoff/dcal_2to1.toml -j "$j" --only lock,design,bench \
         --out "$out/d21_function"
     step $lane d21-reset make dcal_2to1-reset
