@@ -291,11 +291,23 @@ states of the pipeline under saturating traffic and compares every lane with the
 with the model after it, with synchronized resets of exactly one, two, three and four cycles and longer. That run
 fails on release 1.4's RTL and passes on the derivative's.
 
+A COARSE_DELAY write can make a short hold visible. Both ``reset_hold`` and ``resets`` therefore meet one- and
+two-cycle resets with a COARSE_DELAY write that the front end hands to the bridge in the last cycle of the reset or
+in one of the first five cycles after it, while every lane carries live codes. The bench places the reset from the
+write's address phase, since the hand-over comes on the fourth hclk edge after it, and stops the run when the
+hand-over falls in another cycle than planned or a write handed over after the reset was not made. A write handed
+over in the first cycle after the reset is performed on the fourth edge after it, so a delay of 41 to 44 is in force
+while the delay line still holds the stage 3 codes of the last samples taken before the reset. A hold of six edges
+then lets one of them out on the coarse lanes in output cycle 7. ``reset_hold`` writes D = 44, 43, 42, 41, 40 and 36,
+and ``resets``, which the sign-off also judges at a release, writes 44. ``make dcal_2to1-hold-delay-test`` shows
+both runs failing on a hold of six edges.
+
 ENABLE is 0 after a reset, so every sample until the first AHB write that sets it enters as code 0x80 with residual
-0, and that write cannot land before about the eleventh edge after the reset. The ports therefore show the idle codes
-for any hold of six to about eighteen edges, and a bench that sees only the ports cannot tell a hold of eight from one
-of seven or nine. We check the counter itself in our own bench build, with a check bound to it that the sign-off
-bench may not carry, and in the four-state reset run. The proof synthesizes the
+0. A write whose address phase comes after the reset cannot land before about the eleventh edge, but one already in
+flight at the reset lands on the third or fourth. The ports therefore show the idle codes for any hold of seven to
+about eleven edges, and a bench that sees only the ports cannot tell a hold of eight from one of seven or nine. A hold of six edges shows only through a COARSE_DELAY write as above. We check the counter
+itself in our own bench build, with a check bound to it that the sign-off bench may not carry, and in the four-state
+reset run. The proof synthesizes the
 derivative's RTL with the counter replaced by a stub that keeps the hold released, and proves that netlist equal to
 release 1.4's RTL, and the derivative's own netlist equal to its RTL. Together they show that the fix changes the
 design only where it holds the lanes.

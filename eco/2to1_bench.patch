@@ -1,7 +1,7 @@
 diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
 --- a/tb/dcal_bench_pkg.sv
 +++ b/tb/dcal_bench_pkg.sv
-@@ -703,6 +703,7 @@
+@@ -718,6 +718,7 @@
          check_lane_clocks();
          check_outputs();
        end
@@ -9,7 +9,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
        if (core_up) begin
          receiver();
          watch_impulse();
-@@ -747,6 +748,9 @@
+@@ -762,6 +763,9 @@
        longint c;
        // In scan mode the launch flops still run on the core tree, so every lane is compared
        lane_seen = scan_hold ? 4'b1111 : lane_clock;
@@ -19,7 +19,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
        if (!core_up) begin
          if (reset_age < 2) return;
          if (lane_seen[0] === 1'b1 && lane_c0 !== 16'h8080) mismatch($sformatf("C0 %h in reset", lane_c0));
-@@ -3222,18 +3226,16 @@
+@@ -3279,23 +3283,31 @@
          steady_lanes = 0;
        end
  
@@ -42,7 +42,22 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
          wait_hclk(2);
          check_sat(4'h0, $sformatf("after a core reset of %0d cycles that met saturating samples", low_cycles));
          steady_lanes = 0;
-@@ -4657,6 +4659,273 @@
+       end
+ 
++      // COARSE_DELAY writes of 44 handed to the bridge just after a one- or two-cycle reset under random traffic.
++      // The lanes are judged as in reset_hold.
++      hold_on = 1;
++      hold_delay_sweep(1, 44);
++      hold_delay_sweep(2, 44);
++      hold_close(0);
++      hold_on = 0;
++      note($sformatf("%0d core resets met by a COARSE_DELAY write: %0d lane words against the idle codes, %0d differed",
++                     hold_count, hold_total_words, hold_total_faults));
++
+       // Lanes through a reset while enabled and streaming, lanes 0 and 2 saturating
+       set_enable(1);
+       wait_cycles(600);
+@@ -4714,6 +4726,370 @@
        measure_latency();
      endtask
  
@@ -71,6 +86,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
 +    longint hold_total_words = 0;
 +    longint hold_total_faults = 0;
 +    longint hold_total_model = 0;
++    longint hold_release_rises = 0;
 +    int     hold_codes [64];
 +    int     hold_residuals [64];
 +
@@ -132,6 +148,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
 +        hold_first_busy = -1;
 +      end else if (hold_age >= 0) hold_age++;
 +      if (!core_up) hold_synced = reset_age + 1;
++      if (core_up && model.cycle < 0) hold_release_rises = core_rises_until(ticks_now());
 +      hold_compared = 0;
 +
 +      // Traffic taken, and the codes and residuals of the last 16 input cycles outside the hold
@@ -261,12 +278,101 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
 +                                                        offset, swap_frame * FRAME_CYCLES));
 +    endtask
 +
++    // A COARSE_DELAY write handed to the bridge in a given cycle after a short core reset, while every lane carries
++    // live codes. Cycle n lies between the nth and the next core_clk edge after the last edge in reset, so cycle -1
++    // ends with that edge. The core performs the write on the fourth edge after the hand-over, so in the first
++    // cycles a delay of 41 or more is in force while the stage 3 codes of the last samples taken before the reset
++    // are still in the delay line. Returns E for ERROR, D for ERROR with the write performed after the reset and A
++    // for OKAY with it performed.
++    task automatic hold_delay_trial(input int low_cycles, input int delay, input int cycle, output string letter);
++      real address_ns;
++      longint handover_ticks;
++      longint fall_ticks;
++      longint handover_rises;
++      int write_status;
++      bit [31:0] read_data;
++      bit performed;
++      string place;
++      if (delay == 36 + k0)
++        stop_failed("bench: a COARSE_DELAY trial at the reset value cannot tell whether the write was made");
++      hold_start(36 + k0);
++      wait_cycles(12);
++      place = $sformatf("with a COARSE_DELAY write of %0d handed to the bridge in cycle %0d after it", delay, cycle);
++
++      // The front end hands the write over on the fourth hclk edge after its address phase. core_rst_n falls just
++      // after a falling core_clk edge, and the last edge in reset is the (low_cycles + 2)th rising edge after it.
++      fork
++        begin
++          ahb.clear_list();
++          ahb.add(1, DELAY_ADDR, 32'(delay));
++          ahb.run_list();
++        end
++        begin
++          ahb.after_address(0.0);
++          address_ns = ahb.address_time;
++          handover_ticks = longint'(address_ns * 100000.0) + 4 * hclk_period_ticks;
++          fall_ticks = core_offset_ticks +
++                       (core_rises_until(handover_ticks) - cycle - low_cycles - 2) * core_period_ticks;
++          if (fall_ticks - core_period_ticks / 2 <= ticks_now())
++            stop_failed($sformatf("bench: no time after the address phase to place a core reset for cycle %0d",
++                                  cycle));
++          while (ticks_now() < fall_ticks - core_period_ticks / 2) @(posedge vif.core_clk);
++          hold_pulse(low_cycles, -1, -1, place);
++        end
++        begin
++          ahb.after_address(0.0);
++          wait_hclk(4);
++          handover_rises = core_rises_until(ticks_now());
++        end
++      join
++      if (handover_rises - hold_release_rises != cycle)
++        stop_failed($sformatf("bench: a COARSE_DELAY write meant for cycle %0d after a core reset came in cycle %0d",
++                              cycle, handover_rises - hold_release_rises));
++
++      // The write's outcome, from its response and the register read back
++      wait_hclk(3);
++      write_status = ahb.list_status[0];
++      if (write_status == LOST)
++        mismatch($sformatf("COARSE_DELAY write lost without hresetn, cycle %0d after a core reset", cycle));
++      ahb.clear_list();
++      ahb.add(0, DELAY_ADDR, 0);
++      ahb.run_list();
++      read_data = ahb.list_rdata[0];
++      if (ahb.list_status[0] != OKAY) mismatch($sformatf("COARSE_DELAY read after a core reset %s got ERROR", place));
++      performed = read_data == 32'(delay);
++      if (!performed && read_data != 32'(36 + k0))
++        mismatch($sformatf("COARSE_DELAY reads %0d after a core reset %s, reset value %0d", read_data, place, 36 + k0));
++      if (write_status == OKAY && !performed)
++        mismatch($sformatf("COARSE_DELAY write answered OKAY and not made, after a core reset %s", place));
++      if (performed) apply_write(DELAY_ADDR, 32'(delay));
++      if (write_status == OKAY) letter = "A";
++      else if (performed) letter = "D";
++      else letter = "E";
++
++      // From cycle 0 on the request rises after the reset, so a write that was not made tested nothing
++      if (cycle >= 0 && !performed)
++        stop_failed($sformatf("bench: the COARSE_DELAY write in cycle %0d after a core reset was not made", cycle));
++    endtask
++
++    task automatic hold_delay_sweep(input int low_cycles, input int delay);
++      string outcomes;
++      outcomes = "";
++      for (int cycle = -1; cycle <= 4; cycle++) begin
++        string letter;
++        hold_delay_trial(low_cycles, delay, cycle, letter);
++        outcomes = {outcomes, " ", letter};
++      end
++      note($sformatf("COARSE_DELAY write of %0d handed over in cycles -1 to 4 after a core reset of %s:%s", delay,
++                     cycles_text(low_cycles), outcomes));
++    endtask
++
 +    // One- and two-cycle core resets and longer ones, at several fill states of the pipeline, while the samples
 +    // are valid in every cycle and more than a third of them saturate the residual. Every lane must show the idle
 +    // codes until the first sample after the reset reaches it, and the model from then on.
 +    task automatic run_reset_hold();
 +      int lengths [7] = '{1, 2, 3, 4, 5, 8, 12};
 +      int offsets [6] = '{-3, 1, 2, 3, 6, 12};
++      int delays [6] = '{44, 43, 42, 41, 40, 36};
 +      setup(8'h60, 8'h7F, 0);
 +      load_sat_codes();
 +      special_codes[0] = SAT_EDGE_HIGH;
@@ -303,6 +409,12 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
 +        hold_swap_trial(2, offsets[i]);
 +      end
 +
++      // COARSE_DELAY writes that reach the core just after a one- or two-cycle reset
++      foreach (delays[d]) begin
++        hold_delay_sweep(1, delays[d]);
++        hold_delay_sweep(2, delays[d]);
++      end
++
 +      // Traffic behind the last reset, then the latency
 +      hold_start(36 + k0);
 +      wait_cycles(60);
@@ -316,7 +428,7 @@ diff -ruN a/tb/dcal_bench_pkg.sv b/tb/dcal_bench_pkg.sv
      function new(virtual dcal_bench_if bus);
        vif = bus;
        ahb = new(bus);
-@@ -4729,6 +4998,7 @@
+@@ -4786,6 +5162,7 @@
          "sat_hreset": run_sat_hreset();
          "sat_core_reset": run_sat_core_reset();
          "sat_enable": run_sat_enable();

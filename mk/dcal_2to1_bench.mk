@@ -39,3 +39,43 @@ dcal_2to1-dr24: dcal_2to1-src $(SIM_CELLS) $(SRAM_MODELS)
 	grep -q "core resets: .* lane words against the idle codes, 0 differed" $(D21_DR24_DIR)/2to1/reset_hold.log
 	grep "core resets:" $(D21_DR24_DIR)/2to1/reset_hold.log
 	@echo "dcal_2to1-dr24: reset_hold fails on the low-power revision's RTL (DR24) and passes on the derivative's"
+
+# A lane hold of six edges on the derivative's bench. reset_hold and the
+# design file's run resets meet one- and two-cycle core resets with
+# COARSE_DELAY writes, and both must fail, each first on a coarse lane word
+# from before a one-cycle reset, so that a crash or a refusal of the bench is
+# not taken for the short hold. The trial with the write handed over in the
+# first cycle after the reset must show the word.
+.PHONY: dcal_2to1-hold-delay-test
+
+D21_SIX_DIR    = $(D21_DR24_DIR)/six_edges
+D21_SIX_PATCH ?= tests/cases/survivors/lane_hold_count_two.patch
+D21_RESETS_RUN = $(shell python3 -c "import json; \
+	runs = json.load(open('$(D21_DESIGN)'))['bench']['plusargs']; \
+	print(' '.join(run for run in runs if run.split()[0] == '+test=resets'))")
+D21_SIX_LINE   = ^MISMATCH \[(reset_hold|resets)\] cycle [0-9]+ at [0-9.]+ ns: (C0|C1) [0-9a-f]+ in output cycle [0-8] \
+after a core reset of 1 cycle, the idle word is 8080, from samples taken before the reset$$
+D21_SIX_TRIAL  = with a COARSE_DELAY write of 44 handed to the bridge in cycle 0 after it: .*, [1-9][0-9]* differed
+
+dcal_2to1-hold-delay-test: dcal_2to1-src $(SIM_CELLS) $(SRAM_MODELS)
+	test -n "$(D21_DR24_RUN)"
+	test -n "$(D21_RESETS_RUN)"
+	rm -rf $(D21_SIX_DIR)
+	mkdir -p $(D21_SIX_DIR)
+	cp -r $(D21_SRC)/rtl $(D21_SIX_DIR)/
+	patch -s -d $(D21_SIX_DIR) -p1 --no-backup-if-mismatch < $(D21_SIX_PATCH)
+	$(VERILATOR) $(D21_DR24_FLAGS) -Mdir $(D21_SIX_DIR)/obj $(SIM_CELLS) $(SRAM_MODELS) \
+		$(patsubst $(D21_SRC)/%,$(D21_SIX_DIR)/%,$(D21_RTL)) $(D21_DR24_BENCH) \
+		> $(D21_SIX_DIR)/build.log 2>&1 || { tail -20 $(D21_SIX_DIR)/build.log; exit 1; }
+
+	! $(D21_SIX_DIR)/obj/bench $(D21_DR24_RUN) > $(D21_SIX_DIR)/reset_hold.log 2>&1
+	! $(D21_SIX_DIR)/obj/bench $(D21_RESETS_RUN) > $(D21_SIX_DIR)/resets.log 2>&1
+	for run in reset_hold resets; do \
+		log=$(D21_SIX_DIR)/$$run.log; \
+		grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+			&& grep -m 1 "^MISMATCH" $$log | grep -Eq '$(D21_SIX_LINE)' \
+			&& grep -Eq "$(D21_SIX_TRIAL)" $$log \
+			|| { echo "FAIL $$run does not show the hold of six edges, see $$log"; exit 1; }; \
+		grep -m 1 "^MISMATCH" $$log; \
+	done
+	@echo "dcal_2to1-hold-delay-test: reset_hold and resets fail on a hold of six edges"
