@@ -58,8 +58,24 @@ survivor-regs-lp:
 survivor-regs-2to1:
 	$(call SURVIVOR_RUN,regs_2to1,$(SURVIVOR_2TO1) $(SURVIVOR_REGS) --cut-out dcal_lane_hold)
 
+# The derivative's 7 inverts bit 1 of the hold count's next value on every
+# edge, so the count runs 2, 1, 0, 3, 6, 5, 4, 7 and the hold still falls on
+# the eighth edge. The lane hold alone is proved, since its one output is all
+# that the block sees of it, and the same proof must find a hold of six edges.
+.PHONY: survivor-hold-proof survivor-hold-proof-test
+
+SURVIVOR_UNIT = python3 tests/proofs/unit_proof.py --unit $(D21_SRC)/rtl/dcal_lane_hold.sv
+
+survivor-hold-proof: dcal_2to1-src
+	$(SURVIVOR_UNIT) --name hold_2to1 --work $(SURVIVOR_BUILD)/hold_2to1 \
+		--mutant tests/cases/survivors/lane_hold_count_bit1.patch
+
+survivor-hold-proof-test: dcal_2to1-src
+	$(SURVIVOR_UNIT) --name hold_2to1_six --work $(SURVIVOR_BUILD)/hold_2to1_six --expect different \
+		--mutant tests/cases/survivors/lane_hold_count_two.patch
+
 survivor-proofs: survivor-bridge-rel survivor-bridge-eco1 survivor-bridge-lp survivor-bridge-2to1 \
-	survivor-regs-eco1 survivor-regs-lp survivor-regs-2to1
+	survivor-regs-eco1 survivor-regs-lp survivor-regs-2to1 survivor-hold-proof
 
 # Each proof must fail on a mutant that is not equal and that the bench
 # catches: a read of SAT with a high bit set, and a bridge that answers a
@@ -67,7 +83,7 @@ survivor-proofs: survivor-bridge-rel survivor-bridge-eco1 survivor-bridge-lp sur
 # itself is not equal in scan_mode, where both trees run on scan_clk and an
 # AHB reset during a table access lets the write flag change under the access.
 # That counterexample keeps the AHB reset rules, so a real master can make it.
-survivor-proofs-test:
+survivor-proofs-test: survivor-hold-proof-test
 	$(call SURVIVOR_RUN,regs_eco1_high_bit,$(SURVIVOR_ECO1) --expect different \
 		--mutant tests/cases/eco1_mutants/read_high_bit.patch)
 	$(call SURVIVOR_RUN,bridge_rel_failed,$(SURVIVOR_REL) --ratio 2 --expect different \
@@ -75,8 +91,8 @@ survivor-proofs-test:
 	$(call SURVIVOR_RUN,bridge_rel_scan,$(SURVIVOR_REL) $(SURVIVOR_BRIDGE) --scan --ahb-reset --expect different)
 	@echo "survivor-proofs-test: each proof fails on a mutant that is not equal"
 
-# The derivative's hold of six edges (its 7) shows at the coarse lanes when a
-# COARSE_DELAY write to 44 follows a one-cycle core reset at once. The run
+# A hold of six edges shows at the coarse lanes when a COARSE_DELAY write to
+# 44 follows a one-cycle core reset at once. The run
 # passes on the derivative's RTL and on hold_at_launch, which is listed as
 # equivalent, and must fail on the mutant. Each copy of the RTL is made here
 # from the released RTL and the patches, so that the derivative's own folder

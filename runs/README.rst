@@ -523,9 +523,9 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
    * - M1
-     - The sign-off's survivors held equivalent by reasoning, put to a prover and a directed run: the register
-       file's and the bridge's proved equal at the ports in functional use, the derivative's six-edge hold not equal
-       and caught at the coarse lanes
+     - The sign-off's survivors held equivalent by reasoning, put to a prover: the register file's and the bridge's
+       proved equal at the ports in functional use, the derivative's lane hold mutant proved equal; a hold of six
+       edges is not equal and is caught at the coarse lanes
      -
      -
      -

@@ -2,8 +2,9 @@ Mutant survivors (run M1)
 =========================
 
 REL8 left three survivors of the sign-off's mutant draws that our records held equivalent at the ports by reasoning
-alone. Run M1 put each to a prover or to a directed run. Two are proved equal to the RTL in functional use in every
-configuration that draws them, and the third is not equal at all.
+alone. Run M1 put each to a prover. All three are proved equal to the RTL, the first two in functional use in every
+configuration that draws them and the third, the derivative's lane hold, in every use. A hold of six edges, which
+survivor 7 was first taken for, is not equal, and the derivative's bench now catches it.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +21,12 @@ configuration that draws them, and the third is not equal at all.
        revision's 111, the derivative's 112)
      - proved, with 2 or more core_clk edges in every hclk period; not equal in scan mode
      - ``survivor-bridge-rel``, ``survivor-bridge-eco1``, ``survivor-bridge-lp``, ``survivor-bridge-2to1``
-   * - Lane hold, count reset to 2, a hold of six edges (the derivative's 7)
+   * - Lane hold, bit 1 of the count's next value inverted on every edge (the derivative's 7)
+     - proved, at the lane hold's one output
+     - ``survivor-hold-proof``, ``survivor-hold-proof-test``
+   * - A hold of six edges, not a mutant of the draw
      - not equal, shown at the coarse lanes
-     - ``survivor-hold``, ``survivor-hold-test``
+     - ``survivor-hold``, ``survivor-hold-test``, ``dcal_2to1-hold-delay-test``
 
 The mutants are RTL patches in ``tests/cases/survivors/``, each naming the sign-off mutant it reproduces, and
 ``tests/cases/signoff_survivors.txt`` gives the reason for each result.
@@ -78,12 +82,22 @@ periods shorter than the specification's clocks give, so the proof is made with 
 fixed core_clk of 1.5 ns, the slowest period of the bench's sweep, reaches that case, since the model's clocks are
 freer than any fixed pair.
 
-The six-edge hold
------------------
+The lane hold
+-------------
 
-The derivative's survivor 7 starts the hold's count at 2, so the transport stages are released after six edges
-instead of eight. The reasoning kept in release 1.5 said that a hold of six to sixteen edges looks the same at the
-ports. It does not. ``tests/d21/dcal_hold_delay_tb.sv`` drives live coarse codes (0xC0), a core reset of one
+The derivative's survivor 7 inverts bit 1 of the output of the count's reset multiplexer, read from the sign-off's
+mutated netlist, so the inversion acts on every edge and not only on the reset value. The count then runs 2, 1, 0, 3,
+6, 5, 4, 7 and the hold falls on the eighth edge, as in the RTL. ``tests/proofs/unit_proof.py`` proves the lane hold
+alone, since its one output is all that the block sees of it, with both copies starting at 0 and the clock and reset
+free, so the proof holds from the first reset on. yosys-abc's ``pdr`` decides it in under a second::
+
+    PROVED hold_2to1: the mutant of dcal_lane_hold equals the RTL at its ports
+    DIFFERENT hold_2to1_six: an output of dcal_lane_hold differs in frame 7
+
+The second line is ``make survivor-hold-proof-test`` on ``tests/cases/survivors/lane_hold_count_two.patch``, which
+starts the count at 2 and releases the transport stages after six edges. Survivor 7 was first taken for that change,
+and the reasoning kept in release 1.5 said that a hold of six to sixteen edges looks the same at the ports. It does
+not. ``tests/d21/dcal_hold_delay_tb.sv`` drives live coarse codes (0xC0), a core reset of one
 synchronized cycle, and a COARSE_DELAY write of 44 whose request rises just after the synchronized reset edge. The core
 side performs the write on the third edge after the reset, so the deepest delay is in force while the stage-3 word of
 the last live sample is still in the delay chain, and that word reaches the transport stage on the seventh edge. The
@@ -95,7 +109,14 @@ released hold covers it, and the mutant's does not::
 
 ``make survivor-hold`` passes on the derivative's RTL and on ``hold_at_launch``, whose reason in
 ``tests/cases/2to1_mutants_equivalent.txt`` was rewritten to the real margin, and ``make survivor-hold-test`` fails on
-the mutant as it must.
+the six-edge hold as it must. The derivative's bench patch now makes the same case in its runs ``reset_hold`` (writes
+of 44, 43, 42, 41, 40 and 36, 72 more resets) and ``resets`` (44 only, 12 resets, since a release judges mutants by
+the design file's runs alone), each write handed to the bridge in one of the cycles from one before to four after the
+reset's last edge, and the bench refuses a trial whose write lands in another cycle. Both runs fail on the six-edge
+hold (``make dcal_2to1-hold-delay-test``; the first mismatch is ``C0 40bf in output cycle 7 after a core reset of 1
+cycle``) and pass on the derivative's RTL. Holds of seven and nine edges still pass at the ports, and only the hold
+watch sees them. The sign-off's mutant check on the derivative with this bench gave the figures of REL8, all 28 of
+30 and control 14 of 20, with the same survivors, because 7 is equal to the RTL.
 
 What the proofs leave out
 -------------------------
