@@ -160,6 +160,7 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 		dcal_2to1-lef-pins-test dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 \
 		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
 		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
+		dcal_2to1-hold-delay-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)

@@ -93,6 +93,7 @@ lane_derivative() {
         --out "$out/d21_function"
     step $lane d21-reset make dcal_2to1-reset
     step $lane d21-dr24 make SIM_THREADS="$j" dcal_2to1-dr24
+    step $lane d21-six make SIM_THREADS="$j" dcal_2to1-hold-delay-test
     step $lane d21-proof make NUM_CORES="$j" dcal_2to1-rtl-proof
     step $lane d21-place make NUM_CORES="$j" dcal_2to1-place
     step $lane d21-early signoff run signoff/dcal_2to1.toml -j "$j" --early build/dcal_2to1/place/dcal.def \
@@ -111,7 +112,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:8 derivative:6"
+expected="release:5 eco1:3 lp:8 derivative:7"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
