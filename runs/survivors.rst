@@ -118,12 +118,31 @@ cycle``) and pass on the derivative's RTL. Holds of seven and nine edges still p
 watch sees them. The sign-off's mutant check on the derivative with this bench gave the figures of REL8, all 28 of
 30 and control 14 of 20, with the same survivors, because 7 is equal to the RTL.
 
+Mutant 97 (run M2)
+------------------
+
+In the release run REL9 the grade's control draw kept 97 as a survivor, where REL8 and the other draws set it aside
+by the sign-off's rule for changes of idle pins. It is the bridge's address taken whenever the core side is armed,
+idle and not acknowledging, whether or not a request is seen (``tests/cases/survivors/bridge_address_unseen.patch``).
+Run M2 gave it to the same miter with two or more core_clk edges in every hclk period, on release 1.0's and ECO 1's
+RTL, and the prover found a difference in step 15 within 32 s::
+
+    DIFFERENT address_rel: an output differs in step 15 (functional use, 2 or more core_clk edges per hclk period, 3312 registers, 32 s)
+      u_dcal.u_table0.addr: RTL 0x0, mutant 0x40
+
+The difference is at the table macros' address pins (and, for ECO 1, the coefficient bank's register tap index) while
+no access is made. The part compares those pins because it cuts the macros and the bank out, so the miter cannot
+show what the block's ports see. Read data of an idle table is never taken, and the address is loaded from the same
+fields in both copies in the cycle in which the core side takes a request, so 97 stays equal at the ports by
+reasoning only. A proof would need the macros and the bank inside the part, which was not tried.
+
 What the proofs leave out
 -------------------------
 
 - Registers without reset start at 0 in both copies, not at any equal pair of values.
 - The proofs cover functional use. The bridge's survivor is not equal in scan mode, as above.
 - The register file's proof needs three core_clk edges in every hclk period, and the bridge's two.
+- Mutant 97 is not proved (run M2).
 - The enable survivors of releases 1.4 and 1.5 (92, 96, 99, 100, 112 and 113) were not put to the prover. They change
   only when a clock runs and stay with the clock-gate watch outside the sign-off.
 - The AHB front end loads its write flag and address when it takes a transfer even while in reset, which the bridge's
