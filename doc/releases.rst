@@ -9,10 +9,33 @@ the release moved nothing of that layout.
 Release 1.6
 -----------
 
-Release 1.6 covers all five configurations and changes no design or layout. It makes the testbench's check of a
-command that meets the LMS commit exact, answers the mutant survivors with better tests, shortens the README and
-brings CI within 20 minutes. Its release run is REL9.
+Release 1.6 changes no design and no layout, and the five routed databases rebuild to their released hashes. It makes
+the testbench's check of a capture or calibration request that meets the LMS commit exact again. *DCAL interface*
+(sections Capture and calibration, and Requests that meet) now gives the input cycle of an LMS commit and the cycle in
+which the register file performs an access, and from these a span of one core_clk cycle around the commit in which
+either answer is allowed, with ERROR before it and OKAY after it. The bench places every such request against the
+commit from the hclk edge that hands it to the bridge, demands the answer of each side and lets the model follow the
+answer given in the span (*DCAL testbench*, section Clock periods, item 12). At 1.0 and 0.909 ns it drives the ports
+exactly as the released bench (``make bench-trace``). ``make ahb-errors-exact-test`` runs ``ahb_errors`` at 0.846 ns
+on a copy of the RTL whose register file takes the request up to 30 cycles before the commit, and the bench fails
+there, where the released check passed. Run B6 ran release 1.0's and ECO 1's benches at the 191 periods of the 5 ps
+grid from 0.55 to 1.5 ns, and all 5,157 runs passed. A request fell after the span, and got OKAY, at 99 periods, and
+in the span at none (*Testbench at any period*, run B6 in the run records).
 
+The mutant survivors that stood as equivalent by reasoning are answered by proofs (run M1). The register file's
+survivor (ECO 1's and the grade's 28, the revision's 29, the derivative's 30) and the bridge's (104, 111, 112) are
+proved equal to the RTL at the ports of the bus, register and capture side in functional use, and each proof finds a
+difference on a mutant that is not equal. The bridge's survivor differs in scan mode, where the bridge's own
+assertion fails on the RTL as well. The derivative's 7 inverts bit 1 of the hold count on every edge and is proved
+equal to the lane hold. It had been taken for a hold of six edges, which is not equal and shows at the coarse lanes
+after a one-cycle core reset that meets a COARSE_DELAY write, so the derivative's bench now makes that case in
+``reset_hold`` and ``resets`` (``make dcal_2to1-hold-delay-test``).
+
+The README is short, and each release's detail is here. CI runs in four lanes side by side. Run I1 measured the
+derivative's sample input paths beside release 1.4's without changing the layout (*2:1 derivative: run T1*, section
+Input registers).
+
+RELEASE_RUN_TEXT
 Release 1.5: 2:1 derivative
 ---------------------------
 
