@@ -35,7 +35,25 @@ The README is short, and each release's detail is here. CI runs in four lanes si
 derivative's sample input paths beside release 1.4's without changing the layout (*2:1 derivative: run T1*, section
 Input registers).
 
-RELEASE_RUN_TEXT
+``make release`` on a clean checkout of commit ``8aca841``, placed beside the lock folder, ended with::
+
+    SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is run REL9 (*Release 1.6 (run REL9)* in the run records, verdict lines in ``runs/signoff_REL9.txt``). All five
+databases kept their hashes (``76fd4072e01840c5``, ``add06f86e9cccd20``, ``bd4c03f76946d39b``, ``3350f4be44ced631``,
+``c74d1502313e31f2``), every figure of the sign-off reports equals REL8's apart from the bench's simulation time and
+the grade's control mutant draw (18 of 20, with 97 kept where REL8 set it aside), and our own checks passed on every
+layout. **All five configurations stay signed off.** CI passed its 24 steps in 9.9 minutes on 15 threads on a clean
+clone of ``ab07279``, beside REL9.
+
+Closed in release 1.6: the exact check of a request that meets the LMS commit with its bad input and run B6, the
+survivors' proofs (M1, M2), the derivative's six-edge hold in its bench, run I1, the short README and CI in lanes.
+What stays open: mutant 97 equal at the ports by reasoning only, the bridge's survivor not equal in scan mode, no
+request seen in the span at any period, and the items of release 1.5 below.
 Release 1.5: 2:1 derivative
 ---------------------------
 

@@ -545,6 +545,17 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - REL9
+     - make release on a clean checkout: PASS for all five configurations (release 1.6), every database with its
+       released hash and every sign-off figure REL8's but the grade's control draw (18 of 20, 97 kept)
+     - +126.7 (derivative)
+     - +1.9 (derivative, lane ports)
+     - 0
+     - +9.0 (derivative)
+     -
+     - 0
+     - 7,318
+     - 49,879
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -557,7 +568,8 @@ and REL6, release 1.3, with ``signoff_REL5.txt`` and ``signoff_REL6.txt``), ``lo
 the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS sweep), ``release_1.4.rst`` (REL7, release 1.4, with
 ``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout), ``derivative_2to1.rst`` (T1, the 2:1
 derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the derivative's layout), ``release_1.5.rst`` (REL8, release 1.5, with
-``signoff_REL8.txt``), ``survivors.rst`` (M1 and M2, the sign-off's survivors).
+``signoff_REL8.txt``), ``survivors.rst`` (M1 and M2, the sign-off's survivors), ``release_1.6.rst`` (REL9, release 1.6, with
+``signoff_REL9.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.
