@@ -47,8 +47,8 @@ This is run REL9 (*Release 1.6 (run REL9)* in the run records, verdict lines in 
 databases kept their hashes (``76fd4072e01840c5``, ``add06f86e9cccd20``, ``bd4c03f76946d39b``, ``3350f4be44ced631``,
 ``c74d1502313e31f2``), every figure of the sign-off reports equals REL8's apart from the bench's simulation time and
 the grade's control mutant draw (18 of 20, with 97 kept where REL8 set it aside), and our own checks passed on every
-layout. **All five configurations stay signed off.** CI passed its 24 steps in 9.9 minutes on 15 threads on a clean
-clone of ``ab07279``, beside REL9.
+layout. **All five configurations stay signed off.** CI passed its 24 steps in 4.5 minutes on 15 threads on a clean
+clone of ``ab57c04`` on an idle machine, and in 9.9 minutes on one of ``ab07279`` beside REL9.
 
 Closed in release 1.6: the exact check of a request that meets the LMS commit with its bad input and run B6, the
 survivors' proofs (M1, M2), the derivative's six-edge hold in its bench, run I1, the short README and CI in lanes.

@@ -130,14 +130,16 @@ coverage, mutants, placement, proof and early sign-off; ECO 1 with its coverage 
 checks; the port traces, the exact check's bad input, the revision and the grade's early sign-off; and the derivative.
 The lanes share the machine's threads, the two mutant lanes first. It runs everything it ran before, with the exact
 check's bad input and the derivative's six-edge hold added (24 steps). On a clean clone of commit ``ab07279``, with
-15 threads and beside the last part of REL9 on 8 threads, it passed in 9.9 minutes::
+15 threads and beside REL9 on 8 threads, it passed in 9.9 minutes::
 
     24 passed, 0 failed
     real    9m56.320s
 
-The longest lane was release 1.0's (9.9 minutes: function checks with coverage and 50 mutants 5.8 minutes, placement
-with its checks 2.4, early sign-off 1.5), and ECO 1's took 8.7 minutes, 7.1 of them in its function check. On
-8 threads, two to a lane, a clean clone of ``26bbbde`` (23 steps) took 14.5 minutes beside other simulations, against
+After REL9, on an idle machine, a clean clone of commit ``ab57c04``, whose code this record's commit keeps, passed the same 24 steps in
+4.5 minutes on 15 threads (``real 4m31.874s``), with release 1.0's lane the longest at 4.5 minutes and ECO 1's at
+3.8. Beside REL9, the longest lane was release 1.0's (9.9 minutes: function checks with coverage and 50 mutants 5.8
+minutes, placement with its checks 2.4, early sign-off 1.5), and ECO 1's took 8.7 minutes, 7.1 of them in its
+function check. On 8 threads, two to a lane, a clean clone of ``26bbbde`` (23 steps) took 14.5 minutes beside other simulations, against
 24.3 minutes for the 24 steps run one after another on 8 threads in release 1.5.
 
 What was not run or judged
