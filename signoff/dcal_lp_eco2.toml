@@ -19,6 +19,32 @@ pins, pin_order and outline: the LEF and the chip's floorplan do not change; \
 clock_tree: no clock buffer is added, moved or removed, and the only new sinks are the lane hold's flops \
 (u_lane_hold.*), which are excepted because they are the ECO's new registers"""
 
+# Targets of the ECO plan (DCAL ECO 2 plan), written before the layout ECO
+# first ran: 26 cells planned (the lane hold's 4 flops and 12 gates, and one
+# OR or AND gate for each of the 10 reset copies that the transport stages'
+# gates leave), with room for 14 repair buffers on the new nets; 43 nets
+# planned (26 new, the 10 reset copies, the counter's reset, the clock leaf,
+# the scan enable and 4 scan links), with room for the router's rip-ups
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
+
 # Modes
 [[mode]]
 name = "func"
