@@ -13,8 +13,9 @@ Checks), which was given only the requirements, the Verification section of *DCA
 gap of the interface that the testbench found at other core_clk periods (run B5). DR42 to DR48 come from the review
 of the low-power revision's plan (*DCAL low-power revision plan*), which was given only the requirements, the
 interface and that plan. DR49 to DR52 come from the review of the 2:1 derivative's plan (*DCAL 2:1 derivative
-plan*), which was given only the requirements, the interface and that plan. The design or its documents now handle
-each of them. Entry into and exit from scan shift (forwarded clocks
+plan*), which was given only the requirements, the interface and that plan. DR53 and DR54 come from the review of
+the ECO 2 plan (*DCAL ECO 2 plan*), which read the requirements, the released project and that plan without running
+anything. The design or its documents now handle each of them. Entry into and exit from scan shift (forwarded clocks
 held low, clock muxes set by case analysis, chains through synchronizers in order) gave no fault that could be shown.
 
 Testbench runs are named by their ``+test=`` argument.
@@ -218,8 +219,9 @@ Testbench runs are named by their ``+test=`` argument.
      - low
      - None in releases 1.1 to 1.4, which state the behaviour in the interface (section Resets). Fixed in the 2:1
        derivative (release 1.5) by a lane hold: the transport stages load the reset codes for the first eight
-       edges after every core reset (*DCAL 2:1 derivative plan*, section DR24 fix). Resets of one to three cycles
-       leak in the earlier releases (DR51).
+       edges after every core reset (*DCAL 2:1 derivative plan*, section DR24 fix), and in the 3:2 slot by ECO 2
+       (release 1.7), which adds the same hold to release 1.4's routed database (*DCAL ECO 2 plan*). Resets of one
+       to three cycles leak in releases 1.0 to 1.4 (DR51).
      - ECO testbench, ``+test=resets``: one- and two-cycle core resets while every lane saturates, with the lane
        comparison left out for 16 cycles after them, as its README says. In the derivative's bench the same run
        resets for one, two and three cycles with every lane compared throughout, and the run ``reset_hold``, which
@@ -473,3 +475,32 @@ Testbench runs are named by their ``+test=`` argument.
        of it.
      - ``make dcal_2to1-gate-watch`` (every run, 80 resets in ``reset_hold``) and ``make dcal_2to1-mutants``, which
        must catch the hold one edge short and one edge long
+   * - DR53
+     - The plan put the hold flops beside the lanes and ran the new net along them. Scan stitching would then link a
+       new flop behind a launch flop, which adds a load to the launch flop's output net (the lane's data net), and
+       the router moves the wires next to the new net. Release 1.4 keeps +0.5 ps of setup at FF on the lane ports,
+       about 1 fF of coupling, and the ECO's repair leaves the lane cells alone, so output setup at FF in func fails
+       with nothing left to fix it.
+     - high
+     - The new cells go into free sites among the transport flops (about x = 150 um), west of the launch flops
+       (about 175 um). They take their clock from an ungated transport-stage leaf of core_clk, and their scan links
+       join only core flops outside the lanes. Every lane net is held as routed while the router works.
+     - ``make dcal_lp_eco2``, whose ECO stage fails if the wiring of any lane net differs from release 1.4's
+       database, the lane paths at SS and FF beside release 1.4's (``make dcal_lp_eco2-reports``), and sign-off
+       timing of the lane ports
+   * - DR54
+     - The plan said that only the reset inputs of the 88 transport flops ``data_s8`` move. These are scan flops with
+       no reset pin, so the reset is one input of a gate in each bit's D logic, and of either polarity, because bits
+       7 and 15 of the coarse lanes reset to 1 and the reset tree carries inverters. An active-low reset input of a
+       NAND moved onto OR(reset, hold) holds the coarse MSBs at 1 in normal operation.
+     - high
+     - The ECO traces the 88 D cones in release 1.4's netlist and lists each gate's reset input with its polarity.
+       Active-high inputs are driven from OR(reset, hold) and active-low ones from NOR(reset, hold), or a reset
+       buffer that feeds only ``data_s8`` gates is driven instead. Every other load of the core reset stays where it
+       is, and the edited netlist is proved equal to the patched RTL's synthesis before placement.
+     - The ECO's patch points, which list each of the 88 gates with its reset input and polarity (84 active-high
+       inputs of NOR2 gates, and 4 active-low inputs of NAND2 gates on bits 7 and 15 of the coarse lanes). The proof
+       of the edited netlist against the patched RTL before placement (``make dcal_lp_eco2-edit-proof``), which
+       ``make dcal_lp_eco2-edit-proof-test`` shows failing on an edit that moves an active-low input onto
+       OR(reset, hold). Sign-off equivalence on the ECO's netlist, and the derivative's runs ``reset_hold`` and
+       ``resets`` on the ECO

@@ -2,12 +2,12 @@ DCAL interface
 ==============
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
-It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4) and for the
-2:1 derivative (release 1.5) alike, whose registers and cycle counts are the same. The clock gates of release 1.4
-change nothing that is seen here. The derivative differs in one outcome only, the lanes after a core reset (section
-Resets). Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads
-the same value in all four, so firmware takes the grade, the revision and the derivative from the chip's
-configuration.
+It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4), for the
+2:1 derivative (release 1.5) and for ECO 2 (release 1.7) alike, whose registers and cycle counts are the same. The
+clock gates of release 1.4 change nothing that is seen here. The derivative and ECO 2 differ in one outcome only, the
+lanes after a core reset (section Resets). Every figure that is counted in core_clk cycles or samples stands for
+0.909 ns a cycle in the grade. ID reads the same value in all five, so firmware takes the grade, the revision, the
+derivative and ECO 2 from the chip's configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -25,7 +25,8 @@ Ports
    * - core_clk
      - in
      -
-     - Datapath clock, 1.0 GHz in releases 1.0, 1.1 and 1.4, and 1.1 GHz in speed grade 1100 (release 1.2).
+     - Datapath clock, 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5 and 1.7, and 1.1 GHz in speed grade 1100
+       (release 1.2).
    * - core_rst_n
      - in
      - async
@@ -382,6 +383,36 @@ two-flop synchronizer, so the core domain leaves reset on the second core_clk ed
 (second or third in silicon), and the next edge takes the first sample. The level tables and the capture memories keep
 their contents.
 
+The lane hold (DR24) changes only what the lanes show after a core reset, and only two releases have it. ECO 2 is a
+functional ECO on the routed database of release 1.4 whose RTL is the derivative's, so its lanes behave after a core
+reset as the derivative's do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15
+
+   * - Configuration
+     - Release
+     - Lane hold
+   * - dcal
+     - 1.0
+     - no
+   * - dcal_eco1
+     - 1.1
+     - no
+   * - dcal_1100
+     - 1.2
+     - no
+   * - dcal_lp
+     - 1.4
+     - no
+   * - dcal_2to1
+     - 1.5
+     - yes
+   * - dcal_lp_eco2
+     - 1.7
+     - yes
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -391,13 +422,13 @@ their contents.
    * - core_rst_n low, alone
      - Samples and observation words are ignored. The coarse lanes drive 0x80 and the fine lanes 0 within two
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
-       has lasted long enough to fill the pipeline with zero samples. A synchronized reset of only one to three
-       cycles does not: the samples that were already in the pipeline can still leave on the lanes after it ends,
-       as in release 1.0 (*DCAL design review*, DR24). The derivative (release 1.5) holds the lanes instead, after
-       a reset of any length, as the next row gives. Every AHB access
+       has lasted long enough to fill the pipeline with zero samples. Without the lane hold a synchronized reset
+       of only one to three cycles does not: the samples that were already in the pipeline can still leave on the
+       lanes after it ends (*DCAL design review*, DR24 and DR51). Releases 1.5 and 1.7 hold the lanes instead,
+       after a reset of any length, as the next row gives. Every AHB access
        gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
        when the reset came does not set it.
-   * - Lanes after a core reset, release 1.5
+   * - Lanes after a core reset, releases 1.5 and 1.7
      - Within two core_clk cycles of the synchronized reset the coarse lanes drive 0x80 and the fine lanes 0, and
        they keep these codes, whatever the reset's length, until the first sample taken after the reset reaches
        them. That sample is cycle 0 of frame 0, and it leaves in output cycle 9 (counted from the edge that took it

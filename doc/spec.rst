@@ -16,7 +16,7 @@ for each phase, and the new set goes live, whole, at a frame boundary.
 
 DCAL is one flat block, ``dcal``, on ASAP7 at 1.0 GHz, with about 50,000 cells and eight SRAM macros. The ASIC carries
 two instances, one per RF channel. Ports, registers, resets and the outcome of requests that meet are specified in the
-document *DCAL interface*, and the faults found in the plan are listed in *DCAL design review* (DR1 to DR40).
+document *DCAL interface*, and the faults found in the plan and in the plans of later releases are listed in *DCAL design review*.
 
 Calibration
 -----------
@@ -107,6 +107,11 @@ counts the first eight edges after the reset, and while it runs the transport st
 reset code in place of stage 7. The word of output cycle 9, the first that carries a sample taken after the reset,
 therefore reaches the launch flops first, and the samples and FIR stages that have no reset drain unseen. The hold
 changes nothing else: with the hold released the derivative's RTL is the low-power revision's.
+
+ECO 2 (release 1.7) brings the same hold to the 3:2 slot as a functional ECO on the low-power revision's routed
+database. Its RTL is the derivative's, so its lanes behave after a core reset as the derivative's do. Releases 1.0,
+1.1, 1.2 and 1.4 have no hold, and after a synchronized core reset of one to three cycles their lanes can still carry
+samples from before the reset (DR51). *DCAL interface*, section Resets, lists the releases with and without the hold.
 
 Units
 -----

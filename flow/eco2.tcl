@@ -104,25 +104,6 @@ if {[file_text $::env(DCAL_ECO2_NETLIST)] ne [file_text $::env(DCAL_ECO2_PROVED)
 }
 puts "ECO2: the edited netlist is the one proved"
 
-# Lane nets held
-# Each lane net's wire is copied as special wiring, which the router keeps as
-# it stands and routes around. The wire itself stays in the database.
-foreach net $lane_nets {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape getType] == 2} {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    } else {
-      lassign [$shape getViaXY] x y
-      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-    }
-  }
-  $net setSpecial
-}
-
 # Placement
 # The new cells start at their planned places and the placer puts them on the
 # nearest free sites, with every release cell locked.
@@ -188,6 +169,25 @@ dict for {name pins} $pins_after {
   incr rerouted
 }
 puts "ECO2: [llength $eco2_added] cells added, 0 moved or removed, $rerouted nets to route"
+
+# Lane nets held
+# Each lane net's wire is copied as special wiring, which the router keeps as
+# it stands and routes around. The wire itself stays in the database.
+foreach net $lane_nets {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape getType] == 2} {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    } else {
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+    }
+  }
+  $net setSpecial
+}
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco2_drc.rpt -verbose 1

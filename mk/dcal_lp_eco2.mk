@@ -44,7 +44,8 @@ $(E2_SYNTH)/$(TOP).v: $(STAMPS)/eco2_synth.sha
 		|| { tail -20 $(E2_SYNTH)/synth.log; exit 1; }
 
 # Layout
-E2_ORFS = $(ORFS) WORK_HOME=$(abspath $(E2_ORFS_DIR)) DCAL_NETLIST=$(abspath $(E2_SYNTH)/$(TOP).v) \
+E2_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/config_lp.mk) WORK_HOME=$(abspath $(E2_ORFS_DIR)) \
+	DCAL_NETLIST=$(abspath $(E2_SYNTH)/$(TOP).v) \
 	DCAL_PLACED=$(abspath $(E2_BUILD)/place) DCAL_FINAL=$(abspath $(E2_FINAL)) \
 	DCAL_VIEWS=$(abspath $(E2_BUILD)/views)
 E2_RUN = $(E2_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
@@ -117,7 +118,7 @@ dcal_lp_eco2-edit-proof-test: $(E2_EDIT)/points.tcl $(E2_SYNTH)/$(TOP).v
 # incremental routing of what the edit touches. It stands where routing's
 # own result stands in the released flow, so that the released repair and
 # final stages follow unchanged.
-$(eval $(call stamp,eco2_layout,$(E2_START).odb $(LP_BUILD)/orfs/results/asap7/$(TOP)/base/5_route.sdc $(E2_EDIT)/points.tcl $(E2_EDIT)/lane_nets.txt flow/eco2.tcl flow/eco2_netlist.tcl $(CONFIG),$(E2_EDIT)/proved))
+$(eval $(call stamp,eco2_layout,$(E2_START).odb $(LP_BUILD)/orfs/results/asap7/$(TOP)/base/5_route.sdc $(E2_EDIT)/points.tcl $(E2_EDIT)/lane_nets.txt flow/eco2.tcl flow/eco2_netlist.tcl flow/config_lp.mk $(CONFIG),$(E2_EDIT)/proved))
 
 $(E2_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco2_layout.sha
 	rm -f $@
@@ -132,7 +133,7 @@ $(E2_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco2_layout.sha
 	grep "^ECO2: " $(E2_BUILD)/changes.txt
 	test -f $@
 
-$(eval $(call stamp,eco2_repair,$(E2_RESULTS)/5_3_fillcell.odb $(SDC) $(CONFIG) flow/modes.tcl flow/eco.tcl,$(E2_RESULTS)/5_3_fillcell.odb,$(DONT_USE_CELLS)))
+$(eval $(call stamp,eco2_repair,$(E2_RESULTS)/5_3_fillcell.odb $(SDC) flow/config_lp.mk $(CONFIG) flow/modes.tcl flow/eco.tcl,$(E2_RESULTS)/5_3_fillcell.odb,$(DONT_USE_CELLS)))
 
 $(E2_RESULTS)/5_4_eco.odb: $(STAMPS)/eco2_repair.sha
 	rm -f $@
@@ -140,7 +141,7 @@ $(E2_RESULTS)/5_4_eco.odb: $(STAMPS)/eco2_repair.sha
 	grep "^ECO" $(E2_LOGS)/5_4_eco.log
 	test -f $@
 
-$(eval $(call stamp,eco2_final,$(E2_RESULTS)/5_4_eco.odb $(SDC) $(CONFIG) flow/final_pre.tcl,$(E2_RESULTS)/5_4_eco.odb))
+$(eval $(call stamp,eco2_final,$(E2_RESULTS)/5_4_eco.odb $(SDC) flow/config_lp.mk $(CONFIG) flow/final_pre.tcl,$(E2_RESULTS)/5_4_eco.odb))
 
 $(E2_FINAL)/$(TOP).gds: $(STAMPS)/eco2_final.sha
 	cp $(E2_RESULTS)/5_4_eco.odb $(E2_RESULTS)/5_route.odb
@@ -168,3 +169,47 @@ dcal_lp_eco2-lane-wiring-test: $(E2_EDIT)/points.tcl
 		--nets $(E2_EDIT)/lane_nets.txt --report $(E2_BUILD)/moved_lane.txt
 	grep -q "^FAIL .*: its wiring differ from the start" $(E2_BUILD)/moved_lane.txt
 	@echo "dcal_lp_eco2-lane-wiring-test: the comparison refuses a lane net that moved"
+
+# The ECO's routed netlist against the patched RTL
+.PHONY: dcal_lp_eco2-equivalence dcal_lp_eco2-views dcal_lp_eco2-reports dcal_lp_eco2-power
+
+dcal_lp_eco2-equivalence: $(E2_FINAL)/$(TOP).gds
+	$(call EQUIVALENCE_COMMAND,$(E2_FINAL)/$(TOP).v,$(E2_SYNTH)/stages,$(E2_BUILD)/equivalence) $(E2_RTL)
+
+# Our own checks and the views of the ECO's layout: the same make targets as
+# for release 1.4, on the ECO's folders, with the ECO's layout taken as built
+E2_MAKE = $(MAKE) --no-print-directory BUILD=$(E2_BUILD) SIGNOFF_DIR=build/signoff/$(TOP)_lp_eco2 \
+	CONFIG=flow/config_lp.mk RTL="$(E2_RTL)" SYNTH_SOURCES="$(E2_RTL)" POWER_SETTINGS=signoff/$(TOP)_lp_power.toml \
+	-o $(E2_FINAL)/$(TOP).gds
+
+dcal_lp_eco2-views: $(E2_FINAL)/$(TOP).gds
+	$(E2_MAKE) views
+
+dcal_lp_eco2-reports: $(E2_FINAL)/$(TOP).gds
+	$(E2_MAKE) clock-report lane-paths vt-util scan-sim units
+	$(MAKE) --no-print-directory dcal_lp_eco2-power
+
+# Power by unit and kind of the ECO's layout beside release 1.4's, each from
+# its configuration's sign-off run
+dcal_lp_eco2-power: $(E2_FINAL)/$(TOP).gds
+	$(LP_MAKE) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml -o $(LP_BUILD)/final/$(TOP).gds power-kinds
+	$(E2_MAKE) POWER_LIMITS=signoff/$(TOP)_lp_eco2.limits.toml power-kinds
+
+# The ECO's LEF must carry release 1.0's size and pins, and the comparison
+# must refuse a view in which one pin's shape has changed
+.PHONY: dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test
+
+dcal_lp_eco2-lef-pins: dcal_lp_eco2-views
+	python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(E2_BUILD)/views/$(TOP).lef --report $(E2_BUILD)/views/lef_pins.txt
+
+dcal_lp_eco2-lef-pins-test: dcal_lp_eco2-views
+	sed '0,/^        RECT  \([0-9.]*\) \([0-9.]*\) /s//        RECT  \1 1.000 /' $(E2_BUILD)/views/$(TOP).lef \
+		> $(E2_BUILD)/views/moved_pin.lef
+	! python3 scripts/lef_pins.py $(VIEWS)/$(TOP).lef $(E2_BUILD)/views/moved_pin.lef \
+		--report $(E2_BUILD)/views/moved_pin.txt
+	grep -q "^FAIL pin .* differs" $(E2_BUILD)/views/moved_pin.txt
+
+# make views builds the ECO's hand-off views beside the released ones
+ifeq ($(BUILD),build/dcal)
+views: dcal_lp_eco2-views
+endif
