@@ -1123,3 +1123,17 @@ period, a time after an hclk edge or a count of cycles, and the ratio of core_cl
 periods wherever a check needs it. Checks that need several AHB transfers before a frame boundary take the length of
 a transfer from the run itself. At 1.0 ns every run drives and sees the ports exactly as the testbench of
 release 1.1 did (``make bench-trace``).
+
+The design file's runs place their capture and calibration requests far from the LMS commit at 1.0 ns, the nearest
+61 input cycles before it. A directed run (``tests/commit/dcal_commit_tb.sv``), a top module of its own on the
+testbench's classes, places CMD.CALIBRATE and CMD.CAPTURE writes at every distance ``k - c`` from -8 to 4 input
+cycles and at -16, -32 and -60, each in an LMS pass of its own. Here ``k`` is the input cycle in which the write is
+performed and ``c`` the commit's (*DCAL interface*, section Requests that meet), and the bench's own check holds the
+answer to ERROR for ``k < c`` and OKAY for ``k > c``, with either at ``k = c``. At exactly 4.0 ns every hclk edge
+meets core_clk at the same point and the bench releases the core reset on a core_clk edge timed from hclk, so a run
+without drift reaches one residue of ``k - c`` modulo four, and two over all phases. We therefore run each RTL with
+hclk drifting 4 ps a period, up from 0.371 ns and down from 0.629 ns. Before each calibration the run picks the
+capture frame and the hclk edge that reach a distance still missing, skips edges in the 50 ps band of DR37, and reads
+FRAME right after the request to check the placement against the design. ``make commit-run`` runs release 1.0's RTL
+and bench and ECO 2's and writes the table of answers by distance. ``make commit-run-test`` shows the run failing on
+a register file that takes requests up to 30 cycles before the commit.
