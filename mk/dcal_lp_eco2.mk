@@ -187,7 +187,24 @@ dcal_lp_eco2-views: $(E2_FINAL)/$(TOP).gds
 
 dcal_lp_eco2-reports: $(E2_FINAL)/$(TOP).gds
 	$(E2_MAKE) clock-report lane-paths vt-util scan-sim units
-	$(MAKE) --no-print-directory dcal_lp_eco2-power
+	$(MAKE) --no-print-directory dcal_lp_eco2-reset dcal_lp_eco2-power dcal_lp_eco2-lane-compare
+
+# Lane paths, offsets and clocks of the ECO beside release 1.4's, at SS and
+# FF; the comparison must stop on a lane report that did not pass
+.PHONY: dcal_lp_eco2-lane-compare dcal_lp_eco2-lane-compare-test
+
+dcal_lp_eco2-lane-compare: $(E2_FINAL)/$(TOP).gds
+	$(LP_MAKE) -o $(LP_BUILD)/final/$(TOP).gds clock-report lane-paths
+	$(E2_MAKE) clock-report lane-paths
+	python3 scripts/lane_compare.py --start $(LP_BUILD)/clocks --layout $(E2_BUILD)/clocks \
+		--report $(E2_BUILD)/lane_compare.txt
+
+dcal_lp_eco2-lane-compare-test: dcal_lp_eco2-lane-compare
+	rm -rf $(E2_BUILD)/clocks_cut
+	cp -r $(E2_BUILD)/clocks $(E2_BUILD)/clocks_cut
+	grep -v "^PASS FF" $(E2_BUILD)/clocks/lane_paths_FF.txt > $(E2_BUILD)/clocks_cut/lane_paths_FF.txt
+	! python3 scripts/lane_compare.py --start $(LP_BUILD)/clocks --layout $(E2_BUILD)/clocks_cut \
+		--report $(E2_BUILD)/lane_compare_cut.txt
 
 # Power by unit and kind of the ECO's layout beside release 1.4's, each from
 # its configuration's sign-off run
@@ -213,3 +230,14 @@ dcal_lp_eco2-lef-pins-test: dcal_lp_eco2-views
 ifeq ($(BUILD),build/dcal)
 views: dcal_lp_eco2-views
 endif
+
+# Small pictures of the ECO's routed layout for the documents, committed: the
+# whole block, and the lane hold with the transport stages' new drivers
+doc/pictures/$(TOP)_lp_eco2_routed.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 $(call PICTURE,$(E2_FINAL)/$(TOP).def,$@)
+
+doc/pictures/$(TOP)_lp_eco2_hold.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 DCAL_PICTURE_AREA="110 10 179 115" DCAL_PICTURE_MARK="eco2_* u_lane_hold*" \
+		$(call PICTURE,$(E2_FINAL)/$(TOP).def,$@)
