@@ -59,7 +59,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
+all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -126,17 +126,17 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade,
-# the low-power revision and the 2:1 derivative, each from layout to GDS and
-# views, the sign-off command, then our own checks of each routed design and
-# their bad-input tests. The checks of the grade, the revision and the
-# derivative all run even where their sign-off is open or fails, and so do
-# the proofs of the sign-off's survivors; the target fails at the end if any
-# of them did.
-signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
+# the low-power revision, the 2:1 derivative and ECO 2, each from layout to
+# GDS and views, the sign-off command, then our own checks of each routed
+# design and their bad-input tests. The checks of the grade, the revision,
+# the derivative and ECO 2 all run even where their sign-off is open or
+# fails, and so do the proofs of the sign-off's survivors; the target fails
+# at the end if any of them did.
+signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
 	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test \
-		ahb-errors-exact-test
+		ahb-errors-exact-test commit-run commit-run-test
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test eco1-sat-test
 	@mkdir -p $(GRADE_BUILD)
@@ -162,6 +162,15 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
 		dcal_2to1-hold-delay-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
+	@mkdir -p $(E2_BUILD)
+	rm -f $(E2_BUILD)/signoff.failed
+	signoff run signoff/$(TOP)_lp_eco2.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+		|| echo "sign-off" >> $(E2_BUILD)/signoff.failed
+	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-equivalence dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test \
+		dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test dcal_lp_eco2-lane-wiring-test dcal_lp_eco2-reset-test \
+		dcal_lp_eco2-dr24 dcal_lp_eco2-hold-delay-test dcal_lp_eco2-gate-watch dcal_lp_eco2-mutants \
+		dcal_lp_eco2-mutants-test dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test \
+		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)
 	$(MAKE) -k -j 4 survivor-proofs survivor-proofs-test survivor-hold survivor-hold-test \
@@ -173,6 +182,8 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views
 		echo "low-power revision failed: $$(tr '\n' ' ' < $(LP_BUILD)/signoff.failed)"; status=1; fi; \
 	if test -s $(D21_BUILD)/signoff.failed; then \
 		echo "2:1 derivative failed: $$(tr '\n' ' ' < $(D21_BUILD)/signoff.failed)"; status=1; fi; \
+	if test -s $(E2_BUILD)/signoff.failed; then \
+		echo "ECO 2 failed: $$(tr '\n' ' ' < $(E2_BUILD)/signoff.failed)"; status=1; fi; \
 	if test -s $(SURVIVOR_BUILD)/signoff.failed; then \
 		echo "survivors failed: $$(tr '\n' ' ' < $(SURVIVOR_BUILD)/signoff.failed)"; status=1; fi; \
 	exit $$status

@@ -1,5 +1,7 @@
 # 2:1 derivative's RTL: the proof of the lane hold against the low-power
-# revision, the four-state reset run and the mutants of the hold
+# revision, the four-state reset run and the mutants of the hold. The last
+# two also serve every configuration with the derivative's RTL, through the
+# HOLD_ settings of dcal_2to1_bench.mk.
 
 # Proof of the derivative against the low-power revision. The lane hold is
 # replaced by one that never holds, and the synthesis of that RTL must equal
@@ -73,31 +75,39 @@ dcal_2to1-rtl-proof-test: dcal_2to1-src dcal_lp-src
 	$(call D21_BAD_PROOF,forward_held,tests/cases/dcal_lane_hold_held.sv,$(patsubst $(LP_SRC)/%,$(D21_PROOF_BAD)/lp_held/%,$(LP_RTL)))
 	@echo "dcal_2to1-rtl-proof-test: each half of the proof fails on its wrong fix"
 
-# Four-state reset run of the derivative, with every clock gate's enable and
-# the lane hold's state checked beside the outputs
+# Four-state reset run, with every clock gate's enable and the lane hold's
+# state checked beside the outputs
 .PHONY: dcal_2to1-reset dcal_2to1-reset-test
 
-D21_RESET_CHECKS = tests/reset/dcal_gate_enables.sv tests/reset/dcal_lane_hold_check.sv
+HOLD_RESET_CHECKS = tests/reset/dcal_gate_enables.sv tests/reset/dcal_lane_hold_check.sv
+
+define HOLD_RESET_STEPS
+	$(HOLD_MAKE) reset-sim RESET_CHECKS="$(HOLD_RESET_CHECKS)"
+	grep "^gate enable\|^lane hold" $(HOLD_BUILD)/reset/reset.log
+	test $$(grep -c "^gate enable .* 0 unknown, PASS$$" $(HOLD_BUILD)/reset/reset.log) -eq 10
+	test $$(grep -c "^lane hold .* 0 unknown, PASS$$" $(HOLD_BUILD)/reset/reset.log) -eq 1
+endef
 
 dcal_2to1-reset: dcal_2to1-src
-	$(D21_MAKE) reset-sim RESET_CHECKS="$(D21_RESET_CHECKS)"
-	grep "^gate enable\|^lane hold" $(D21_BUILD)/reset/reset.log
-	test $$(grep -c "^gate enable .* 0 unknown, PASS$$" $(D21_BUILD)/reset/reset.log) -eq 10
-	test $$(grep -c "^lane hold .* 0 unknown, PASS$$" $(D21_BUILD)/reset/reset.log) -eq 1
+	$(HOLD_RESET_STEPS)
 
 # The check must fail on a hold whose count the reset does not clear, which
 # leaves the hold unknown although every output is known
-D21_RESET_BAD = $(D21_BUILD)/reset_bad
+HOLD_RESET_BAD = $(HOLD_BUILD)/reset_bad
+
+define HOLD_RESET_TEST_STEPS
+	rm -rf $(HOLD_RESET_BAD)
+	mkdir -p $(HOLD_RESET_BAD)
+	cp -r $(HOLD_SRC)/rtl $(HOLD_RESET_BAD)/
+	patch -s -d $(HOLD_RESET_BAD) -p1 --no-backup-if-mismatch < tests/cases/2to1_mutants/count_not_reset.patch
+	! $(MAKE) --no-print-directory BUILD=$(HOLD_RESET_BAD) RTL="$(patsubst $(HOLD_SRC)/%,$(HOLD_RESET_BAD)/%,$(HOLD_RTL))" \
+		RESET_CHECKS="$(HOLD_RESET_CHECKS)" reset-sim > $(HOLD_RESET_BAD)/make.log 2>&1
+	grep -q "^lane hold .*u_lane_hold.* FAIL$$" $(HOLD_RESET_BAD)/reset/reset.log
+	@echo "$@: the check fails on a hold count that no reset clears"
+endef
 
 dcal_2to1-reset-test: dcal_2to1-src
-	rm -rf $(D21_RESET_BAD)
-	mkdir -p $(D21_RESET_BAD)
-	cp -r $(D21_SRC)/rtl $(D21_RESET_BAD)/
-	patch -s -d $(D21_RESET_BAD) -p1 --no-backup-if-mismatch < tests/cases/2to1_mutants/count_not_reset.patch
-	! $(MAKE) --no-print-directory BUILD=$(D21_RESET_BAD) RTL="$(patsubst $(D21_SRC)/%,$(D21_RESET_BAD)/%,$(D21_RTL))" \
-		RESET_CHECKS="$(D21_RESET_CHECKS)" reset-sim > $(D21_RESET_BAD)/make.log 2>&1
-	grep -q "^lane hold .*u_lane_hold.* FAIL$$" $(D21_RESET_BAD)/reset/reset.log
-	@echo "dcal_2to1-reset-test: the check fails on a hold count that no reset clears"
+	$(HOLD_RESET_TEST_STEPS)
 
 # Mutants of the lane hold, run through the derivative's bench with the clock
 # gate and lane hold watches bound in. A hold one edge short or long, and a
@@ -106,24 +116,32 @@ dcal_2to1-reset-test: dcal_2to1-src
 # neither the ports nor the watches can show is listed with the reason.
 .PHONY: dcal_2to1-mutants
 
-D21_MUTANTS = $(sort $(wildcard tests/cases/2to1_mutants/*.patch))
+HOLD_MUTANTS = $(sort $(wildcard tests/cases/2to1_mutants/*.patch))
+
+define HOLD_MUTANT_STEPS
+	$(MAKE) --no-print-directory $(SIM_CELLS)
+	python3 scripts/eco1_mutants.py --design $(HOLD_DESIGN) --source $(HOLD_SRC) --work $(HOLD_BUILD)/mutants \
+		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) --jobs 1 \
+		--extra-from $(HOLD_SIGNOFF) --equivalent tests/cases/2to1_mutants_equivalent.txt \
+		--report $(HOLD_BUILD)/mutants.txt $(HOLD_MUTANTS)
+endef
 
 dcal_2to1-mutants: dcal_2to1-src
-	$(MAKE) --no-print-directory $(SIM_CELLS)
-	python3 scripts/eco1_mutants.py --design $(D21_DESIGN) --source $(D21_SRC) --work $(D21_BUILD)/mutants \
-		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) --jobs 1 \
-		--extra-from signoff/$(TOP)_2to1.toml --equivalent tests/cases/2to1_mutants_equivalent.txt \
-		--report $(D21_BUILD)/mutants.txt $(D21_MUTANTS)
+	$(HOLD_MUTANT_STEPS)
 
 # The judge must let an unchanged design through with the watches bound in:
 # a mutant that only rewords a comment survives every run, so the target
 # fails and names it
 .PHONY: dcal_2to1-mutants-test
 
-dcal_2to1-mutants-test: dcal_2to1-src
+define HOLD_MUTANT_TEST_STEPS
 	$(MAKE) --no-print-directory $(SIM_CELLS)
-	! python3 scripts/eco1_mutants.py --design $(D21_DESIGN) --source $(D21_SRC) --work $(D21_BUILD)/mutants_none \
+	! python3 scripts/eco1_mutants.py --design $(HOLD_DESIGN) --source $(HOLD_SRC) --work $(HOLD_BUILD)/mutants_none \
 		--verilator "$(VERILATOR)" --models $(SIM_CELLS) $(SRAM_MODELS) $(D21_WATCH) --threads $(SIM_THREADS) --jobs 1 \
-		--extra-from signoff/$(TOP)_2to1.toml --report $(D21_BUILD)/mutants_none.txt tests/cases/2to1_mutant_none.patch
-	grep -q "^FAIL 2to1_mutant_none survives every run" $(D21_BUILD)/mutants_none.txt
-	@echo "dcal_2to1-mutants-test: an unchanged design passes every run with the watches bound in"
+		--extra-from $(HOLD_SIGNOFF) --report $(HOLD_BUILD)/mutants_none.txt tests/cases/2to1_mutant_none.patch
+	grep -q "^FAIL 2to1_mutant_none survives every run" $(HOLD_BUILD)/mutants_none.txt
+	@echo "$@: an unchanged design passes every run with the watches bound in"
+endef
+
+dcal_2to1-mutants-test: dcal_2to1-src
+	$(HOLD_MUTANT_TEST_STEPS)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: function of release 1.0, ECO 1, the 1100 grade, the low-power revision and the 2:1
-# derivative, placement, equivalence, the gated RTL's and the lane hold's proofs, early sign-off
+# Checks of every landing: function of release 1.0, ECO 1, the 1100 grade, the low-power revision, the 2:1
+# derivative and ECO 2, placement, equivalence, the gated RTL's and the lane hold's proofs, the proof of ECO 2's
+# edited netlist, the directed run at the LMS commit, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,10 +10,11 @@ mkdir -p "$out"
 rm -f "$out"/*.result
 threads=${NUM_CORES:-$(nproc)}
 
-# Four lanes of independent configurations run side by side and share the
-# threads, the two lanes with mutants first taking any that are left over
-share=$(( threads / 4 ))
-left=$(( threads % 4 ))
+# Five lanes of independent configurations run side by side and share the
+# threads, the lanes with mutants and layout first taking any that are left
+# over
+share=$(( threads / 5 ))
+left=$(( threads % 5 ))
 [ "$share" -ge 1 ] || { share=1; left=0; }
 threads_of() {
     echo $(( share + ($1 < left ? 1 : 0) ))
@@ -44,7 +46,7 @@ done
 
 # Sources of the patched configurations and the cell models, which several
 # lanes read, are made once before the lanes start
-step prepare sources make eco1-src dcal_lp-src dcal_2to1-src sim-cells
+step prepare sources make eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src sim-cells
 
 # Release 1.0 with coverage and mutants, its placement, proof and early sign-off
 lane_release() {
@@ -100,7 +102,22 @@ lane_derivative() {
         --out "$out/d21_early"
 }
 
-lanes="release eco1 lp derivative"
+# ECO 2: its function, the lane hold's runs, the directed run at the LMS
+# commit, and the proof of the edited netlist, which needs release 1.4's
+# routed database
+lane_eco2() {
+    local lane=eco2
+    local j=$(threads_of 4)
+    step $lane e2-function signoff run signoff/dcal_lp_eco2.toml -j "$j" --only lock,design,bench \
+        --out "$out/e2_function"
+    step $lane e2-reset make dcal_lp_eco2-reset
+    step $lane e2-dr24 make SIM_THREADS="$j" dcal_lp_eco2-dr24
+    step $lane e2-six make SIM_THREADS="$j" dcal_lp_eco2-hold-delay-test
+    step $lane commit make SIM_THREADS="$j" commit-run commit-run-test
+    step $lane e2-proof make NUM_CORES="$j" dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test
+}
+
+lanes="release eco1 lp derivative eco2"
 if grep -q '^FAILED' "$out/prepare.result"; then
     echo "preparation failed, lanes not started"
 else
@@ -108,11 +125,12 @@ else
     lane_eco1 &
     lane_lp &
     lane_derivative &
+    lane_eco2 &
     wait
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:8 derivative:7"
+expected="release:5 eco1:3 lp:8 derivative:7 eco2:6"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
