@@ -54,6 +54,13 @@ E2_EDIT  = $(E2_BUILD)/edit
 
 .PHONY: dcal_lp_eco2 dcal_lp_eco2-points dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test
 
+# Release 1.4's routed database, made by the revision's own flow when the
+# ECO asks for it first
+ifneq ($(BUILD),$(LP_BUILD))
+$(E2_START).gds: | dcal_lp-src
+	$(LP_MAKE) final
+endif
+
 dcal_lp_eco2: $(E2_FINAL)/$(TOP).gds
 
 # Patch points: the gate of each transport flop that takes the core reset,
