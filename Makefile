@@ -169,7 +169,7 @@ signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_
 	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-equivalence dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test \
 		dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test dcal_lp_eco2-lane-wiring-test dcal_lp_eco2-reset-test \
 		dcal_lp_eco2-dr24 dcal_lp_eco2-hold-delay-test dcal_lp_eco2-gate-watch dcal_lp_eco2-mutants \
-		dcal_lp_eco2-mutants-test dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test \
+		dcal_lp_eco2-mutants-test dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
 		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)

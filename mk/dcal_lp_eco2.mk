@@ -248,3 +248,12 @@ doc/pictures/$(TOP)_lp_eco2_hold.png: scripts/picture.tcl
 	@mkdir -p $(@D)
 	DCAL_PICTURE_WIDTH=720 DCAL_PICTURE_AREA="110 10 179 115" DCAL_PICTURE_MARK="eco2_* u_lane_hold*" \
 		$(call PICTURE,$(E2_FINAL)/$(TOP).def,$@)
+
+# Setup and hold by class of path at SS and FF, the ECO's and release 1.4's,
+# each from its configuration's sign-off run
+.PHONY: dcal_lp_eco2-slack-classes
+
+dcal_lp_eco2-slack-classes:
+	@mkdir -p $(E2_BUILD)
+	python3 scripts/slack_classes.py build/signoff/$(TOP)_lp --report $(E2_BUILD)/slack_classes_lp.txt
+	python3 scripts/slack_classes.py build/signoff/$(TOP)_lp_eco2 --report $(E2_BUILD)/slack_classes.txt
