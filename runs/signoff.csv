@@ -99,3 +99,23 @@ dcal_lp,setup_slack_ns,0.000502
 dcal_lp,synth_cells,44595
 dcal_lp,timed_endpoints,23158
 dcal_lp,wire_length_um,299812
+dcal_lp_eco2,bench_cycles,4096
+dcal_lp_eco2,bench_latency_cycles,10
+dcal_lp_eco2,bench_samples_per_cycle,4
+dcal_lp_eco2,bench_stream_end_ns,19474
+dcal_lp_eco2,bench_stream_start_ns,10404
+dcal_lp_eco2,cell_area_um2,7286.14
+dcal_lp_eco2,core_area_um2,20123.9
+dcal_lp_eco2,die_area_um2,21427.5
+dcal_lp_eco2,excepted_endpoints,726
+dcal_lp_eco2,exceptions,19
+dcal_lp_eco2,hold_slack_ns,0.003373
+dcal_lp_eco2,latency_spread_cycles,0
+dcal_lp_eco2,max_delays_ns,1
+dcal_lp_eco2,multicycles,-1
+dcal_lp_eco2,period_ns,1
+dcal_lp_eco2,power_mw,61.9009
+dcal_lp_eco2,setup_slack_ns,0.0005
+dcal_lp_eco2,synth_cells,44796
+dcal_lp_eco2,timed_endpoints,23174
+dcal_lp_eco2,wire_length_um,300609
