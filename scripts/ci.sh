@@ -12,12 +12,14 @@ threads=${NUM_CORES:-$(nproc)}
 
 # Five lanes of independent configurations run side by side and share the
 # threads, the lanes with mutants and layout first taking any that are left
-# over
+# over. Most steps are single simulations, so a lane gets two threads even
+# where that is more than its share.
 share=$(( threads / 5 ))
 left=$(( threads % 5 ))
 [ "$share" -ge 1 ] || { share=1; left=0; }
 threads_of() {
-    echo $(( share + ($1 < left ? 1 : 0) ))
+    local count=$(( share + ($1 < left ? 1 : 0) ))
+    echo $(( count < 2 ? 2 : count ))
 }
 
 # $1 lane, $2 step name, then the command. A step's log goes to build/ci,
@@ -90,7 +92,7 @@ lane_lp() {
 # The 2:1 derivative
 lane_derivative() {
     local lane=derivative
-    local j=$(threads_of 2)
+    local j=$(threads_of 4)
     step $lane d21-function signoff run signoff/dcal_2to1.toml -j "$j" --only lock,design,bench \
         --out "$out/d21_function"
     step $lane d21-reset make dcal_2to1-reset
@@ -102,19 +104,19 @@ lane_derivative() {
         --out "$out/d21_early"
 }
 
-# ECO 2: its function, the lane hold's runs, the directed run at the LMS
-# commit, and the proof of the edited netlist, which needs release 1.4's
-# routed database
+# ECO 2: the proof of the edited netlist, which needs release 1.4's routed
+# database, its function and reset run, and the directed run at the LMS
+# commit. Its RTL and bench are the derivative's, whose lane runs the DR24
+# run and the six-edge hold, so this lane shows the sources equal instead.
 lane_eco2() {
     local lane=eco2
-    local j=$(threads_of 4)
+    local j=$(threads_of 2)
+    step $lane e2-proof make NUM_CORES="$j" dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test
     step $lane e2-function signoff run signoff/dcal_lp_eco2.toml -j "$j" --only lock,design,bench \
         --out "$out/e2_function"
     step $lane e2-reset make dcal_lp_eco2-reset
-    step $lane e2-dr24 make SIM_THREADS="$j" dcal_lp_eco2-dr24
-    step $lane e2-six make SIM_THREADS="$j" dcal_lp_eco2-hold-delay-test
+    step $lane e2-sources diff -r build/dcal_2to1/src build/dcal_lp_eco2/src
     step $lane commit make SIM_THREADS="$j" commit-run commit-run-test
-    step $lane e2-proof make NUM_CORES="$j" dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test
 }
 
 lanes="release eco1 lp derivative eco2"
@@ -130,7 +132,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:8 derivative:7 eco2:6"
+expected="release:5 eco1:3 lp:8 derivative:7 eco2:5"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
