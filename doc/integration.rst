@@ -10,8 +10,8 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
-Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4 and Release 1.5 give the figures
-of the low-power revision's and the 2:1 derivative's own layouts.
+Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4, Release 1.5 and Release 1.7 give
+the figures of the low-power revision's and the 2:1 derivative's own layouts and of ECO 2's.
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -530,12 +530,40 @@ Pins of release 1.5:
 
 .. include:: pins_2to1.rst
 
+Release 1.7: ECO 2
+------------------
+
+Release 1.7 is release 1.4 with the lane hold of DR24, added to its routed database by a functional ECO (*DCAL ECO 2
+plan*). It replaces release 1.4 in the 3:2 slot wherever samples from before a short core reset must not reach the
+DACs. The figures below come from run K1 of the run records, whose database the release run REL10 rebuilt.
+
+What changes for the chip:
+
+- After a core reset the lanes drive 0x80 and 0 until the first sample taken after the reset reaches them, whatever
+  the reset's length, as in the 2:1 derivative (*DCAL interface*, section Resets). A chip that filtered the lanes
+  after short resets of release 1.4 no longer needs to.
+- The GDS, netlist, both SPEF files, the four timing models and the four block constraint files are written again
+  from the ECO's routed database (``make dcal_lp_eco2-views``), and the chip must take them with release 1.7. The
+  LEF keeps release 1.0's size and its 337 pins with their shapes (``make dcal_lp_eco2-lef-pins``), but 748 of
+  release 1.4's 15,440 obstruction rectangles moved or went where the ECO routed its nets, and 609 are new.
+- Four flops join the scan chains, one each in chains 4, 7, 9 and 10, so nine chains now hold 354 flops and seven
+  353, and each of the four has one more inversion. The tester must load release 1.7's chain order (``dcal_scan_chains.txt``).
+- The four new flops are sinks on one leaf of the core_clk tree. Clock arrivals, skew and the lane offsets move by at
+  most 0.1 ps.
+
+What stays as in release 1.4: the outline, every pin, the macro places, the power grid and bump feed, every register
+and its behaviour (ID reads the same), the latency of 9 or 10 cycles by input lane, the throughput, the port budgets,
+the lane window with its cells and wiring, the clock gates and the power, 61.9 mW in the workload at TT (estimate).
+The block's worst hold is +3.4 ps at SS on the lane ports and its worst setup +0.5 ps at FF on the lane ports, as in
+release 1.4.
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
 ``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2, into
-``build/dcal_lp/views`` for release 1.4 and into ``build/dcal_2to1/views`` for release 1.5. They read with nothing outside
+``build/dcal_lp/views`` for release 1.4, into ``build/dcal_2to1/views`` for release 1.5 and into
+``build/dcal_lp_eco2/views`` for release 1.7. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::
