@@ -1,10 +1,60 @@
 DCAL releases
 =============
 
-DCAL has five configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
+DCAL has six configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
 and its release run, ``make release`` on a clean checkout placed beside the lock folder, rebuilds every configuration
 from RTL to GDS and views and signs each off again. A routed database that keeps its hash through a release shows that
 the release moved nothing of that layout.
+
+Release 1.7: ECO 2
+------------------
+
+Release 1.7 brings the fix of DR24 to the 3:2 slot as a new configuration, ``dcal_lp_eco2``. After a synchronized core
+reset of one to three cycles the lanes of releases 1.0 to 1.4 could send samples from before the reset (DR24, DR51),
+and only the 2:1 derivative held them. The low-power revision (release 1.4, 61.9 mW) is the only 3:2 configuration
+within the 64.4 mW bound, so ECO 2 adds the derivative's lane hold to its routed database by a functional ECO, as ECO 1
+did on release 1.0's (*DCAL ECO 2 plan*). The ECO's RTL is release 1.4's with ``eco/2to1_rtl.patch``, which is the
+derivative's RTL, and its bench is the derivative's, so ``reset_hold`` and ``resets`` check the lanes through short
+resets, with coverage, mutants, the hold watch and the six-edge hold test. The plan's review gave DR53 (the lane nets
+must not move) and DR54 (the reset inputs of the transport gates have either polarity).
+
+The ECO traces the 88 transport flops' D cones in release 1.4's netlist: 84 gates take the core reset on an
+active-high input and 4 (bits 7 and 15 of C0 and C1) on an active-low one, on 10 reset copies that all have other
+loads. Each copy gets an OR2 (or, for the active-low inputs, an AND2 of the inverted reset and hold) that feeds the
+moved inputs, and the lane hold's 4 flops and 12 gates stand among the transport stages on an ungated core_clk leaf,
+linked into four of the shorter scan chains between core flops. The edited netlist is proved equal to the patched RTL
+before anything is placed, and the same proof refuses an edit with the active-low inputs on OR(reset, hold). The
+layout stage places the 26 cells with every cell of 1.4 locked, routes the touched nets with the 482 lane nets held as
+special wiring, and fails if a lane net's wiring differs from 1.4's. The layout met every target at its first run (*ECO
+2: runs K1 and C1*): 26 cells added and none removed, moved or resized, 60 nets rerouted, against bounds of 40, 0 and
+90 written before the ECO first ran, and every lane offset and margin within 0.06 ps of release 1.4's.
+
+A directed run at 1.0 ns (``make commit-run``) places CMD.CALIBRATE and CMD.CAPTURE writes at every distance from 8
+cycles before the LMS commit's span to 4 after it, in it, and 16, 32 and 60 before it, on release 1.0's RTL and on
+ECO 2's, with hclk drifting so that every distance modulo four is reached. Both answered ERROR before and in the span
+and OKAY after it, and a register file that takes requests up to 30 cycles before the commit fails it from 16 cycles
+before on.
+
+``make release`` on a clean checkout of commit ``2eec7cb``, placed beside the lock folder, is run REL10 (*Release 1.7
+(run REL10)* in the run records, verdict lines in ``runs/signoff_REL10.txt``). It rebuilt all six layouts, the five
+released ones to their hashes (``76fd4072e01840c5``, ``add06f86e9cccd20``, ``bd4c03f76946d39b``,
+``3350f4be44ced631``, ``c74d1502313e31f2``) and ECO 2's to K1's (``e1a4b8cc3d552551``). Its sign-off gave::
+
+    SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dcal_lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The low-power revision's control mutant draw fell to 65% because the proof behind the command's rule for mutant 102
+ended at its CPU limit while other runs loaded the machine, so 102 stayed as a survivor where REL7 to REL9 set it
+aside. Run REL10b repeated that sign-off alone on the same checkout and database and failed the same way. The item stays
+open, since the revision's configuration is locked by its release.
+
+REL10 was stopped at landing before our own checks of ECO 2 and the survivors' proofs ran. They passed in this
+release on the same database in run K1. CI runs five lanes and passed its 29 steps in 20.3 minutes on 7 threads beside
+REL10; it was not measured on an idle machine.
 
 Release 1.6
 -----------

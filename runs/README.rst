@@ -556,6 +556,50 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,318
      - 49,879
+   * - K1
+     - ECO 2 on release 1.4's routed database: 26 cells added, 43 nets routed with the 482 lane nets held, lane wiring
+       as in 1.4, repair kept the design; whole sign-off passes every check but the record, then PASS with --record
+     - +101.3
+     - +0.5 (lane ports)
+     - 0
+     - +4.7
+     -
+     - 0
+     - 7,286
+     - 49,644
+   * - C1
+     - Directed run at the LMS commit at 1.0 ns on release 1.0's and ECO 2's RTL: every distance from -8 to +4 cycles
+       and -16, -32, -60 reached, ERROR before and in the span, OKAY after; fails on the early-commit register file
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - REL10
+     - make release on a clean checkout (release 1.7): PASS for 1.0, ECO 1, the grade and the derivative, PASS for ECO 2 (30 passed),
+       FAIL for the low-power revision on its control mutant draw (65%, 102's rule proof cut by its CPU limit), every
+       database with its released hash and ECO 2's that of K1; stopped before ECO 2's own checks
+     - +101.3 (ECO 2)
+     - +0.5 (ECO 2, lane ports)
+     - 0
+     - +4.7 (ECO 2)
+     -
+     - 0
+     - 7,286
+     - 49,644
+   * - REL10b
+     - The low-power revision's sign-off alone, release bars, on REL10's checkout and database: FAIL on the same control draw (13 of 20, mutant 102 kept as in REL10)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -569,7 +613,8 @@ the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS 
 ``signoff_REL7.txt``), ``drc_samples.rst`` (D3, the revision's layout), ``derivative_2to1.rst`` (T1, the 2:1
 derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the derivative's layout), ``release_1.5.rst`` (REL8, release 1.5, with
 ``signoff_REL8.txt``), ``survivors.rst`` (M1 and M2, the sign-off's survivors), ``release_1.6.rst`` (REL9, release 1.6, with
-``signoff_REL9.txt``).
+``signoff_REL9.txt``), ``eco2.rst`` (K1, the layout ECO of ECO 2, and C1, the directed run at the LMS commit),
+``release_1.7.rst`` (REL10 and REL10b, release 1.7, with ``signoff_REL10.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

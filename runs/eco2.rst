@@ -94,6 +94,46 @@ The ECO beside release 1.4
      - REL7's draw
      - 93.3% (70%)
 
+Worst slack by class of path in the functional mode, in ps, from the sign-off runs of release 1.4 in REL10 and of
+the ECO in K1 on the same database as REL10's (``make dcal_lp_eco2-slack-classes``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Class
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Registers
+     - +101.3 / +101.3
+     - +23.9 / +24.1
+     - +497.0 / +496.8
+     - +7.6 / +7.6
+   * - Macro pins
+     - +428.1 / +428.4
+     - +56.9 / +56.9
+     - +653.8 / +653.9
+     - +4.7 / +4.7
+   * - Input ports
+     - +191.3 / +191.2
+     - +29.4 / +29.4
+     - +299.4 / +299.4
+     - +10.0 / +10.0
+   * - Lane ports
+     - +1.2 / +1.1
+     - +3.4 / +3.4
+     - +0.5 / +0.5
+     - +14.3 / +14.3
+   * - Clock-gate enables
+     - +167.0 / +166.8
+     - +141.8 / +141.7
+     - +526.7 / +526.7
+     - +67.7 / +67.8
+
+Each cell gives release 1.4 first and the ECO second. The worst path of each class is the same in both.
+
 Our lane comparison (``make dcal_lp_eco2-lane-compare``) puts every lane edge's offset and margin within 0.06 ps of
 release 1.4's at both corners:
 

@@ -1,0 +1,88 @@
+Release 1.7 (run REL10)
+=======================
+
+REL10 ran ``make release`` on a clean checkout of commit ``2eec7cb`` with an empty home folder and 8 threads, placed
+beside the lock folder, so that every configuration compared the project's limits with the locked ones. It rebuilt
+all six configurations from RTL to GDS and views, ECO 2 by its edit of release 1.4's routed database, ran the sign-off
+command with its release bars on each, then our own checks on every layout with their bad-input tests, the directed
+run at the LMS commit and the proofs of the sign-off's survivors. It was stopped, by this record's landing, after the sign-off of ECO 2 and before our own checks of ECO 2 and the
+survivors' proofs had run, so ``make release`` has no exit status. It started at 19:11 and was stopped at 23:53. The sign-off command printed::
+
+    SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dcal_lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The full verdicts are in ``signoff_REL10.txt``. Releases 1.0, 1.1, 1.2 and 1.5 stay signed off, and ECO 2's verdict is given above. The
+low-power revision did not pass under the release bars in this run (section below), although its database and every
+figure but the control draw are REL9's. Our own checks of the first five configurations passed, with their bad-input
+tests and the directed run at the LMS commit (``make commit-run commit-run-test``). ECO 2's own checks did not run in
+REL10; each of them passed on the same database in K1 (*ECO 2: runs K1 and C1*), and its edit proof, lane wiring
+comparison and views ran in REL10's build.
+
+Databases
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Configuration
+     - Database hash
+     - Same as
+   * - dcal (1.0)
+     - ``76fd4072e01840c5``
+     - REL1 to REL9
+   * - dcal_eco1 (1.1)
+     - ``add06f86e9cccd20``
+     - REL2 to REL9
+   * - dcal_1100 (1.2)
+     - ``bd4c03f76946d39b``
+     - G1, REL3 to REL9
+   * - dcal_lp (1.4)
+     - ``3350f4be44ced631``
+     - LP2, REL7 to REL9
+   * - dcal_2to1 (1.5)
+     - ``c74d1502313e31f2``
+     - T1, REL8, REL9
+   * - dcal_lp_eco2 (1.7)
+     - ``e1a4b8cc3d552551``
+     - K1, whose layout stage made it twice
+
+The five released databases keep their hashes, so this release moved none of them. ECO 2's layout stage in REL10
+reported what it did in K1 (26 cells added, 43 nets routed, 482 lane nets as in release 1.4), its edit was proved
+before placement, and its final DEF passed the lane wiring comparison.
+
+The low-power revision's control draw
+-------------------------------------
+
+REL10's sign-off of ``dcal_lp`` failed one item, the control draw of its mutants::
+
+    FAIL  mutants      1 of 2 items passed, 1573 s
+            fail control: 65 % (at least 70), 13 of 20 caught (3 others proved equivalent)
+            note: survivor 102 (control): .../dcal_cdc_bridge.sv:125: u_bridge.req_seen stuck at 1 in 'req_seen && !acknowledge', in the logic of u_bridge.req_addr
+
+In REL7, REL8 and REL9 the command set 102 aside by its rule for changes of a RAM's idle pins and drew another in its
+place, and the draw passed with 14 of 20. Here the proof behind that rule ended at its CPU limit (``prlimit
+--cpu=20``, its log empty), so 102 stayed as a survivor, as 97 did in REL9's grade draw. The database, the sources
+and the draw are REL9's. The machine was loaded at the time: for about half an hour a CI run on 7 threads and then a
+second sign-off of ECO 2 on 6 threads ran beside the release's 8, which slows each thread of the CPU-limited proofs.
+That second sign-off was stopped when the failure was seen. Run REL10b repeated that sign-off alone on REL10's checkout and database with 4 threads,
+beside REL10's own checks of the derivative, and failed the same way (13 of 20, 102 kept, 2 others proved
+equivalent). So on this machine the proof no longer ends within its limit at moderate load, while the derivative's
+draw, which holds the same mutant, passed in REL10. The release bar of the control draw leaves no room: the
+revision, the derivative and ECO 2 all pass at exactly 70% when 102 is set aside. ``dcal_lp``'s configuration is
+locked by release, so nothing in it was changed. The item stays open.
+
+What was not run or judged
+--------------------------
+
+- ``make release`` did not finish: our own checks of ECO 2 (reports, equivalence, LEF pins, reset run, DR24, six-edge
+  hold, watches and mutants, lane comparison, slack classes) and the survivors' proofs were cut. All of them passed in
+  this session on the same sources and database (K1 and the function checks of ECO 2).
+- The low-power revision's control draw failed under the release bars in REL10 and REL10b, as above.
+- The DRC deck ran on the sign-off's sample of windows only, for ECO 2 as for the others.
+- CI was measured beside REL10, not on an idle machine: 29 steps in 20.3 minutes on 7 threads while REL10 took the
+  other 8 cores, and 21.7 minutes on 8 threads beside it.
