@@ -9,7 +9,78 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set setup_margin $::env(DCAL_ECO_SETUP_MARGIN)
 set hold_margin $::env(DCAL_ECO_HOLD_MARGIN)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Outputs are named after the stage; a test of the stage gives another name
+# so that the stage's own results stay as they are
+set stage 5_4_eco
+if {[info exists ::env(DCAL_ECO_STAGE)] && $::env(DCAL_ECO_STAGE) ne ""} {
+  set stage $::env(DCAL_ECO_STAGE)
+}
+set spef $::env(RESULTS_DIR)/${stage}_before.spef
+
+# A functional ECO's repair: DCAL_ECO_KEEP names a file that lists the start
+# database's instances and nets (flow/eco_keep.tcl). Each of them is marked
+# not to be touched while the repair runs, so that only the ECO's own cells
+# and nets can change, and the marks are cleared before the database is
+# written. A listed name that the database lacks stops the stage.
+set kept {}
+if {[info exists ::env(DCAL_ECO_KEEP)] && $::env(DCAL_ECO_KEEP) ne ""} {
+  set file [open $::env(DCAL_ECO_KEEP)]
+  set missing 0
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set kind [lindex $line 0]
+    set name [string range $line [expr {[string length $kind] + 1}] end]
+    if {$kind eq "inst"} {
+      set object [$block findInst $name]
+    } elseif {$kind eq "net"} {
+      set object [$block findNet $name]
+    } else {
+      puts "ECO keep: unreadable line '$line'"
+      exit 1
+    }
+    if {$object eq "NULL"} {
+      puts "ECO keep: $kind $name of the start is not in the database"
+      incr missing
+      continue
+    }
+    lappend kept $object
+  }
+  close $file
+  if {$missing > 0 || [llength $kept] == 0} {
+    puts "ECO keep: $missing names missing, [llength $kept] found"
+    exit 1
+  }
+  set listed [dict create]
+  foreach object $kept {
+    dict set listed $object 1
+  }
+  set free_insts 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $listed $inst] && ![[$inst getMaster] isFiller]} {
+      incr free_insts
+    }
+  }
+  set free_nets 0
+  foreach net [$block getNets] {
+    if {![dict exists $listed $net] && [$net getSigType] ni {POWER GROUND}} {
+      incr free_nets
+    }
+  }
+  puts "ECO keep: [llength $kept] instances and nets of the start to be marked not to be touched;\
+    $free_insts cells and $free_nets nets of the ECO free"
+}
+
+# The marks are set only where the repair runs: a database that a mark has
+# touched is written differently even after the mark is cleared, and a
+# design kept unchanged must be written as it was read
+proc mark_kept {kept value} {
+  foreach object $kept {
+    $object setDoNotTouch $value
+  }
+}
 
 # Parasitics
 # One set of extraction rules serves both corners, so one file is read for
@@ -58,7 +129,7 @@ foreach {scene setup hold} $before {
 if {$misses == 0 && $limits_before == 0} {
   puts "ECO: every scene meets the margins (setup $setup_margin, hold $hold_margin) and no limit is broken,\
     so the routed design is kept unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stage}.odb
   exit
 }
 
@@ -94,6 +165,10 @@ proc cells {block} {
 }
 
 remove_fillers
+mark_kept $kept 1
+if {[llength $kept] > 0} {
+  puts "ECO keep: [llength $kept] instances and nets of the start marked not to be touched"
+}
 set cells_before [cells $block]
 set pins_before [net_pins $block]
 
@@ -162,17 +237,19 @@ dict for {name pins} $pins_after {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts "ECO routed again $name"
     incr rerouted
   }
 }
 puts "ECO: $added added, $resized resized, $removed removed, $rerouted nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Result
-extract $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract $::env(RESULTS_DIR)/${stage}_after.spef
 puts "ECO after: [worst], slew and capacitance violations [limit_violations]"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+mark_kept $kept 0
+orfs_write_db $::env(RESULTS_DIR)/${stage}.odb

@@ -140,13 +140,49 @@ $(E2_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco2_layout.sha
 	grep "^ECO2: " $(E2_BUILD)/changes.txt
 	test -f $@
 
-$(eval $(call stamp,eco2_repair,$(E2_RESULTS)/5_3_fillcell.odb $(SDC) flow/config_lp.mk $(CONFIG) flow/modes.tcl flow/eco.tcl,$(E2_RESULTS)/5_3_fillcell.odb,$(DONT_USE_CELLS)))
+# Release 1.4's repair then runs with every instance and net of the 1.4
+# routed database marked not to be touched (flow/eco_keep.tcl lists them), so
+# that it can change only the ECO's own cells and nets, and the stage fails
+# if its change list names any of the start's
+E2_KEEP = $(E2_EDIT)/keep.txt
+
+$(eval $(call stamp,eco2_keep,$(E2_START).odb flow/eco_keep.tcl,$(E2_START).odb))
+
+$(E2_KEEP): $(STAMPS)/eco2_keep.sha
+	@mkdir -p $(E2_EDIT)
+	$(call E2_RUN,flow/eco_keep.tcl,5_3_eco2_keep) DCAL_ECO_START=$(abspath $(E2_START).odb) \
+		DCAL_ECO_KEEP=$(abspath $@) > /dev/null || { tail -20 $(E2_LOGS)/5_3_eco2_keep.log; exit 1; }
+	grep "^ECO keep" $(E2_LOGS)/5_3_eco2_keep.log
+	test -f $@
+
+$(eval $(call stamp,eco2_repair,$(E2_RESULTS)/5_3_fillcell.odb $(E2_KEEP) $(SDC) flow/config_lp.mk $(CONFIG) flow/modes.tcl flow/eco.tcl scripts/eco_confined.py,$(E2_RESULTS)/5_3_fillcell.odb $(E2_KEEP),$(DONT_USE_CELLS)))
 
 $(E2_RESULTS)/5_4_eco.odb: $(STAMPS)/eco2_repair.sha
 	rm -f $@
-	$(call E2_RUN,flow/eco.tcl,5_4_eco) > /dev/null
-	grep "^ECO" $(E2_LOGS)/5_4_eco.log
+	$(call E2_RUN,flow/eco.tcl,5_4_eco) DCAL_ECO_KEEP=$(abspath $(E2_KEEP)) > /dev/null \
+		|| { tail -20 $(E2_LOGS)/5_4_eco.log; exit 1; }
+	grep "^ECO" $(E2_LOGS)/5_4_eco.log | grep -v "^ECO routed again"
+	python3 scripts/eco_confined.py --log $(E2_LOGS)/5_4_eco.log --keep $(E2_KEEP) \
+		--report $(E2_BUILD)/repair_confined.txt
 	test -f $@
+
+# The confinement must hold where the repair has work to do, and the check
+# must refuse the same repair without the marks. Both runs ask for 100 ps of
+# setup margin, above the ECO's worst setup slack at SS (96.4 ps in K1), and
+# write results of their own names beside the stage's.
+.PHONY: dcal_lp_eco2-repair-confined-test
+
+dcal_lp_eco2-repair-confined-test: $(E2_RESULTS)/5_4_eco.odb
+	$(call E2_RUN,flow/eco.tcl,5_4_eco_forced) DCAL_ECO_STAGE=5_4_eco_forced DCAL_ECO_SETUP_MARGIN=100 \
+		DCAL_ECO_KEEP=$(abspath $(E2_KEEP)) > /dev/null || { tail -20 $(E2_LOGS)/5_4_eco_forced.log; exit 1; }
+	python3 scripts/eco_confined.py --log $(E2_LOGS)/5_4_eco_forced.log --keep $(E2_KEEP) \
+		--report $(E2_BUILD)/repair_forced.txt
+	$(call E2_RUN,flow/eco.tcl,5_4_eco_unmarked) DCAL_ECO_STAGE=5_4_eco_unmarked DCAL_ECO_SETUP_MARGIN=100 \
+		> /dev/null || { tail -20 $(E2_LOGS)/5_4_eco_unmarked.log; exit 1; }
+	! python3 scripts/eco_confined.py --log $(E2_LOGS)/5_4_eco_unmarked.log --keep $(E2_KEEP) \
+		--report $(E2_BUILD)/repair_unmarked.txt
+	grep -q "^FAIL cell .* of the start resized\|^FAIL net .* of the start routed again" $(E2_BUILD)/repair_unmarked.txt
+	@echo "dcal_lp_eco2-repair-confined-test: a forced repair keeps to the ECO's cells with the marks and not without"
 
 $(eval $(call stamp,eco2_final,$(E2_RESULTS)/5_4_eco.odb $(SDC) flow/config_lp.mk $(CONFIG) flow/final_pre.tcl,$(E2_RESULTS)/5_4_eco.odb))
 
