@@ -9,7 +9,7 @@
 
 LP_BUILD   = build/dcal_lp
 LP_SRC     = $(LP_BUILD)/src
-LP_PATCHES = $(wildcard eco/lp_rtl.patch)
+LP_PATCHES = $(wildcard eco/lp_rtl.patch eco/lp_bench.patch)
 LP_DESIGN  = eco/dcal_lp.json
 LP_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(LP_DESIGN)'))['files']))")
 
