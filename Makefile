@@ -66,8 +66,8 @@ all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2
 define stamp
 $(STAMPS)/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); printf '%s\n' '$(4)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 # Synthesis
@@ -128,70 +128,122 @@ ci:
 # Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade,
 # the low-power revision, the 2:1 derivative and ECO 2, each from layout to
 # GDS and views, the sign-off command, then our own checks of each routed
-# design and their bad-input tests. The checks of the grade, the revision,
-# the derivative and ECO 2 all run even where their sign-off is open or
-# fails, and so do the proofs of the sign-off's survivors; the target fails
-# at the end if any of them did.
-signoff: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	$(MAKE) clock-report lane-paths vt-util scan-sim reset-sim units
-	$(MAKE) clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace bench-trace-test \
-		ahb-errors-exact-test commit-run commit-run-test
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	$(MAKE) eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test eco1-sat-test
-	@mkdir -p $(GRADE_BUILD)
-	rm -f $(GRADE_BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
-		|| echo "sign-off" >> $(GRADE_BUILD)/signoff.failed
+# design and their bad-input tests, and the proofs of the sign-off's
+# survivors. Each configuration's sign-off and checks write what failed to
+# the configuration's signoff.failed and go on, so that every check runs
+# even where another failed; signoff-verdict fails at the end if any did.
+SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2
+SIGNOFF_VIEWS   = views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
+
+.PHONY: signoff-views signoff-sources signoff-verdict signoff-survivors $(SIGNOFF_CONFIGS:%=signoff-%) \
+	$(SIGNOFF_CONFIGS:%=signoff-%-run) $(SIGNOFF_CONFIGS:%=signoff-%-checks)
+
+signoff: signoff-views signoff-sources
+	$(MAKE) $(SIGNOFF_CONFIGS:%=signoff-%)
+	$(MAKE) signoff-survivors
+	$(MAKE) signoff-verdict
+
+signoff-views: $(SIGNOFF_VIEWS)
+
+# Sources of the patched configurations and the cell models, which several
+# configurations' checks read
+signoff-sources: eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src sim-cells
+
+# $(1) configuration, $(2) its build folder
+define SIGNOFF_RUN
+	@mkdir -p $(2)
+	rm -f $(2)/signoff.failed
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || echo "sign-off" >> $(2)/signoff.failed
+endef
+
+$(foreach name,$(SIGNOFF_CONFIGS),$(eval signoff-$(name): signoff-$(name)-run ; $$(MAKE) signoff-$(name)-checks))
+
+signoff-dcal-run:
+	$(call SIGNOFF_RUN,$(TOP),$(BUILD))
+
+signoff-dcal-checks:
+	$(MAKE) -k clock-report lane-paths vt-util scan-sim reset-sim units \
+		|| echo "own checks" >> $(BUILD)/signoff.failed
+	$(MAKE) -k clock-report-test lane-paths-test vt-util-test sim-checks-test checks-test bench-trace \
+		bench-trace-test ahb-errors-exact-test commit-run commit-run-test \
+		|| echo "own checks" >> $(BUILD)/signoff.failed
+
+signoff-dcal_eco1-run:
+	$(call SIGNOFF_RUN,$(TOP)_eco1,$(ECO1_BUILD))
+
+signoff-dcal_eco1-checks:
+	$(MAKE) -k eco1-reports eco1-equivalence eco1-mutants eco1-mutants-test eco1-sat-test \
+		|| echo "own checks" >> $(ECO1_BUILD)/signoff.failed
+
+signoff-dcal_1100-run:
+	$(call SIGNOFF_RUN,$(TOP)_1100,$(GRADE_BUILD))
+
+signoff-dcal_1100-checks:
 	$(MAKE) -k dcal_1100-reports dcal_1100-equivalence dcal_1100-lef-pins dcal_1100-lef-pins-test \
 		dcal_1100-bench-refuse dcal_1100-sat-runs || echo "own checks" >> $(GRADE_BUILD)/signoff.failed
-	@mkdir -p $(LP_BUILD)
-	rm -f $(LP_BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_lp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
-		|| echo "sign-off" >> $(LP_BUILD)/signoff.failed
+
+signoff-dcal_lp-run:
+	$(call SIGNOFF_RUN,$(TOP)_lp,$(LP_BUILD))
+
+signoff-dcal_lp-checks:
 	$(MAKE) -k dcal_lp-reports dcal_lp-equivalence dcal_lp-lef-pins dcal_lp-lef-pins-test dcal_lp-rtl-proof \
 		dcal_lp-rtl-proof-test dcal_lp-reset-test dcal_lp-gate-watch dcal_lp-mutants \
 		|| echo "own checks" >> $(LP_BUILD)/signoff.failed
-	@mkdir -p $(D21_BUILD)
-	rm -f $(D21_BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_2to1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
-		|| echo "sign-off" >> $(D21_BUILD)/signoff.failed
+
+signoff-dcal_2to1-run:
+	$(call SIGNOFF_RUN,$(TOP)_2to1,$(D21_BUILD))
+
+# The slack classes set the derivative's beside the low-power revision's, so
+# they need the revision's sign-off report
+signoff-dcal_2to1-checks:
 	$(MAKE) -k dcal_2to1-reports dcal_2to1-equivalence dcal_2to1-checks-test dcal_2to1-lef-pins \
 		dcal_2to1-lef-pins-test dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 \
 		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
 		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
 		dcal_2to1-hold-delay-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
-	@mkdir -p $(E2_BUILD)
-	rm -f $(E2_BUILD)/signoff.failed
-	signoff run signoff/$(TOP)_lp_eco2.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
-		|| echo "sign-off" >> $(E2_BUILD)/signoff.failed
+
+signoff-dcal_lp_eco2-run:
+	$(call SIGNOFF_RUN,$(TOP)_lp_eco2,$(E2_BUILD))
+
+# The slack classes need the low-power revision's sign-off report, as above
+signoff-dcal_lp_eco2-checks:
 	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-equivalence dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test \
-		dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test dcal_lp_eco2-lane-wiring-test dcal_lp_eco2-reset-test \
-		dcal_lp_eco2-dr24 dcal_lp_eco2-hold-delay-test dcal_lp_eco2-gate-watch dcal_lp_eco2-mutants \
-		dcal_lp_eco2-mutants-test dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
+		dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test dcal_lp_eco2-lane-wiring-test \
+		dcal_lp_eco2-repair-confined-test dcal_lp_eco2-reset-test dcal_lp_eco2-dr24 \
+		dcal_lp_eco2-hold-delay-test dcal_lp_eco2-gate-watch dcal_lp_eco2-mutants dcal_lp_eco2-mutants-test \
+		dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
 		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
+
+signoff-survivors:
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)
 	$(MAKE) -k -j 4 survivor-proofs survivor-proofs-test survivor-hold survivor-hold-test \
 		|| echo "survivor proofs" >> $(SURVIVOR_BUILD)/signoff.failed
+
+# Every configuration's record, and the survivors': a missing record means
+# that its sign-off never ran
+signoff-verdict:
 	@status=0; \
-	if test -s $(GRADE_BUILD)/signoff.failed; then \
-		echo "1100 grade failed: $$(tr '\n' ' ' < $(GRADE_BUILD)/signoff.failed)"; status=1; fi; \
-	if test -s $(LP_BUILD)/signoff.failed; then \
-		echo "low-power revision failed: $$(tr '\n' ' ' < $(LP_BUILD)/signoff.failed)"; status=1; fi; \
-	if test -s $(D21_BUILD)/signoff.failed; then \
-		echo "2:1 derivative failed: $$(tr '\n' ' ' < $(D21_BUILD)/signoff.failed)"; status=1; fi; \
-	if test -s $(E2_BUILD)/signoff.failed; then \
-		echo "ECO 2 failed: $$(tr '\n' ' ' < $(E2_BUILD)/signoff.failed)"; status=1; fi; \
-	if test -s $(SURVIVOR_BUILD)/signoff.failed; then \
-		echo "survivors failed: $$(tr '\n' ' ' < $(SURVIVOR_BUILD)/signoff.failed)"; status=1; fi; \
+	for build in $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(D21_BUILD) $(E2_BUILD) $(SURVIVOR_BUILD); do \
+		if test ! -d $$build; then echo "$$build: no sign-off ran"; status=1; \
+		elif test -s $$build/signoff.failed; then \
+			echo "$$build failed: $$(tr '\n' ' ' < $$build/signoff.failed)"; status=1; fi; \
+	done; \
+	for name in $(SIGNOFF_CONFIGS); do \
+		if ! grep -q '"verdict": "PASS"' build/signoff/$$name/report.json 2>/dev/null; then \
+			echo "$$name: no SIGNOFF PASS in build/signoff/$$name/report.json"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "signoff-verdict: every sign-off passed with its own checks and the survivors' proofs"; \
 	exit $$status
 
 # The same with the release bars of the sign-off command, under which
-# nothing may be open
+# nothing may be open. The layouts are built one after another at the
+# released thread count, since their databases must come out at the
+# released hashes; the six sign-offs with their checks then run in three
+# streams side by side (scripts/release.sh).
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	scripts/release.sh
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def

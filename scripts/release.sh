@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# make release: the six configurations laid out one after another at the
+# released thread count, so that each database comes out at its released
+# hash; then the six sign-offs under the release bars, each followed by our
+# own checks of its design, in three streams side by side; the survivors'
+# proofs; and the verdict over every configuration's record.
+#
+# The streams are balanced on the times of release 1.7's run REL10
+# (sign-off and own checks: release 1.0 36 minutes, ECO 1 34, the grade 25,
+# the revision 54, the derivative 78, ECO 2 about 70). The derivative's and
+# ECO 2's checks set their slack classes beside the revision's sign-off, so
+# they wait for that sign-off to end.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/release
+rm -rf "$out"
+mkdir -p "$out"
+layout_threads=${NUM_CORES:-8}
+stream_threads=${RELEASE_STREAM_CORES:-5}
+flags=SIGNOFF_FLAGS=--release
+
+log() {
+    printf '%s %s\n' "$(date -u +%H:%M:%S)" "$*" | tee -a "$out/steps.txt"
+}
+
+# $1 stream, then make's targets; the step's output goes to the stream's log
+step() {
+    local stream=$1
+    shift
+    local start=$SECONDS
+    log "$stream start: make $*"
+    if make --no-print-directory "$flags" NUM_CORES="$stream_threads" "$@" >> "$out/$stream.log" 2>&1; then
+        log "$stream done $((SECONDS - start))s: make $*"
+    else
+        log "$stream FAILED $((SECONDS - start))s: make $*"
+    fi
+}
+
+wait_for() {
+    while [ ! -e "$out/$1.done" ]; do
+        sleep 10
+    done
+}
+
+log "layouts and views at $layout_threads threads, then three streams at $stream_threads threads each"
+if ! make --no-print-directory "$flags" NUM_CORES="$layout_threads" signoff-views signoff-sources \
+        > "$out/views.log" 2>&1; then
+    log "FAILED: layouts, views or sources (build/release/views.log)"
+    tail -20 "$out/views.log"
+    exit 1
+fi
+log "layouts, views and sources done"
+
+stream_a() {
+    step a signoff-dcal_lp-run
+    touch "$out/dcal_lp.done"
+    step a signoff-dcal_lp-checks
+    step a signoff-dcal-run
+    step a signoff-dcal-checks
+}
+
+stream_b() {
+    step b signoff-dcal_2to1-run
+    wait_for dcal_lp
+    step b signoff-dcal_2to1-checks
+    step b signoff-dcal_eco1-run
+    step b signoff-dcal_eco1-checks
+}
+
+stream_c() {
+    step c signoff-dcal_lp_eco2-run
+    wait_for dcal_lp
+    step c signoff-dcal_lp_eco2-checks
+    step c signoff-dcal_1100-run
+    step c signoff-dcal_1100-checks
+    step c signoff-survivors
+}
+
+stream_a & a=$!
+stream_b & b=$!
+stream_c & c=$!
+wait $a $b $c
+
+log "verdict"
+make --no-print-directory signoff-verdict 2>&1 | tee -a "$out/steps.txt"
+status=${PIPESTATUS[0]}
+log "make release exit $status"
+exit "$status"
