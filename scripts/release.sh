@@ -77,8 +77,13 @@ stream_c() {
     step c signoff-survivors
 }
 
+# Three sign-offs that start together peaked at 34.7 GB in run V1 on a 47 GB
+# machine, most of it in their first minutes, so the streams start four
+# minutes apart
 stream_a & a=$!
+sleep 240
 stream_b & b=$!
+sleep 240
 stream_c & c=$!
 wait $a $b $c
 
