@@ -135,8 +135,9 @@ ci:
 SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2
 SIGNOFF_VIEWS   = views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
 
-.PHONY: signoff-views signoff-sources signoff-verdict signoff-survivors $(SIGNOFF_CONFIGS:%=signoff-%) \
-	$(SIGNOFF_CONFIGS:%=signoff-%-run) $(SIGNOFF_CONFIGS:%=signoff-%-checks)
+.PHONY: signoff-views signoff-sources signoff-verdict signoff-survivors $(SIGNOFF_CONFIGS:%=signoff-%-run) \
+	$(SIGNOFF_CONFIGS:%=signoff-%-checks) signoff-dcal_2to1-checks-own signoff-dcal_2to1-checks-lp \
+	signoff-dcal_lp_eco2-checks-own signoff-dcal_lp_eco2-checks-lp
 
 signoff: signoff-views signoff-sources
 	$(MAKE) $(SIGNOFF_CONFIGS:%=signoff-%)
@@ -193,26 +194,39 @@ signoff-dcal_lp-checks:
 signoff-dcal_2to1-run:
 	$(call SIGNOFF_RUN,$(TOP)_2to1,$(D21_BUILD))
 
-# The slack classes set the derivative's beside the low-power revision's, so
-# they need the revision's sign-off report
-signoff-dcal_2to1-checks:
-	$(MAKE) -k dcal_2to1-reports dcal_2to1-equivalence dcal_2to1-checks-test dcal_2to1-lef-pins \
-		dcal_2to1-lef-pins-test dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 \
-		dcal_2to1-gate-watch dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-slack-classes \
-		dcal_2to1-stage-spans dcal_2to1-gate-cone dcal_2to1-input-paths dcal_2to1-input-paths-test \
-		dcal_2to1-hold-delay-test \
+# The derivative's and ECO 2's checks come in two parts. The first writes only
+# in the configuration's own folders. The second also makes reports of the
+# low-power revision in its folder (power by kind, lane paths, the gate cone,
+# input paths, stage spans) or reads its sign-off report, so it must not run
+# beside the revision's own checks or beside each other (scripts/release.sh).
+signoff-dcal_2to1-checks: signoff-dcal_2to1-checks-own signoff-dcal_2to1-checks-lp
+
+signoff-dcal_2to1-checks-own:
+	$(MAKE) -k dcal_2to1-equivalence dcal_2to1-checks-test dcal_2to1-lef-pins dcal_2to1-lef-pins-test \
+		dcal_2to1-rtl-proof dcal_2to1-rtl-proof-test dcal_2to1-reset-test dcal_2to1-dr24 dcal_2to1-gate-watch \
+		dcal_2to1-mutants dcal_2to1-mutants-test dcal_2to1-gate-mutants dcal_2to1-hold-delay-test \
+		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
+
+signoff-dcal_2to1-checks-lp:
+	$(MAKE) -k dcal_2to1-reports dcal_2to1-slack-classes dcal_2to1-stage-spans dcal_2to1-gate-cone \
+		dcal_2to1-input-paths dcal_2to1-input-paths-test \
 		|| echo "own checks" >> $(D21_BUILD)/signoff.failed
 
 signoff-dcal_lp_eco2-run:
 	$(call SIGNOFF_RUN,$(TOP)_lp_eco2,$(E2_BUILD))
 
-# The slack classes need the low-power revision's sign-off report, as above
-signoff-dcal_lp_eco2-checks:
-	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-equivalence dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test \
+signoff-dcal_lp_eco2-checks: signoff-dcal_lp_eco2-checks-own signoff-dcal_lp_eco2-checks-lp
+
+signoff-dcal_lp_eco2-checks-own:
+	$(MAKE) -k dcal_lp_eco2-equivalence dcal_lp_eco2-lef-pins dcal_lp_eco2-lef-pins-test \
 		dcal_lp_eco2-edit-proof dcal_lp_eco2-edit-proof-test dcal_lp_eco2-lane-wiring-test \
 		dcal_lp_eco2-repair-confined-test dcal_lp_eco2-reset-test dcal_lp_eco2-dr24 \
 		dcal_lp_eco2-hold-delay-test dcal_lp_eco2-gate-watch dcal_lp_eco2-mutants dcal_lp_eco2-mutants-test \
-		dcal_lp_eco2-gate-mutants dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
+		dcal_lp_eco2-gate-mutants \
+		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
+
+signoff-dcal_lp_eco2-checks-lp:
+	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
 		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
 
 signoff-survivors:

@@ -5,11 +5,12 @@
 # own checks of its design, in three streams side by side; the survivors'
 # proofs; and the verdict over every configuration's record.
 #
-# The streams are balanced on the times of release 1.7's run REL10
-# (sign-off and own checks: release 1.0 36 minutes, ECO 1 34, the grade 25,
-# the revision 54, the derivative 78, ECO 2 about 70). The derivative's and
-# ECO 2's checks set their slack classes beside the revision's sign-off, so
-# they wait for that sign-off to end.
+# The streams are balanced on the times of release 1.7's run REL10 (sign-off
+# and own checks: release 1.0 36 minutes, ECO 1 34, the grade 25, the
+# revision 54, the derivative 78, ECO 2 about 70). The part of the
+# derivative's and ECO 2's checks that makes reports in the revision's folder
+# or reads its sign-off report runs in the revision's stream after the
+# revision's own checks, so that no two streams write one folder.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,26 +55,29 @@ log "layouts, views and sources done"
 
 stream_a() {
     step a signoff-dcal_lp-run
-    touch "$out/dcal_lp.done"
     step a signoff-dcal_lp-checks
-    step a signoff-dcal-run
-    step a signoff-dcal-checks
+    wait_for dcal_2to1
+    step a signoff-dcal_2to1-checks-lp
+    wait_for dcal_lp_eco2
+    step a signoff-dcal_lp_eco2-checks-lp
+    step a signoff-dcal_1100-run
+    step a signoff-dcal_1100-checks
 }
 
 stream_b() {
     step b signoff-dcal_2to1-run
-    wait_for dcal_lp
-    step b signoff-dcal_2to1-checks
-    step b signoff-dcal_eco1-run
-    step b signoff-dcal_eco1-checks
+    touch "$out/dcal_2to1.done"
+    step b signoff-dcal_2to1-checks-own
+    step b signoff-dcal-run
+    step b signoff-dcal-checks
 }
 
 stream_c() {
     step c signoff-dcal_lp_eco2-run
-    wait_for dcal_lp
-    step c signoff-dcal_lp_eco2-checks
-    step c signoff-dcal_1100-run
-    step c signoff-dcal_1100-checks
+    touch "$out/dcal_lp_eco2.done"
+    step c signoff-dcal_lp_eco2-checks-own
+    step c signoff-dcal_eco1-run
+    step c signoff-dcal_eco1-checks
     step c signoff-survivors
 }
 
