@@ -125,7 +125,16 @@ Flow and checks
    compared, fill.
 #. Release 1.4's post-route repair, which leaves the design as it is when every scene meets its margins, and the
    final stage and GDS. ``make dcal_lp_eco2-lane-wiring-test`` shows the final comparison refusing a lane net moved
-   by one unit.
+   by one unit. The repair is confined to the ECO's own cells and nets (added after run REL10):
+   ``flow/eco_keep.tcl`` lists every instance and net of release 1.4's routed database (53,179 instances and 50,224
+   nets), ``flow/eco.tcl`` marks each of them not to be touched before its repair commands run and clears the marks
+   before it writes the database, and ``scripts/eco_confined.py`` fails the stage if its change list resizes or
+   removes one of those cells or routes one of those nets again. The 26 cells and 26 nets of the ECO stay free. The
+   stage still keeps the design as routed, so the database is K1's (``e1a4b8cc3d552551``); the marks are set only
+   where the repair runs, since a database whose marks were set and cleared is written differently.
+   ``make dcal_lp_eco2-repair-confined-test`` asks both ways for 100 ps of setup margin, above the ECO's worst setup
+   slack of 96.4 ps at SS: with the marks the repair changes nothing, and without them it resizes 3 cells of release
+   1.4, adds 8 buffers and routes 16 nets again, which the check refuses.
 
 ``make dcal_lp_eco2-views`` writes the hand-off views as for release 1.4. The new path from the hold flop to the
 transport stages is internal and has one cycle, so it needs no exception.

@@ -600,6 +600,26 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - N1
+     - The mutant check alone on the revision, the derivative and ECO 2 with ``patience = 4``, release draws, side by side at 4 threads: the proofs' CPU limits stayed at 20 and 17 s, control 13, 14 and 14 of 20 as in REL10; the key is not set
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - N2
+     - The same without the key and with the carry-fold passes of the run lms: control 15, 16 and 16 of 20, mutants 92 and 100 caught in all three
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -614,7 +634,8 @@ the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS 
 derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the derivative's layout), ``release_1.5.rst`` (REL8, release 1.5, with
 ``signoff_REL8.txt``), ``survivors.rst`` (M1 and M2, the sign-off's survivors), ``release_1.6.rst`` (REL9, release 1.6, with
 ``signoff_REL9.txt``), ``eco2.rst`` (K1, the layout ECO of ECO 2, and C1, the directed run at the LMS commit),
-``release_1.7.rst`` (REL10 and REL10b, release 1.7, with ``signoff_REL10.txt``).
+``release_1.7.rst`` (REL10 and REL10b, release 1.7, with ``signoff_REL10.txt``), ``survivors.rst`` (N1 and N2, the
+control draws of the low-power RTL).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -86,3 +86,63 @@ What was not run or judged
 - The DRC deck ran on the sign-off's sample of windows only, for ECO 2 as for the others.
 - CI was measured beside REL10, not on an idle machine: 29 steps in 20.3 minutes on 7 threads while REL10 took the
   other 8 cores, and 21.7 minutes on 8 threads beside it.
+
+What takes the time of a release run
+------------------------------------
+
+REL9's log did not survive the replacement of the machine; its record gives only the total, 151 minutes for five
+configurations. REL10's log and the times of the files it wrote give the parts below (start 19:11, eight threads,
+one configuration after another; a CI run and a second sign-off of ECO 2 ran beside it for about 40 minutes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Part
+     - Minutes
+     - Longest steps
+   * - Six layouts and views
+     - 25
+     - synthesis and layout of each configuration, ECO 2's edit and its proof
+   * - Sign-off command, each configuration
+     - 22, 18, 19, 27, 25, 26
+     - release 1.0, ECO 1, the grade, the revision, the derivative, ECO 2; in each the mutant check (18 to 26 minutes
+       of work), gate-level simulation, DRC and IR drop run side by side
+   * - Own checks of release 1.0
+     - 15
+     - scan shift simulation (7), reset run, the bench traces and the directed run at the LMS commit
+   * - Own checks of ECO 1
+     - 17
+     - its mutants (11)
+   * - Own checks of the grade
+     - 6
+     - reports and the SAT runs
+   * - Own checks of the revision
+     - 28
+     - scan shift (4), equivalence and the gated RTL's proof, reset test, gate watch, mutants (5), power by kind
+   * - Own checks of the derivative
+     - 53
+     - the DR24 and six-edge hold runs (31), mutants of the lane hold (15), gate mutants (7), scan shift (5)
+   * - Own checks of ECO 2 and the survivors' proofs
+     - not reached
+     - about 50 and 15 by the derivative's and REL9's
+
+So about 137 minutes went to the six sign-offs, 119 to the own checks of the first five configurations, and ECO 2's
+checks and the survivors' proofs would have added about an hour: close to 5.5 hours in all, one step after another.
+The machine stood mostly idle: REL10 used 1,455 CPU minutes in 282 minutes, 5.2 of its 15 cores on average, because
+most own checks are single simulations and the sign-off's checks wait on each other.
+
+``make release`` now runs ``scripts/release.sh``. The layouts and views are still built one after another at 8
+threads, since each database must come out at its released hash, and the sources and cell models that several
+configurations read are made once. Then three streams of 5 threads run side by side:
+
+- the revision's sign-off and checks, the part of the derivative's and ECO 2's checks that writes in the revision's
+  folder or reads its sign-off report, then the grade's sign-off and checks;
+- the derivative's sign-off and the rest of its checks, then release 1.0's;
+- ECO 2's sign-off and the rest of its checks, then ECO 1's, then the survivors' proofs.
+
+Each stream waits for the sign-off whose report a later step reads. The streams start four minutes apart, because
+three sign-offs started together (run V1) peaked at 34.7 GB of the machine's 47. Each configuration's sign-off and
+checks record a failure and go on, and ``make signoff-verdict`` fails at the end on any record or on a sign-off report
+without SIGNOFF PASS; on a build without sign-off reports it fails and names each missing one. ``make signoff`` keeps
+the old order, one configuration after another.

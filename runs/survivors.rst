@@ -143,7 +143,99 @@ What the proofs leave out
 - The proofs cover functional use. The bridge's survivor is not equal in scan mode, as above.
 - The register file's proof needs three core_clk edges in every hclk period, and the bridge's two.
 - Mutant 97 is not proved (run M2).
-- The enable survivors of releases 1.4 and 1.5 (92, 96, 99, 100, 112 and 113) were not put to the prover. They change
-  only when a clock runs and stay with the clock-gate watch outside the sign-off.
+- The enable survivors of releases 1.4 and 1.5 were not put to the prover. Two of them, 92 and 100, were held to change
+  only when a clock runs; that was wrong, and release 1.7 catches them at the lanes (next section).
 - The AHB front end loads its write flag and address when it takes a transfer even while in reset, which the bridge's
   comment ("takes no new transfer while in reset") does not say. No check depends on it, and the RTL is locked.
+
+Control survivors of the low-power RTL (runs N1 and N2)
+-------------------------------------------------------
+
+The control draws of ``dcal_lp``, ``dcal_2to1`` and ``dcal_lp_eco2`` stood at the release bar in REL10: 14 of 20 for
+the derivative and ECO 2, and 13 for the revision when the command's analysis of mutant 102 ended at its CPU limit.
+Each survivor of REL10's three draws, REL10b's and runs N1 and N2 is read from the RTL below. Numbers are those of the
+draws named; the same change can carry another number in another draw, because a mutant proved equivalent is replaced
+by the next one drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Survivor
+     - What it changes, from the RTL
+     - Result
+   * - 92: in ``u_lms.carry_held``, the OR stage of tap (2, 3), 16th of 24, inverted
+     - The sum clock gate of the LMS accumulators stays shut when the only low-half carries left after a pass's last
+       product are at taps up to (2, 3). The carry is then never added to the high half, and the walk reads that tap's
+       sum 2^18 short. A port can change, but only in a pass whose last product leaves no carry at the later taps,
+       which the random captures of the bench never gave.
+     - caught at the lanes by the run lms (N2, all three draws)
+   * - 100: ``tap_carry[1][3] != 0`` inverted
+     - The gate stays shut when tap (1, 3) holds the pass's only pending carry, and opens at rest. A port can change
+       in the same way.
+     - caught at the lanes by the run lms (N2, all three draws)
+   * - 96: ``part_sum[q][k] != IDLE_SUM`` stuck at 0, one tap's term of ``product_held``
+     - The product clock gate can shut while that tap's product word still differs from the zero-digit value, when
+       every input word and every other product is idle. No sum takes that stale word: the next pass's first read
+       opens the gate and reloads every product from the cleared input stage one edge later, two edges before the
+       sums take a product, and a pass reads its 512 words without a gap. Only the product registers' clock changes.
+     - survivor: the command's proof ends at its limit
+   * - 99: ``booth_neg[q] != 0`` left out of ``input_held``
+     - The negate bits of a Booth word are never set alone: the lowest digit with its negate bit set always has a
+       magnitude, so the term is covered by ``booth_one[q]`` and ``booth_two[q]``, which load with it. Equal at the
+       ports from the first reset edge on; the input stage's clock does not change either.
+     - survivor: the command's proof ends at its limit
+   * - 105 and 106 (``part_sum != IDLE_SUM`` stuck at 1), the revision's 112 in REL10 (``tap_carry != 0`` stuck at 1)
+     - A clock gate held open: the registers behind it load their own values, so only power changes.
+     - proved equivalent or set aside where the command's analysis ends in time (N1, N2), survivor where it does
+       not (REL10's 106 and 112)
+   * - 102: the bridge's address taken whenever the core side is armed and idle
+     - The table macros' address pins while no access is made (run M2).
+     - set aside in REL7 to REL9; a survivor in REL10, REL10b, N1 and N2, where the analysis behind the rule for
+       idle RAM pins ended at its CPU limit
+   * - The revision's 111 and ECO 2's 112 in REL10: the bridge's transfer fields taken on every core_clk edge
+     - Proved equal at the ports in functional use, not in scan mode (run M1), where no passing bench run can show it.
+     - survivor, as released
+
+The run lms now ends with 24 carry-fold passes (``eco/lp_bench.patch``, applied by make to the copies of all three
+configurations), one for each tap. The capture frame seeds a residual of 2 at that tap alone with an error of 1 in
+word 256, and its last word has an error of 1 on every phase against residuals of -1 at every tap, so every other sum
+falls below zero in its low half and carries nothing out, while the seeded tap carries 1. The STEP shifts are 0, so a
+carry left unfolded moves that tap's update by 2^18. The pass is settled by the bench's shadow read, which must match
+the model's LMS result, and the lanes are checked against the model after the swap; the bench also checks that the
+frame gave the seeded tap a sum of 1 and every other tap -1. On the RTL of all three configurations the passes take
+about 80 us of simulated time, and the twelve runs of the design file together stayed under the bench's 40 seconds
+(run N2's bench check).
+
+The command's own repeat of each caught run (``mutants/runs/NUMBER.log.cmd`` of run N2) fails on both mutants in all
+three configurations, and the same command with no mutant passes::
+
+    dcal_lp 92:  MISMATCH [lms] cycle 81673 at 81691.250 ns: F0 0017802 F1 00247fb, model 0017804 00247fb (frame 159, 1 open swaps)
+    dcal_lp 100: MISMATCH [lms] cycle 110089 at 110107.250 ns: F0 0017802 F1 00247fd, model 0013802 00247fd (frame 215, 1 open swaps)
+    (the same lines for dcal_2to1 and dcal_lp_eco2; each repeat ends BENCH FAIL, exit 1)
+    no mutant:   [lms 165540.7 ns] carry-fold passes: 24 taps, each with the only low-half carry of its pass / BENCH PASS
+
+The first is the pass of tap (0, 0), where an inverted OR stage anywhere in the chain shuts the gate; the second the
+pass of tap (1, 3).
+
+The command's ``patience`` key (run N1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run N1 set ``patience = 4`` in the three configurations and ran the mutant check alone on each (``--only mutants``,
+from copies of the configurations without the extra benches, so that the draw is the release's), three side by side at
+4 threads each. The proofs' command lines kept their CPU limits (``prlimit --cpu=20`` for the equivalence proof and
+``--cpu=17`` for the analysis behind the set-aside rules), and they decided no more than before: mutant 102's analysis
+stopped at its limit in all three, the revision kept 92, 96, 99, 100, 102, 111 and 112 (13 of 20, as in REL10), and
+the derivative and ECO 2 kept six each (14 of 20). The mutant check took 779 s (derivative), 827 s (revision) and
+842 s (ECO 2). Since the key does not reach these limits, it is not set in any configuration.
+
+With the carry-fold passes, run N2 (the same set-up without the key) gave::
+
+    dcal_lp       all 28 of 30, control 15 of 20 (75 %); survivors 96, 99, 102, 111, 112; 105 set aside      784 s
+    dcal_2to1     all 27 of 30, control 16 of 20 (80 %); survivors 96, 99, 102, 106                           704 s
+    dcal_lp_eco2  all 27 of 30, control 16 of 20 (80 %); survivors 96, 99, 102, 106                           706 s
+
+So each control draw passes with at least one mutant to spare, the revision's with exactly one. The revision's margin
+still rests on the command's analyses: its 112 and 105 are clock gates held open, decided in N2 for 105 only, and 102
+is set aside only when its analysis ends in time. What stays a survivor is listed above with its reasoning.
+
