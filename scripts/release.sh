@@ -10,7 +10,10 @@
 # revision 54, the derivative 78, ECO 2 about 70). The part of the
 # derivative's and ECO 2's checks that makes reports in the revision's folder
 # or reads its sign-off report runs in the revision's stream after the
-# revision's own checks, so that no two streams write one folder.
+# revision's own checks, so that no two streams write one folder. The
+# revision's checks set its power by kind beside release 1.1's, from ECO 1's
+# sign-off, so they wait for that sign-off (REL11 ran them before it, and
+# that check failed for want of ECO 1's power report).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -55,6 +58,7 @@ log "layouts, views and sources done"
 
 stream_a() {
     step a signoff-dcal_lp-run
+    wait_for dcal_eco1
     step a signoff-dcal_lp-checks
     wait_for dcal_2to1
     step a signoff-dcal_2to1-checks-lp
@@ -73,10 +77,11 @@ stream_b() {
 }
 
 stream_c() {
+    step c signoff-dcal_eco1-run
+    touch "$out/dcal_eco1.done"
     step c signoff-dcal_lp_eco2-run
     touch "$out/dcal_lp_eco2.done"
     step c signoff-dcal_lp_eco2-checks-own
-    step c signoff-dcal_eco1-run
     step c signoff-dcal_eco1-checks
     step c signoff-survivors
 }
