@@ -414,3 +414,14 @@ than from the gate's enable: the shadow set on a reset or a write, the active se
 groups within five cycles of a capture word and whenever they are away from their rest state, the counters and the
 register file on their load conditions. ``make dcal_lp-mutants`` runs the bench on mutants of the enables in
 ``tests/cases/lp_mutants``, each of which a run must catch.
+
+A gate that stops while its group still has work to do can also change the ports, and then the design file's runs
+must show it, since the sign-off's mutant check judges those alone. The LMS sums are clocked while a low-half carry is
+still to fold in, and a pass changes the ports that way only when it ends with one tap's carry alone, which random
+captures do not give. The benches of the revision, the derivative and ECO 2 therefore end the run ``lms`` with 24
+carry-fold passes (``eco/lp_bench.patch``, which make applies to each configuration's copy of the bench; added in
+release 1.7). In each pass the capture seeds a residual of 2 at one tap with an error of 1 in word 256, and the last
+word has an error of 1 on every phase against residuals of -1 at every tap, so that only the seeded tap carries out of
+its low half. The STEP shifts are 0, so a carry left unfolded moves that tap's update by 2^18, and the settling read
+of the shadow and the lanes after the swap show it. The sign-off's mutants 92 and 100 of the revision, the derivative
+and ECO 2 are such enables and are caught there (*Mutant survivors (runs M1, M2, N1 and N2)*).

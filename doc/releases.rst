@@ -36,25 +36,47 @@ and OKAY after it, and a register file that takes requests up to 30 cycles befor
 before on.
 
 ``make release`` on a clean checkout of commit ``2eec7cb``, placed beside the lock folder, is run REL10 (*Release 1.7
-(run REL10)* in the run records, verdict lines in ``runs/signoff_REL10.txt``). It rebuilt all six layouts, the five
-released ones to their hashes (``76fd4072e01840c5``, ``add06f86e9cccd20``, ``bd4c03f76946d39b``,
-``3350f4be44ced631``, ``c74d1502313e31f2``) and ECO 2's to K1's (``e1a4b8cc3d552551``). Its sign-off gave::
+(runs REL10 and REL11)* in the run records, verdict lines in ``runs/signoff_REL10.txt``). It rebuilt all six layouts,
+the five released ones to their hashes and ECO 2's to K1's, and passed the sign-off for all but the low-power
+revision, whose control mutant draw fell to 65% (13 of 20) because the command's analysis of mutant 102 ended at its
+CPU limit. REL10 was stopped after 4 h 42 min, before ECO 2's own checks and the survivors' proofs.
+
+After REL10, release 1.7 changed the following, with no design, layout or locked file changed:
+
+- The run ``lms`` of the benches of ``dcal_lp``, ``dcal_2to1`` and ``dcal_lp_eco2`` ends with 24 carry-fold passes
+  (``eco/lp_bench.patch``, which make applies to the three configurations' copies of the bench). Each leaves one
+  tap's sum alone with a low-half carry to fold after the last product, so the sum clock gate must stay open for it.
+  The reason: the three control draws stood at the bar, and two of their survivors, 92 and 100, were terms of that
+  gate's enable that can change the lanes, which no run reached (*Mutant survivors (runs M1, M2, N1 and N2)*, section
+  Control survivors of the low-power RTL). Both are caught in all three draws.
+- The sign-off command's ``patience`` key was tried in the three configurations (run N1) and is not set: the proofs
+  of the mutant check kept their CPU limits and decided nothing more.
+- ECO 2's repair stage marks every instance and net of release 1.4's routed database not to be touched while its
+  repair commands run, and fails if its change list names any of them (*ECO 2 plan: lane hold on the low-power revision*). The reason: until then only the
+  frozen placement and the move and resize goals, judged after the fact, kept the repair off release 1.4's cells. The
+  database is unchanged.
+- ``make release`` runs the six sign-offs and their checks in three streams side by side after building the layouts
+  one after another (``scripts/release.sh``). The reason: REL10 ran 4 h 42 min and did not finish, with 5.2 of 15
+  cores busy on average. Every configuration's sign-off and checks now record a failure and go on, and
+  ``make signoff-verdict`` judges them all at the end.
+
+``make release`` on a clean checkout of commit ``e1dcdaf`` is run REL11 (*Release 1.7 (runs REL10 and REL11)*,
+verdict lines in ``runs/signoff_REL11.txt``). It ran to its end in 3 h 7 min, nothing heavy beside it, rebuilt the six
+layouts to the five released hashes and ECO 2's ``e1a4b8cc3d552551``, and the sign-off command printed::
 
     SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dcal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF FAIL dcal_lp (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dcal_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dcal_lp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The low-power revision's control mutant draw fell to 65% because the proof behind the command's rule for mutant 102
-ended at its CPU limit while other runs loaded the machine, so 102 stayed as a survivor where REL7 to REL9 set it
-aside. Run REL10b repeated that sign-off alone on the same checkout and database and failed the same way. The item stays
-open, since the revision's configuration is locked by its release.
-
-REL10 was stopped at landing before our own checks of ECO 2 and the survivors' proofs ran. They passed in this
-release on the same database in run K1. CI runs five lanes and passed its 29 steps in 20.3 minutes on 7 threads beside
-REL10; it was not measured on an idle machine.
+The control draws of the low-power RTL gave 15, 16 and 16 of 20 (REL10: 13, 14 and 14), as in run N2. Our own checks
+of all six configurations, ECO 2's among them, the directed run at the LMS commit and the survivors' proofs passed,
+except that the revision's power by kind ran before ECO 1's sign-off had written the report it reads, so ``make
+release`` ended with exit 2. That step passed when repeated after the run (REL11b), and the streams now hold it until
+ECO 1's sign-off has ended; no release run has taken that order yet. CI passed its 29 steps in 17.9
+minutes on 8 threads on an idle machine (run U1, a clean clone of ``c9464ce``), within its 20-minute aim.
 
 Release 1.6
 -----------

@@ -1113,7 +1113,8 @@ describes) drives the block as the waveform core, the observation receiver and t
 cycle, every transfer and every register read with the model and with the rules of *DCAL interface*. Its twelve runs
 are the sign-off command's bench, and the command also runs them on the synthesized and the routed netlists and uses
 them for coverage and mutants. ECO 1 and the 1100 grade add three runs of their own on SAT, which count for coverage
-and mutants.
+and mutants. The benches of the low-power RTL (the revision, the derivative and ECO 2) end the run ``lms`` with 24
+carry-fold passes that leave one tap's low-half carry alone to fold after a pass (*DCAL low-power revision plan*).
 
 The testbench takes any core_clk period of whole picoseconds from 0.55 to 1.5 ns, with hclk at 4.0 ns plus a drift of
 at most 36 ps and scan_clk at 10 ns, and simulates it exactly. Releases 1.0 and 1.1 run it at 1.0 ns and the 1100

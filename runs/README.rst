@@ -620,6 +620,46 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - V1
+     - Whole sign-offs of the revision, the derivative and ECO 2 under the release bars, side by side at 5 threads each, on the build of commit ``58c1563``: stopped after 43 minutes to start REL11, with 25 to 26 checks passed in each and none failed; the mutant and DRC checks (and the revision's gate-level simulation) had not ended. Memory peaked at 34.7 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - REL11
+     - Release 1.7: ``make release`` on a clean checkout of ``e1dcdaf``, three streams, 3 h 7 min: SIGNOFF PASS for all six, the five released hashes and ECO 2's; control draws of the low-power RTL 15, 16 and 16 of 20; exit 2 on the revision's power by kind, run before ECO 1's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - REL11b
+     - ``make dcal_lp-reports`` repeated in REL11's checkout after the run: passed (61.890 mW against release 1.1's 67.273 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - U1
+     - CI on a clean clone of ``c9464ce``, 8 threads, idle machine: 29 steps passed in 17.9 minutes; release 1.0's lane, the longest, 18.0 minutes of work (function with coverage and mutants 9.2, early sign-off 4.8, placement 3.6)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -634,8 +674,9 @@ the gated RTL, LP1 and LP2, the low-power revision, and W1, its power in an LMS 
 derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the derivative's layout), ``release_1.5.rst`` (REL8, release 1.5, with
 ``signoff_REL8.txt``), ``survivors.rst`` (M1 and M2, the sign-off's survivors), ``release_1.6.rst`` (REL9, release 1.6, with
 ``signoff_REL9.txt``), ``eco2.rst`` (K1, the layout ECO of ECO 2, and C1, the directed run at the LMS commit),
-``release_1.7.rst`` (REL10 and REL10b, release 1.7, with ``signoff_REL10.txt``), ``survivors.rst`` (N1 and N2, the
-control draws of the low-power RTL).
+``release_1.7.rst`` (REL10, REL10b, REL11 and REL11b, release 1.7, with ``signoff_REL10.txt`` and
+``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
+RTL), V1 in this table only.
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -1,5 +1,99 @@
-Release 1.7 (run REL10)
-=======================
+Release 1.7 (runs REL10 and REL11)
+==================================
+
+Run REL11
+---------
+
+REL11 ran ``make release`` on a clean checkout of commit ``e1dcdaf`` with an empty home folder, placed beside the lock
+folder, with nothing heavy beside it. It built the six layouts and views one after another at 8 threads (01:42 to
+02:14), then ran the six sign-offs under the release bars with our own checks in three streams of 5 threads
+(``scripts/release.sh``), the survivors' proofs last, and the verdict. It took 3 h 7 min (01:42:00 to 04:48:45; 1,609
+CPU minutes, 8.6 cores on average) and ended with ``make release exit 2``, because one of our checks of the low-power
+revision failed for the order of the streams (below). Memory peaked at 31.0 GB. The sign-off command printed::
+
+    SIGNOFF PASS dcal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcal_lp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The full verdicts are in ``signoff_REL11.txt`` (written by ``scripts/signoff_excerpt.sh``). The six databases came out
+at ``76fd4072e01840c5``, ``add06f86e9cccd20``, ``bd4c03f76946d39b``, ``3350f4be44ced631``, ``c74d1502313e31f2`` and
+``e1a4b8cc3d552551``, the five released hashes and ECO 2's of K1 and REL10, and every sign-off figure equals REL10's.
+
+.. list-table:: Mutant draws, REL11 beside REL10 (all mutants, then control)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Configuration
+     - REL11
+     - REL10
+     - REL11's survivors
+   * - dcal
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 97, 104
+   * - dcal_eco1
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 28, 97, 104
+   * - dcal_1100
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 28, 97, 104
+   * - dcal_lp
+     - 28 of 30, 15 of 20 (75%)
+     - 28 of 30, 13 of 20 (65%)
+     - 26, 29, 96, 99, 102, 105, 111
+   * - dcal_2to1
+     - 28 of 30, 16 of 20 (80%)
+     - 28 of 30, 14 of 20 (70%)
+     - 7, 30, 96, 99, 102, 112
+   * - dcal_lp_eco2
+     - 27 of 30, 16 of 20 (80%)
+     - 27 of 30, 14 of 20 (70%)
+     - 7, 27, 30, 96, 99, 102, 112
+
+The carry-fold passes of the run ``lms`` caught mutants 92 and 100 in all three draws of the low-power RTL, so each
+passes with at least one mutant to spare, the revision's with exactly one (*Mutant survivors (runs M1, M2, N1 and
+N2)*). The revision's 105 is a gate held open whose analysis did not end in time here, where N2 set it aside. The
+mutant check was the longest part of each sign-off: 45 to 48 minutes for the low-power RTL, 27 to 29 for the others,
+at 5 threads with two other streams beside it.
+
+Our own checks of every configuration ran, with their bad-input tests: clock and lane path reports, Vt share and
+utilization, scan shift, four-state reset runs, equivalence proofs, LEF pins, the gated RTL's proofs, the watches and
+their mutants, the DR24 and six-edge hold runs, the input paths, slack classes and stage spans, the bench traces, the
+exact check's bad input, the directed run at the LMS commit and its bad input (``make commit-run commit-run-test``),
+and ECO 2's edit proof with its wrong-polarity test, lane wiring test, repair confinement test, lane comparison and
+slack classes. All passed but one step: ``dcal_lp-power``, which sets the revision's power by kind beside release
+1.1's, read ECO 1's power report before ECO 1's sign-off had written it, because the streams ran the revision's
+checks first (``FileNotFoundError: build/signoff/dcal_eco1/power/macro0.lib``). ``make signoff-verdict`` therefore
+failed on the revision's record. Run REL11b repeated ``make dcal_lp-reports`` in REL11's checkout after the run, with
+ECO 1's report in place, and it passed (61.890 mW for the revision against 67.273 mW for release 1.1). The streams now
+start with ECO 1's sign-off and hold the revision's checks until it has ended; that order has not had a release run.
+
+The survivors' proofs passed with their tests (``make survivor-proofs survivor-proofs-test survivor-hold
+survivor-hold-test``, 14.5 minutes): the bridge's and the register file's survivors proved in every configuration,
+the lane hold's survivor proved, and the bad inputs found different.
+
+.. list-table:: REL11's streams
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stream
+     - Steps, minutes
+   * - a
+     - revision's sign-off 45, its checks 24, the derivative's and ECO 2's checks in the revision's folder 10 and 11,
+       the grade's sign-off 29 and checks 6; done at 04:19
+   * - b
+     - derivative's sign-off 48, the rest of its checks 33, release 1.0's sign-off 28 and checks 13; done at 04:20
+   * - c
+     - ECO 2's sign-off 46, the rest of its checks 40, ECO 1's sign-off 27 and checks 18, the survivors' proofs 15;
+       done at 04:49
+
+Run REL10
+---------
 
 REL10 ran ``make release`` on a clean checkout of commit ``2eec7cb`` with an empty home folder and 8 threads, placed
 beside the lock folder, so that every configuration compared the project's limits with the locked ones. It rebuilt
@@ -146,3 +240,16 @@ three sign-offs started together (run V1) peaked at 34.7 GB of the machine's 47.
 checks record a failure and go on, and ``make signoff-verdict`` fails at the end on any record or on a sign-off report
 without SIGNOFF PASS; on a build without sign-off reports it fails and names each missing one. ``make signoff`` keeps
 the old order, one configuration after another.
+
+CI on an idle machine (run U1)
+------------------------------
+
+After REL11 ended, CI ran once on a clean clone of ``c9464ce`` with 8 threads, an empty home folder and nothing
+beside it: ``.ci/run`` passed its 29 steps in 17.9 minutes (``real 17m57s``). The lanes took, as the sums of their
+steps: release 1.0's 18.0 minutes (function with coverage and mutants 9.2, placement 3.6, early sign-off 4.8), ECO 1's
+16.3 (its function with coverage and mutants 13.2), the revision's 14.0, ECO 2's 14.6 (the edited netlist's proof 8.3,
+most of it building release 1.4's routed database, and the directed run 4.6) and the derivative's 14.9. So CI is
+within its 20-minute aim, with release 1.0's lane setting its length.
+
+Right after, the revision's bench alone (``signoff run signoff/dcal_lp.toml --only bench``) took 20.8 seconds for its
+twelve runs, 5.0 of them for ``lms`` with the carry-fold passes.

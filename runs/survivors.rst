@@ -1,5 +1,5 @@
-Mutant survivors (run M1)
-=========================
+Mutant survivors (runs M1, M2, N1 and N2)
+=========================================
 
 REL8 left three survivors of the sign-off's mutant draws that our records held equivalent at the ports by reasoning
 alone. Run M1 put each to a prover. All three are proved equal to the RTL, the first two in functional use in every
@@ -204,8 +204,8 @@ falls below zero in its low half and carries nothing out, while the seeded tap c
 carry left unfolded moves that tap's update by 2^18. The pass is settled by the bench's shadow read, which must match
 the model's LMS result, and the lanes are checked against the model after the swap; the bench also checks that the
 frame gave the seeded tap a sum of 1 and every other tap -1. On the RTL of all three configurations the passes take
-about 80 us of simulated time, and the twelve runs of the design file together stayed under the bench's 40 seconds
-(run N2's bench check).
+about 80 us of simulated time, and on a quiet machine after REL11 the run lms took 5.0 seconds and the twelve runs of the design file 20.8 seconds
+together, within the bench's 40 (51.7 seconds in run V1, where three sign-offs loaded every core).
 
 The command's own repeat of each caught run (``mutants/runs/NUMBER.log.cmd`` of run N2) fails on both mutants in all
 three configurations, and the same command with no mutant passes::
