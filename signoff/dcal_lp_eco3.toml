@@ -1,0 +1,119 @@
+include = ["signoff/dcal_lp_eco3.limits.toml", "signoff/dcal_lp_power.toml"]
+design = "eco/dcal_lp_eco3.json"
+
+# ECO 3: release 1.7's RTL with the forwarding hold that follows the lane
+# clock gate's enable through a core reset. The patched RTL's synthesis is the
+# reference of equiv, and the layout is release 1.7's routed database with
+# the ECO's metal edits.
+[files]
+synth = "build/dcal_lp_eco3/synth/dcal.v"
+def = "build/dcal_lp_eco3/final/dcal.def"
+gds = "build/dcal_lp_eco3/final/dcal.gds"
+
+# What the ECO must not change
+[frozen]
+start = "build/dcal_lp_eco2/final/dcal.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = """placement: every cell of release 1.7 stays where it is, with its master, so that its timing and the \
+lane window hold; pins, pin_order and outline: the LEF and the chip's floorplan do not change; clock_tree: no \
+clock buffer or sink is added, moved or removed"""
+
+# Targets of the ECO plan (DCAL ECO 3 plan), written before the layout ECO
+# first ran: a change in metal alone, in which the reset input of the gate
+# ahead of each lane's forwarding hold register moves onto the gate's other
+# input. No cell changes; 8 nets planned (each lane's enable net and the
+# reset copy that the gate leaves), with room for the router's rip-ups
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcal_shift.sdc"]
+
+# Runs beside the twelve of the design file, which holds no more. The SAT runs
+# cut an access by hresetn, meet a clear with a core reset and move ENABLE
+# while lanes saturate, and reset_hold checks the lanes after core resets of
+# every length (DR24), and reset_lane_clock checks every dac_ck at every core_clk edge through core
+# resets while lanes are held off by LANE_EN.
+[[extra_bench]]
+top = "dcal_tb"
+files = ["build/dcal_lp_eco3/src/model/dcal_model_pkg.sv", "build/dcal_lp_eco3/src/tb/dcal_bench_if.sv",
+         "build/dcal_lp_eco3/src/tb/dcal_bench_pkg.sv", "build/dcal_lp_eco3/src/tb/dcal_tb.sv"]
+plusargs = ["+test=sat_hreset +hclk_phase_ns=0.337 +hclk_drift_ps=-24",
+            "+test=sat_core_reset +hclk_phase_ns=0.661 +hclk_drift_ps=4",
+            "+test=sat_enable +hclk_phase_ns=0.919 +hclk_drift_ps=-24",
+            "+test=reset_hold +hclk_phase_ns=0.863 +hclk_drift_ps=-4",
+            "+test=reset_lane_clock +hclk_phase_ns=0.577 +hclk_drift_ps=4"]
+
+# Macros, with our own simulation models in which a write replaces the word
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL declares the ports and drives scan_out low"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the hclk and core_clk trees"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves SEQ and NONSEQ transfers alike, so only htrans[1] marks a transfer"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_sync_core.first_stage"]
+reason = "core_rst_n is asynchronous at the pin and enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_rst_sync_core.second_stage"]
+reason = "the bridge's request and acknowledge, and the core reset seen by the AHB side, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.addr", "u_ahb_slave.wdata", "u_ahb_slave.write"]
+to = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write"]
+reason = "the transfer fields are held by the AHB side from before the request until the acknowledge, and the core side takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_bridge.failed"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
+reason = "the response is held by the core side until the request falls, and the AHB side takes it when its synchronized acknowledge rises"
