@@ -54,7 +54,8 @@ Ports
    * - hresetn
      - in
      - hclk
-     - AHB reset, active low. May fall at any time and rises on an hclk edge. Must stay low for at least three hclk cycles.
+     - AHB reset, active low. May fall at any time and rises on an hclk edge. Must stay low for at least three hclk
+       cycles.
    * - hsel, haddr[15:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
      - in
      - hclk
@@ -115,6 +116,7 @@ Register map
 Every register and window is in the core_clk domain and is reached through the AHB bridge. Only 32-bit transfers
 (hsize = 2) to word-aligned addresses are supported. Any other size or alignment, an address that is not listed, a write
 to a read-only location and the other cases in the table of ERROR responses get an ERROR response and change nothing.
+Bits that a row does not name read 0, and an accepted write ignores them.
 
 .. list-table::
    :header-rows: 1
@@ -132,24 +134,26 @@ to a read-only location and the other cases in the table of ERROR responses get 
      - CTRL
      - RW
      - Bit 0 ENABLE (datapath enable, reset 0). Bit 1 CAL_AUTO (background calibration, reset 0).
-       Bits 7:4 LANE_EN, one forwarded clock per lane in the order C0, C1, F0, F1 (reset 0xF). Other bits read 0.
+       Bits 7:4 LANE_EN, one forwarded clock per lane in the order C0, C1, F0, F1 (reset 0xF). A write performed
+       in input cycle ``w`` gates or ungates its lanes from the launch of output cycle ``w + 1``.
    * - 0x0008
      - CMD
      - WO
      - Write 1 to start. Bit 0 COMMIT (software commit of the shadow set). Bit 1 CAPTURE (one capture, no update).
        Bit 2 CALIBRATE (one capture, LMS pass and commit). CAPTURE and CALIBRATE together request one calibration.
-       Bits 31:3 are ignored. Reads as 0.
+       Reads as 0.
    * - 0x000C
      - STATUS
      - RO
-     - Bit 0 CAP_BUSY. Bit 1 LMS_BUSY. Bit 2 COMMIT_PENDING. Bit 3 LMS_OWNS_SHADOW. Bit 4 CAP_VALID (the capture memory
+     - Bit 0 CAP_BUSY, 1 from an accepted capture or calibration request until its capture is complete. Bit 1
+       LMS_BUSY, 1 from an accepted calibration request, CAL_AUTO's included, until its LMS commit. Bit 2
+       COMMIT_PENDING. Bit 3 LMS_OWNS_SHADOW. Bit 4 CAP_VALID (the capture memory
        holds a complete capture). Bit 5 ABORTED (the last capture or LMS pass was stopped by ENABLE = 0; cleared when
        the next capture starts).
    * - 0x0010
      - COARSE_DELAY
      - RW
-     - Bits 5:0 coarse delay ``D`` in samples, 36 to 44, reset ``36 + k0``. Bits 31:6 are ignored on write and
-       read 0.
+     - Bits 5:0 coarse delay ``D`` in samples, 36 to 44, reset ``36 + k0``.
    * - 0x0014
      - CAP_LAG
      - RW
@@ -157,7 +161,10 @@ to a read-only location and the other cases in the table of ERROR responses get 
    * - 0x0018
      - LMS_STEP
      - RW
-     - Bits 4:0 TAP_SHIFT (reset 8). Bits 12:8 OFS_SHIFT (reset 3).
+     - Bits 4:0 TAP_SHIFT (reset 8). Bits 12:8 OFS_SHIFT (reset 3). An LMS pass reads both for each shadow word
+       as it computes that word. With the pass's commit in input cycle ``c``, a write performed in ``c - 4 TAPS - 5``
+       (``c - 29`` as built) to ``c - 3`` applies to the later words only, one performed earlier to the whole pass and
+       one performed later to the next pass.
    * - 0x001C
      - COUNT
      - RO
@@ -171,7 +178,7 @@ to a read-only location and the other cases in the table of ERROR responses get 
      - RW1C
      - Bits 3:0 SAT_LANE, one sticky flag per input lane (release 1.1 on). Bit ``p`` is set when the residual of a
        sample of lane ``p`` was saturated to 14 bits, and stays set until software writes 1 to it. Writing 0 leaves a
-       bit as it is. Bits 31:4 read 0 and are ignored on write. Reset 0. Release 1.0 answers this address with ERROR.
+       bit as it is. Reset 0. Release 1.0 answers this address with ERROR.
    * - 0x1000 + 0x400j + 4a
      - TABLE[j][a]
      - RW
@@ -211,16 +218,19 @@ Datapath enable
 ---------------
 
 ENABLE takes effect at one input cycle: every sample before it is processed and every sample from it is treated as
-disabled. While the datapath is disabled the tables are not read, every sample enters as code 0x80 with residual 0, and
-the FIR still runs, so after the pipeline has drained the coarse lanes show 0x80 and the fine lanes show each phase's
-active offset. The table and capture windows can be accessed only while ENABLE is 0.
+disabled. A CTRL write performed in input cycle ``w`` takes effect in ``w + 1``, so sample ``w + 1`` is the first that
+it enables or disables, and the capture, the LMS engine and the coefficient bank act on it in that cycle. A swap decided
+in that cycle is still made, an LMS commit's included. While the datapath is disabled the tables are not read, every
+sample enters as code 0x80 with residual 0, and the FIR still runs, so after the pipeline has drained the coarse lanes
+show 0x80 and the fine lanes show each phase's active offset. The table and capture windows can be accessed only while
+ENABLE is 0.
 
 Clearing ENABLE aborts a capture or LMS pass in progress, or one that was requested (STATUS.ABORTED is set, CAP_VALID is
-cleared). With nothing running or requested, CAP_VALID and ABORTED keep their values. Clearing ENABLE also cancels an LMS
-commit that has not been swapped in and ends the LMS engine's ownership of the shadow set, so that the shadow keeps the
-LMS values but the active set does not get them. A cancelled commit alone does not set ABORTED, and PASS_COUNT, which
-counts LMS commits when they are made, keeps it. A software commit that is pending stays pending. Setting ENABLE again
-starts no capture by itself.
+cleared). With nothing running or requested, CAP_VALID and ABORTED keep their values. Clearing ENABLE also cancels an
+LMS commit that has not been swapped in and ends the LMS engine's ownership of the shadow set, so that the shadow keeps
+the LMS values but the active set does not get them. A cancelled commit alone does not set ABORTED, and PASS_COUNT,
+which counts LMS commits when they are made, keeps it. A software commit that is pending stays pending. Setting ENABLE
+again starts no capture by itself, unless CAL_AUTO is set.
 
 Changing ``D mod 4`` reroutes the codes to other tables, so such a write is accepted only while ENABLE is 0. A write that
 keeps ``D mod 4`` is accepted at any time, and the coarse lanes then repeat or skip samples at the moment of the change.
@@ -257,10 +267,12 @@ The FIR uses the active set, the LMS engine and software write the shadow set. A
 and a swap copies every shadow value, rounded to its 12 upper bits and saturated, into the active set and clears the
 pending mark. The shadow is left as it is, including its fraction bits.
 
-A free-running frame counter divides the sample stream into frames of 512 cycles. The first cycle that the input register
-takes after core reset is cycle 0 of frame 0. A swap happens only at a frame boundary, on the first boundary after the
-commit, and every output sample of one frame is computed with one set: the taps and the offsets change on the same
-sample. SWAP_COUNT counts swaps.
+A free-running frame counter divides the sample stream into frames of 512 cycles. The first cycle that the input
+register takes after core reset is cycle 0 of frame 0. A swap happens only at a frame boundary, on the first boundary
+after the commit, and every output sample of one frame is computed with one set: the taps and the offsets change on the
+same sample. SWAP_COUNT counts swaps. The swap decision of frame ``F`` is made in input cycle ``512 F + 4``, when stage
+4 takes the frame's cycle 0. A commit performed up to ``512 F + 3`` goes live at frame ``F``, one performed in ``512 F +
+4`` or later at frame ``F + 1``, and reads performed from ``512 F + 5`` on show the swap.
 
 While the LMS engine owns the shadow set (STATUS.LMS_OWNS_SHADOW, from its first write until the swap that follows its
 commit), and while any commit is pending, shadow writes get ERROR. CMD.COMMIT gets ERROR while the LMS engine owns the
@@ -277,9 +289,13 @@ showed them ``CAP_LAG`` cycles after that sample cycle, on the same edge at whic
 cycle ``i + CAP_LAG``. CAP_VALID rises when both captures are complete.
 
 CMD.CAPTURE requests one capture. CMD.CALIBRATE requests one capture followed by an LMS pass and an LMS commit.
-CTRL.CAL_AUTO repeats capture, LMS pass and commit for as long as it is set. The LMS pass reads both captures, computes
-the updates of the specification (section Arithmetic, LMS update), waits until no commit is pending, writes the shadow set and commits.
-PASS_COUNT counts LMS commits.
+CTRL.CAL_AUTO acts as a CMD.CALIBRATE made in every input cycle, from the one after the CTRL write that sets it to the
+one of the write that clears it, in which such a write would be accepted. So after an LMS commit in ``c`` the next
+calibration is requested in ``c + 1``, after a capture of CMD.CAPTURE in the cycle after that capture is complete, and
+after ENABLE is set again in the cycle after that write, and a CAL_AUTO write performed when FRAME reads 511 first
+captures the frame after next. Clearing CAL_AUTO stops nothing that is already requested or running. The LMS pass reads
+both captures, computes the updates of the specification (section Arithmetic, LMS update), waits until no commit is
+pending, writes the shadow set and commits. PASS_COUNT counts LMS commits.
 
 An LMS pass takes a fixed number of cycles. When no commit is pending as it gets ready to write, the pass on the capture
 of frame ``f`` makes its commit in input cycle ``512 f + max(CAP_LAG, 5) + 1037 + 4 TAPS``, which is
@@ -291,11 +307,11 @@ Requests that meet
 ------------------
 
 The bridge carries one AHB transfer at a time, so register accesses are in AHB order. The register file takes each
-access in one core cycle, and the access is said to be performed in that input cycle, whose frame position a FRAME
-read performed there returns. The front end hands a transfer to the bridge on the fourth hclk edge after its address
-phase, because the acknowledge of the transfer before has always fallen by then at the specification's clock rates.
-The access is then performed in the input cycle taken on the fourth core_clk rising edge after that hclk edge, or on
-the fifth when the request synchronizer resolves one edge late. In a simulation without delays it is always the
+access in one core cycle, and the access is said to be performed in that input cycle, whose frame position a FRAME read
+performed there returns. The front end hands a transfer to the bridge on the fourth hclk edge after the one that samples
+its address phase, because the acknowledge of the transfer before has always fallen by then at the specification's clock
+rates. The access is then performed in the input cycle taken on the fourth core_clk rising edge after that hclk edge, or
+on the fifth when the request synchronizer resolves one edge late. In a simulation without delays it is always the
 fourth.
 
 The cases below can meet on one resource, and each row gives the outcome.
@@ -319,14 +335,19 @@ The cases below can meet on one resource, and each row gives the outcome.
    * - CMD.COMMIT while a software commit is pending
      - OKAY, nothing changes.
    * - Commit and frame boundary in the same cycle
-     - The commit waits for the next boundary. A commit registered before the boundary's swap decision takes
-       effect at that boundary.
+     - The commit goes live at that frame, because the frame's swap decision is made four cycles later (section
+       Coefficient sets and swaps). A commit performed in the cycle of the swap decision, ``512 F + 4``, waits for
+       the next boundary.
    * - LMS pass ready to write while a software commit is pending
      - The engine waits for the swap and then writes and commits its own set, which is swapped at a later boundary.
+       After the swap of frame ``F`` the engine commits in input cycle ``512 F + 4 TAPS + 12``, which is
+       ``512 F + 36`` as built.
    * - CMD.CAPTURE or CMD.CALIBRATE while ENABLE is 0, or while a capture or LMS pass is running or requested
      - ERROR. An LMS pass ends with its commit, so a request while that commit waits for its swap is accepted, and
        its capture starts at the first boundary after the swap. A request that meets the commit itself gets the
        outcome of the table below.
+   * - CMD.CAPTURE or CMD.CALIBRATE performed in the cycle of CAL_AUTO's own request
+     - OKAY, and the two make one calibration.
    * - CMD written with 0, or with several bits set
      - 0 is accepted and does nothing. Several bits are taken together or, if any of them would get ERROR, not at
        all.
@@ -340,7 +361,8 @@ The cases below can meet on one resource, and each row gives the outcome.
      - The writes stop and no commit follows, so the active set is not touched. The shadow may then hold new values
        for some taps and old values for others, and STATUS.ABORTED is set, so software must write the whole shadow
        set again before it commits.
-   * - ENABLE taking effect in the cycle of the LMS engine's last shadow write
+   * - ENABLE taking effect in the cycle of the LMS engine's last shadow write (a CTRL write performed in the cycle
+       before the commit)
      - That write and the commit are made, and PASS_COUNT counts the commit. The commit is cancelled at once, as in
        section Datapath enable, and because the pass was still running in that cycle STATUS.ABORTED is set and
        CAP_VALID is cleared. The shadow holds the whole LMS set and the active set is not touched.
@@ -352,10 +374,11 @@ The cases below can meet on one resource, and each row gives the outcome.
      - Accepted. Saturations keep setting bits while and after it is performed.
 
 A CMD.CAPTURE or CMD.CALIBRATE write performed in the input cycle of an LMS commit or earlier gets ERROR, and one
-performed later gets OKAY. Seen from the bus, take ``c`` as the input cycle of the commit (section Capture and
-calibration) and ``k`` as the input cycle taken on the fourth core_clk rising edge after the hclk edge that hands the
-write to the bridge. Because the synchronizer may take one edge more, the write is performed in ``k`` or ``k + 1``,
-which gives a span of one core_clk cycle in which either outcome is allowed:
+performed later gets OKAY. With CAL_AUTO set, its own request in ``c + 1`` makes a write performed from ``c + 2`` on get
+ERROR. Seen from the bus, take ``c`` as the input cycle of the commit (section Capture and calibration) and ``k`` as the
+input cycle taken on the fourth core_clk rising edge after the hclk edge that hands the write to the bridge. Because the
+synchronizer may take one edge more, the write is performed in ``k`` or ``k + 1``, which gives a span of one core_clk
+cycle in which either outcome is allowed:
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +472,9 @@ reset as the derivative's do.
        fallen by then and cannot end the next one.
    * - First AHB access after core_rst_n rises
      - The AHB side sees the release on the second or third hclk edge after the pin rises. An access whose address
-       phase comes before that gets ERROR, and every access from the third hclk edge on is served.
+       phase comes before that gets ERROR, and every access from the third hclk edge on is served. After a pulse
+       that at most one hclk edge found low, that access may instead be served, once, with its own address and
+       data.
    * - First samples after core_rst_n rises
      - The sample taken on the first edge after the core domain leaves reset is cycle 0 of frame 0 and goes through the
        datapath with the fixed latency.
@@ -458,9 +483,10 @@ reset as the derivative's do.
        and hrdata 0. The core domain keeps running,
        and its registers keep their values. SAT keeps its flags, and saturations go on setting them.
    * - hresetn falls during a transfer
-     - A transfer whose data the front end had taken before the pin fell is completed in the core if the pin was still
-       high one hclk edge after the data was taken. Otherwise it is discarded, so the core never performs an access
-       that the master did not make. A transfer already handed to the core completes there, and its response is lost.
+     - The front end takes the write data on the first hclk edge after the address phase, and the transfer is completed
+       in the core if hresetn is still high on the next edge. Otherwise it is discarded, so the core never performs an
+       access that the master did not make. A transfer already handed to the core completes there, and its response is
+       lost.
    * - First AHB access after hresetn rises
      - A transfer in the first cycle after the pin rises is taken and served normally.
 

@@ -93,9 +93,10 @@ or third core_clk edge after the pin rises (the second in simulation). hresetn m
 edge. The AHB front end is held in reset only while both hresetn and its own two-flop synchronized copy of it are low.
 Assertion therefore comes from a flop, and every flop of the front end sees it on the same edge (DR7). Release follows
 the pin, and a transfer in the first cycle after release is taken. hresetn must stay low for at least three hclk cycles,
-so that the synchronized copy is low on at least one edge. A transfer is handed to the bridge only once the synchronized
-copy shows that the pin was still high one hclk edge after the data phase, because a master in reset may already drive
-hwdata to 0 (DR15).
+so that the synchronized copy is low on at least one edge. The front end takes the write data on the
+first hclk edge after the address phase, and the transfer is completed in the core only if hresetn is still high on the
+next edge, which the synchronized copy shows before the transfer is handed to the bridge, because a master in reset may
+already drive hwdata to 0 (DR15).
 
 Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset, and the clocks
 run during reset. The coarse delay line and the coarse launch flops reset to code 0x80, midscale, and the fine lanes to
