@@ -9,6 +9,10 @@ lassign $argv netlist stages work
 set netlist [file normalize $netlist]
 set stages [file normalize $stages]
 set sources [lmap source [lrange $argv 3 end] {file normalize $source}]
+set names ""
+if {[info exists ::env(DCAL_EQUIVALENCE_NAMES)] && $::env(DCAL_EQUIVALENCE_NAMES) ne ""} {
+    set names [file normalize $::env(DCAL_EQUIVALENCE_NAMES)]
+}
 if {![llength $sources]} {
     set sources [dcal_rtl_files $root]
 }
@@ -44,6 +48,32 @@ foreach port [split [string range $text {*}$header] ,] {
 }
 set text [string replace $text {*}$header [join $ports ,]]
 regsub {output\s+(\[[^\]]*\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
+
+# With DCAL_EQUIVALENCE_NAMES a file of "OLD NEW" lines renames registers of the netlist's copy to the reference's
+# names. A routed ECO keeps the names its registers had, and a register that lost its reset has another name in the
+# reference's synthesis, which the checker's hints follow. Each name must stand exactly once.
+if {$names ne ""} {
+    set channel [open $names]
+    set renamed 0
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            error "unreadable line in $names: $line"
+        }
+        lassign [split [string trim $line] " "] old new
+        set pattern "\\$old "
+        set count [regexp -all -- "(?q)$pattern" $text]
+        if {$count != 1} {
+            error "register $old stands $count times in $netlist"
+        }
+        set text [string map [list $pattern "\\$new "] $text]
+        incr renamed
+    }
+    close $channel
+    puts "renamed $renamed registers of the netlist's copy"
+}
 set channel [open in/dcal.v w]
 puts -nonewline $channel $text
 close $channel
