@@ -59,7 +59,8 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .PHONY: all synth floorplan place cts route eco final gds views ci ci-place signoff release early equivalence checks-test picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
+all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views dcal_lp_eco3-views \
+	dcal_2to1_eco1-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -126,18 +127,21 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade,
-# the low-power revision, the 2:1 derivative and ECO 2, each from layout to
+# the low-power revision, the 2:1 derivative, ECO 2, ECO 3 and the
+# derivative's first ECO, each from layout to
 # GDS and views, the sign-off command, then our own checks of each routed
 # design and their bad-input tests, and the proofs of the sign-off's
 # survivors. Each configuration's sign-off and checks write what failed to
 # the configuration's signoff.failed and go on, so that every check runs
 # even where another failed; signoff-verdict fails at the end if any did.
-SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2
-SIGNOFF_VIEWS   = views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views
+SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1
+SIGNOFF_VIEWS   = views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views \
+	dcal_lp_eco3-views dcal_2to1_eco1-views
 
 .PHONY: signoff-views signoff-sources signoff-verdict signoff-survivors $(SIGNOFF_CONFIGS:%=signoff-%-run) \
 	$(SIGNOFF_CONFIGS:%=signoff-%-checks) signoff-dcal_2to1-checks-own signoff-dcal_2to1-checks-lp \
-	signoff-dcal_lp_eco2-checks-own signoff-dcal_lp_eco2-checks-lp
+	signoff-dcal_lp_eco2-checks-own signoff-dcal_lp_eco2-checks-lp signoff-dcal_lp_eco3-checks-own \
+	signoff-dcal_lp_eco3-checks-release signoff-dcal_2to1_eco1-checks-own signoff-dcal_2to1_eco1-checks-release
 
 signoff: signoff-views signoff-sources
 	$(MAKE) $(SIGNOFF_CONFIGS:%=signoff-%)
@@ -148,7 +152,7 @@ signoff-views: $(SIGNOFF_VIEWS)
 
 # Sources of the patched configurations and the cell models, which several
 # configurations' checks read
-signoff-sources: eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src sim-cells
+signoff-sources: eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src dcal_lp_eco3-src dcal_2to1_eco1-src sim-cells
 
 # $(1) configuration, $(2) its build folder
 define SIGNOFF_RUN
@@ -229,6 +233,35 @@ signoff-dcal_lp_eco2-checks-lp:
 	$(MAKE) -k dcal_lp_eco2-reports dcal_lp_eco2-lane-compare-test dcal_lp_eco2-slack-classes \
 		|| echo "own checks" >> $(E2_BUILD)/signoff.failed
 
+# ECO 3 and the derivative's first ECO. The second part of each also makes
+# the clock and lane reports of its release in the release's folder, so it
+# must not run beside that release's own checks.
+signoff-dcal_lp_eco3-run:
+	$(call SIGNOFF_RUN,$(TOP)_lp_eco3,build/dcal_lp_eco3)
+
+signoff-dcal_lp_eco3-checks: signoff-dcal_lp_eco3-checks-own signoff-dcal_lp_eco3-checks-release
+
+signoff-dcal_lp_eco3-checks-own:
+	$(MAKE) -k dcal_lp_eco3-equivalence dcal_lp_eco3-edit-proof dcal_lp_eco3-edit-proof-test \
+		dcal_lp_eco3-lane-clock dcal_lp_eco3-reset || echo "own checks" >> build/dcal_lp_eco3/signoff.failed
+
+signoff-dcal_lp_eco3-checks-release:
+	$(MAKE) -k dcal_lp_eco3-reports dcal_lp_eco3-lane-compare-test \
+		|| echo "own checks" >> build/dcal_lp_eco3/signoff.failed
+
+signoff-dcal_2to1_eco1-run:
+	$(call SIGNOFF_RUN,$(TOP)_2to1_eco1,build/dcal_2to1_eco1)
+
+signoff-dcal_2to1_eco1-checks: signoff-dcal_2to1_eco1-checks-own signoff-dcal_2to1_eco1-checks-release
+
+signoff-dcal_2to1_eco1-checks-own:
+	$(MAKE) -k dcal_2to1_eco1-equivalence dcal_2to1_eco1-edit-proof dcal_2to1_eco1-edit-proof-test \
+		dcal_2to1_eco1-lane-clock dcal_2to1_eco1-reset || echo "own checks" >> build/dcal_2to1_eco1/signoff.failed
+
+signoff-dcal_2to1_eco1-checks-release:
+	$(MAKE) -k dcal_2to1_eco1-reports dcal_2to1_eco1-lane-compare-test \
+		|| echo "own checks" >> build/dcal_2to1_eco1/signoff.failed
+
 signoff-survivors:
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)
@@ -239,7 +272,8 @@ signoff-survivors:
 # that its sign-off never ran
 signoff-verdict:
 	@status=0; \
-	for build in $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(D21_BUILD) $(E2_BUILD) $(SURVIVOR_BUILD); do \
+	for build in $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(D21_BUILD) $(E2_BUILD) build/dcal_lp_eco3 \
+		build/dcal_2to1_eco1 $(SURVIVOR_BUILD); do \
 		if test ! -d $$build; then echo "$$build: no sign-off ran"; status=1; \
 		elif test -s $$build/signoff.failed; then \
 			echo "$$build failed: $$(tr '\n' ' ' < $$build/signoff.failed)"; status=1; fi; \

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing: function of release 1.0, ECO 1, the 1100 grade, the low-power revision, the 2:1
-# derivative and ECO 2, placement, equivalence, the gated RTL's and the lane hold's proofs, the proof of ECO 2's
-# edited netlist, the directed run at the LMS commit, early sign-off
+# derivative, ECO 2, ECO 3 and the derivative's first ECO, placement, equivalence, the gated RTL's and the lane
+# hold's proofs, the proof of ECO 2's edited netlist, the lane clocks through core resets, the directed run at the
+# LMS commit, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,7 +49,8 @@ done
 
 # Sources of the patched configurations and the cell models, which several
 # lanes read, are made once before the lanes start
-step prepare sources make eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src sim-cells
+step prepare sources make eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src dcal_lp_eco3-src dcal_2to1_eco1-src \
+    sim-cells
 
 # Release 1.0 with coverage and mutants, its placement, proof and early sign-off
 lane_release() {
@@ -73,7 +75,8 @@ lane_eco1() {
     step $lane grade-refuse make SIM_THREADS="$j" dcal_1100-bench-refuse dcal_1100-sat-runs
 }
 
-# Port traces of the benches at 1.0 ns, the exact check's bad input, the low-power revision and the 1100 grade's early sign-off
+# Port traces of the benches at 1.0 ns, the exact check's bad input, the low-power revision, the 1100 grade's early
+# sign-off, and the derivative's first ECO's function and lane clocks
 lane_lp() {
     local lane=lp
     local j=$(threads_of 3)
@@ -87,6 +90,9 @@ lane_lp() {
     step $lane grade-synth make NUM_CORES="$j" dcal_1100-synth
     step $lane grade-early signoff run signoff/dcal_1100.toml -j "$j" --early build/dcal_1100/synth/dcal.v \
         --out "$out/grade_early"
+    step $lane f1-function signoff run signoff/dcal_2to1_eco1.toml -j "$j" --only lock,design,bench \
+        --out "$out/f1_function"
+    step $lane f1-lane-clock make SIM_THREADS="$j" dcal_2to1_eco1-lane-clock
 }
 
 # The 2:1 derivative
@@ -108,6 +114,9 @@ lane_derivative() {
 # database, its function and reset run, and the directed run at the LMS
 # commit. Its RTL and bench are the derivative's, whose lane runs the DR24
 # run and the six-edge hold, so this lane shows the sources equal instead.
+# Then ECO 3's function and its lane clocks through core resets; the proofs
+# of the forwarding hold ECOs need release 1.7's and 1.5's routed databases
+# and run in make signoff.
 lane_eco2() {
     local lane=eco2
     local j=$(threads_of 2)
@@ -117,6 +126,9 @@ lane_eco2() {
     step $lane e2-reset make dcal_lp_eco2-reset
     step $lane e2-sources diff -r build/dcal_2to1/src build/dcal_lp_eco2/src
     step $lane commit make SIM_THREADS="$j" commit-run commit-run-test
+    step $lane e3-function signoff run signoff/dcal_lp_eco3.toml -j "$j" --only lock,design,bench \
+        --out "$out/e3_function"
+    step $lane e3-lane-clock make SIM_THREADS="$j" dcal_lp_eco3-lane-clock
 }
 
 lanes="release eco1 lp derivative eco2"
@@ -132,7 +144,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:8 derivative:7 eco2:5"
+expected="release:5 eco1:3 lp:10 derivative:7 eco2:7"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"

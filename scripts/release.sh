@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# make release: the six configurations laid out one after another at the
+# make release: the eight configurations laid out one after another at the
 # released thread count, so that each database comes out at its released
-# hash; then the six sign-offs under the release bars, each followed by our
+# hash; then the eight sign-offs under the release bars, each followed by our
 # own checks of its design, in three streams side by side; the survivors'
 # proofs; and the verdict over every configuration's record.
 #
@@ -13,7 +13,10 @@
 # revision's own checks, so that no two streams write one folder. The
 # revision's checks set its power by kind beside release 1.1's, from ECO 1's
 # sign-off, so they wait for that sign-off (REL11 ran them before it, and
-# that check failed for want of ECO 1's power report).
+# that check failed for want of ECO 1's power report). ECO 3 and the
+# derivative's first ECO run at the ends of streams c and b, and their checks
+# that write clock reports in release 1.7's and 1.5's folders run at the end
+# of stream a, after ECO 2's and the derivative's own.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,6 +69,10 @@ stream_a() {
     step a signoff-dcal_lp_eco2-checks-lp
     step a signoff-dcal_1100-run
     step a signoff-dcal_1100-checks
+    wait_for dcal_lp_eco3
+    step a signoff-dcal_lp_eco3-checks-release
+    wait_for dcal_2to1_eco1
+    step a signoff-dcal_2to1_eco1-checks-release
 }
 
 stream_b() {
@@ -74,6 +81,9 @@ stream_b() {
     step b signoff-dcal_2to1-checks-own
     step b signoff-dcal-run
     step b signoff-dcal-checks
+    step b signoff-dcal_2to1_eco1-run
+    step b signoff-dcal_2to1_eco1-checks-own
+    touch "$out/dcal_2to1_eco1.done"
 }
 
 stream_c() {
@@ -83,6 +93,9 @@ stream_c() {
     touch "$out/dcal_lp_eco2.done"
     step c signoff-dcal_lp_eco2-checks-own
     step c signoff-dcal_eco1-checks
+    step c signoff-dcal_lp_eco3-run
+    step c signoff-dcal_lp_eco3-checks-own
+    touch "$out/dcal_lp_eco3.done"
     step c signoff-survivors
 }
 

@@ -3,12 +3,13 @@
 # SIGNOFF line) out of release run logs, for the run records in runs/.
 # usage: scripts/signoff_excerpt.sh OUT "HEADER" LOG...
 # The header's lines are written as comments above the blocks, which follow
-# in the order of release.
+# in the order of release; SIGNOFF_ORDER names the configurations of a run
+# that signed off only some.
 set -eu
 out=$1
 header=$2
 shift 2
-order="dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2"
+order=${SIGNOFF_ORDER:-"dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1"}
 blocks=$(mktemp -d)
 trap 'rm -rf "$blocks"' EXIT
 for log in "$@"; do
