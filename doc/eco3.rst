@@ -86,9 +86,11 @@ Layout
 ------
 
 The edit runs on a copy of the release's routed database. The four LANE_EN nets and the reset copies that the gates
-leave are routed again, seven nets in release 1.7 and five in release 1.5. Every lane net (the ECO 2 plan's list,
-made again from each release's netlist: 482 nets in 1.7 and 486 in 1.5) is held as special wiring while the router
-works, and the stage fails if one of them differs from the release's afterwards. The release's post-route repair
+leave are routed again, seven nets in release 1.7 and five in release 1.5. The lane nets of the ECO 2 plan (every net
+behind a lane port back to the launch flops and lane gates, and each launch flop's clock and data nets), and every
+other net on a pin of a lane cell apart from the reset's, are held as special wiring while the router works: 877
+nets in 1.7 and 960 in 1.5. The second group holds the core_clk leaves into the lane gates, the scan links and the
+scan enables of the lane cells. The stage fails if any held net differs from the release's afterwards. The release's post-route repair
 then runs with every instance and net of the start marked not to be touched, and the final stages follow unchanged.
 
 The sign-off configurations hold each layout to its start with a [frozen] table (placement, pins, pin order,

@@ -233,8 +233,10 @@ endef
 $(D21_BUILD)/final/$(TOP).gds: | dcal_2to1-src
 	$(D21_MAKE) final
 
-$(eval $(call FH_LAYOUT,dcal_lp_eco3))
-$(eval $(call FH_LAYOUT,dcal_2to1_eco1))
+# A make that runs the released flow's targets in an ECO's folder has the
+# flow's own rules for that folder's files
+$(if $(filter $(dcal_lp_eco3_BUILD),$(BUILD)),,$(eval $(call FH_LAYOUT,dcal_lp_eco3)))
+$(if $(filter $(dcal_2to1_eco1_BUILD),$(BUILD)),,$(eval $(call FH_LAYOUT,dcal_2to1_eco1)))
 
 # The four-state reset check of the derivative on each configuration's sources
 dcal_lp_eco3-%: HOLD_BUILD = build/dcal_lp_eco3

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -71,8 +72,19 @@ def main():
                         f"{inputs[reset_pin]} (active-{'high' if active_high else 'low'}) for {data_pin}'s net {enable}")
             touched |= {inputs[reset_pin], enable}
 
-        # Lane nets
-        held = lane_nets(netlist, tree)
+        # Lane nets, and every other net of a lane cell but the reset's: the core_clk leaves into the lane gates,
+        # scan links and scan enables. In the derivative the router moved the leaf into the C0 and C1 gates when only
+        # the lane nets were held, and both lanes' clocks and data came 1.1 to 1.4 ps later at SS.
+        held = set(lane_nets(netlist, tree))
+        lane_cells = set()
+        for net in held:
+            if net in netlist.drivers:
+                lane_cells.add(netlist.drivers[net][0])
+            lane_cells |= {name for name, _ in netlist.loads.get(net, [])}
+        for name in lane_cells:
+            held |= {net for net in netlist.cells[name][1].values()
+                     if net not in tree and not re.match(r"^1'b|^VDD|^VSS", net)}
+        held = sorted(held)
         clash = sorted(set(held) & touched)
         if clash:
             raise Failure(f"the ECO would touch lane nets {' '.join(clash)}")
