@@ -1,8 +1,8 @@
 DCAL east interface data sheet
 ==============================
 
-DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1, 1.4 and 1.5 and at
-1.1 GHz in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
+DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5, 1.7 and
+1.8 and at 1.1 GHz in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
 on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
 takes the data on the rising edge of dac_ck, half a cycle after it changed.
 
@@ -41,7 +41,9 @@ notes*, section Pins). Every data and clock pin is driven by a BUFx6f SLVT cell 
    * - State
      - Lane pins
    * - Core reset, and the pipeline's length after it
-     - coarse lanes 0x80 (midscale), fine lanes 0. dac_ck runs.
+     - coarse lanes 0x80 (midscale), fine lanes 0. dac_ck runs. A reset enables every lane, and a lane that was
+       disabled starts as in the next row. Releases before 1.8 instead raise its dac_ck with core_clk at the
+       reset's first edge, half a cycle early (*DCAL interface*, section Resets).
    * - Lane disabled (CTRL.LANE_EN bit at 0)
      - dac_ck held low, data holds its last word. The first rising edge of dac_ck after the lane is enabled comes
        half a cycle after the first new launch.
@@ -212,3 +214,11 @@ The offsets move by at most 1.3 ps and stay within -15 to -4 ps of the ±35 ps w
 north edge, so the spread of the lane clocks grows to 13.7 ps against the 100 ps limit. The lane clocks fall 16 to 34
 ps earlier at SS than in release 1.4 (308.6 to 322.2 ps against 338.4 to 344.3 ps), with the rest of the shorter tree.
 
+
+Releases 1.7 and 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (release 1.7) and ECO 3 (``dcal_lp_eco3``, release 1.8) keep release 1.4's lane cells and lane wiring, and the
+derivative's first ECO (``dcal_2to1_eco1``, release 1.8) keeps release 1.5's. Their lane paths and clocks at SS and
+FF were compared with the release below in runs K1, H1 and H2 of the run records. Every offset and window margin moves
+by at most 0.06 ps and every lane clock by at most 0.1 ps, so the tables of releases 1.4 and 1.5 hold for them.

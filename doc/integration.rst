@@ -10,8 +10,8 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
-Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4, Release 1.5 and Release 1.7 give
-the figures of the low-power revision's and the 2:1 derivative's own layouts and of ECO 2's.
+Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4, Release 1.5, Release 1.7 and
+Release 1.8 give the figures of the low-power revision's and the 2:1 derivative's own layouts and of the ECOs'.
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -557,13 +557,37 @@ the lane window with its cells and wiring, the clock gates and the power, 61.9 m
 The block's worst hold is +3.4 ps at SS on the lane ports and its worst setup +0.5 ps at FF on the lane ports, as in
 release 1.4.
 
+Release 1.8: lane clocks held through a core reset
+--------------------------------------------------
+
+Release 1.8 is two configurations, ``dcal_lp_eco3`` on release 1.7's routed database for the 3:2 slot and
+``dcal_2to1_eco1`` on release 1.5's for the 2:1 slot (*ECO 3 plan: lane clocks held through a core reset*). Each is its
+release with one change in metal, and a new tape-out takes one of these two. The figures below come from runs H1 and
+H2 of the run records.
+
+What changes for the chip:
+
+- A lane that CTRL.LANE_EN holds off when a core reset comes no longer gets a dac_ck rising edge at the reset's first
+  edge. Its first rising edge comes half a cycle after its first launch, as after a LANE_EN write (*DCAL interface*,
+  section Resets). A chip that held a DAC's clock input off around core resets for this reason no longer needs to.
+- The GDS, netlist, both SPEF files, the four timing models and the four block constraint files are written again
+  from each ECO's routed database (``make dcal_lp_eco3-views``, ``make dcal_2to1_eco1-views``), and the chip must take
+  them with release 1.8. Pins, outline and pin order are those of the release (the sign-off's frozen check), and so
+  are the scan chains, since no flop was added.
+
+What stays as in the release below it: every cell and its place, the clock tree, the power grid, every register and
+its behaviour apart from the lane clocks at a core reset, the latency, the port budgets, and the lane window with its
+cells and wiring, whose offsets and margins move by at most 0.03 ps and whose clocks by at most 0.1 ps. The worst
+setup and hold slacks and the power in the workload are the release's.
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
 ``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2, into
-``build/dcal_lp/views`` for release 1.4, into ``build/dcal_2to1/views`` for release 1.5 and into
-``build/dcal_lp_eco2/views`` for release 1.7. They read with nothing outside
+``build/dcal_lp/views`` for release 1.4, into ``build/dcal_2to1/views`` for release 1.5, into
+``build/dcal_lp_eco2/views`` for release 1.7, and into ``build/dcal_lp_eco3/views`` and ``build/dcal_2to1_eco1/views``
+for release 1.8. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::

@@ -3,11 +3,11 @@ DCAL interface
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
 It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4), for the
-2:1 derivative (release 1.5) and for ECO 2 (release 1.7) alike, whose registers and cycle counts are the same. The
-clock gates of release 1.4 change nothing that is seen here. The derivative and ECO 2 differ in one outcome only, the
-lanes after a core reset (section Resets). Every figure that is counted in core_clk cycles or samples stands for
-0.909 ns a cycle in the grade. ID reads the same value in all five, so firmware takes the grade, the revision, the
-derivative and ECO 2 from the chip's configuration.
+2:1 derivative (release 1.5), for ECO 2 (release 1.7) and for release 1.8 (ECO 3 and the derivative's first ECO)
+alike, whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
+The later releases differ only in what the lanes show at a core reset (section Resets). Every figure that is counted in
+core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same value in all of them, so
+firmware takes the release from the chip's configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -25,7 +25,7 @@ Ports
    * - core_clk
      - in
      -
-     - Datapath clock, 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5 and 1.7, and 1.1 GHz in speed grade 1100
+     - Datapath clock, 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5, 1.7 and 1.8, and 1.1 GHz in speed grade 1100
        (release 1.2).
    * - core_rst_n
      - in
@@ -406,35 +406,62 @@ two-flop synchronizer, so the core domain leaves reset on the second core_clk ed
 (second or third in silicon), and the next edge takes the first sample. The level tables and the capture memories keep
 their contents.
 
-The lane hold (DR24) changes only what the lanes show after a core reset, and only two releases have it. ECO 2 is a
-functional ECO on the routed database of release 1.4 whose RTL is the derivative's, so its lanes behave after a core
-reset as the derivative's do.
+Two mends change what the lanes show at a core reset, and each release has them or not as the table gives. The lane
+hold (DR24) holds the lanes at their idle codes after a reset until the first new sample reaches them. The lane clock
+hold keeps a lane that CTRL.LANE_EN held off before the reset from getting an early dac_ck edge at the reset's first
+edge. ECO 2 and ECO 3 are ECOs on routed databases whose RTL is the derivative's (ECO 3's with the second mend), so
+their lanes behave as the derivative's of the same mends. A release without a mend keeps that fault, and the last
+column gives the configuration that replaces it in its slot for a new tape-out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15
+   :widths: 18 9 13 17 43
 
    * - Configuration
      - Release
      - Lane hold
+     - Lane clock hold
+     - For a new tape-out
    * - dcal
      - 1.0
      - no
+     - no
+     - keeps both faults, replaced by dcal_lp_eco3 (1.8) in the 3:2 slot
    * - dcal_eco1
      - 1.1
      - no
+     - no
+     - keeps both faults, replaced by dcal_lp_eco3 (1.8) in the 3:2 slot
    * - dcal_1100
      - 1.2
      - no
+     - no
+     - keeps both faults, and no release replaces it at 1.1 GHz
    * - dcal_lp
      - 1.4
      - no
+     - no
+     - keeps both faults, replaced by dcal_lp_eco3 (1.8) in the 3:2 slot
    * - dcal_2to1
      - 1.5
      - yes
+     - no
+     - replaced by dcal_2to1_eco1 (1.8) in the 2:1 slot
    * - dcal_lp_eco2
      - 1.7
      - yes
+     - no
+     - replaced by dcal_lp_eco3 (1.8) in the 3:2 slot
+   * - dcal_lp_eco3
+     - 1.8
+     - yes
+     - yes
+     - 3:2 slot
+   * - dcal_2to1_eco1
+     - 1.8
+     - yes
+     - yes
+     - 2:1 slot
 
 .. list-table::
    :header-rows: 1
@@ -447,11 +474,11 @@ reset as the derivative's do.
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
        has lasted long enough to fill the pipeline with zero samples. Without the lane hold a synchronized reset
        of only one to three cycles does not: the samples that were already in the pipeline can still leave on the
-       lanes after it ends (*DCAL design review*, DR24 and DR51). Releases 1.5 and 1.7 hold the lanes instead,
+       lanes after it ends (*DCAL design review*, DR24 and DR51). Releases 1.5, 1.7 and 1.8 hold the lanes instead,
        after a reset of any length, as the next row gives. Every AHB access
        gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
        when the reset came does not set it.
-   * - Lanes after a core reset, releases 1.5 and 1.7
+   * - Lanes after a core reset, releases with the lane hold
      - Within two core_clk cycles of the synchronized reset the coarse lanes drive 0x80 and the fine lanes 0, and
        they keep these codes, whatever the reset's length, until the first sample taken after the reset reaches
        them. That sample is cycle 0 of frame 0, and it leaves in output cycle 9 (counted from the edge that took it
@@ -459,6 +486,13 @@ reset as the derivative's do.
        are 0 and the coarse codes before it are 0x80 (DCAL specification, section Arithmetic), so no sample from
        before the reset leaves the block. Because ENABLE is 0 after the reset, the lanes in fact show the idle codes
        until the first sample taken with ENABLE set reaches them.
+   * - Lanes that CTRL.LANE_EN holds off when a core reset comes, releases with the lane clock hold
+     - The reset sets LANE_EN to 0xF at the first edge of the synchronized reset. A held lane's dac_ck stays low
+       through that cycle, its gate passes its first pulse on the next edge, and dac_ck first rises at the falling
+       edge of core_clk after it, half a cycle after the lane's first launch. A lane that was running keeps running
+       through the reset. Without the lane clock hold, a held lane's dac_ck rises together with core_clk at the
+       first edge of the reset and stays high for that cycle, so the DAC sees an edge half a cycle ahead of the
+       other lanes' grid and takes a word that no launch refreshed.
    * - core_rst_n falls while an AHB access is in the bridge
      - The access ends with ERROR, and the bridge is idle again with no request left for the core side. A table write
        that met the reset may or may not have been made, and every register is reset anyway.

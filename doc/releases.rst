@@ -1,10 +1,34 @@
 DCAL releases
 =============
 
-DCAL has six configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
+DCAL has eight configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
 and its release run, ``make release`` on a clean checkout placed beside the lock folder, rebuilds every configuration
 from RTL to GDS and views and signs each off again. A routed database that keeps its hash through a release shows that
 the release moved nothing of that layout.
+
+Release 1.8: lane clocks held through a core reset
+--------------------------------------------------
+
+Release 1.8 adds two configurations, ``dcal_lp_eco3`` (ECO 3, on release 1.7's routed database, for the 3:2 slot) and
+``dcal_2to1_eco1`` (the derivative's first ECO, on release 1.5's, for the 2:1 slot). In every earlier release a lane
+that CTRL.LANE_EN holds off gets a dac_ck rising edge together with core_clk at the first edge of a core reset, half a
+cycle ahead of the other lanes, because the register that holds the forwarded clock took the reset while the lane's
+clock gate still held the enable it had latched before. In both new configurations that register follows the enable
+through the reset (*ECO 3 plan: lane clocks held through a core reset*), and the two carry the lane hold of DR24 as
+well, so a new tape-out takes ``dcal_lp_eco3`` in the 3:2 slot and ``dcal_2to1_eco1`` in the 2:1 slot.
+
+The change is in metal alone. In each lane the gate ahead of the register is an AND2 of the inverted LANE_EN bit and
+an active-low reset copy, and its reset input moves onto its other input's net, so no cell is added, removed, moved
+or resized and 7 nets (5 in release 1.5) are routed again, with the lane nets held as routed. The edited netlists
+prove equal to the patched RTL, and the new bench run ``reset_lane_clock`` fails on the released RTL and passes on the
+patched one. Runs H1 and H2 made the two layouts and their sign-offs under the release bars (*ECO 3: runs H0, H1 and
+H2*). Every lane offset and window margin stays within 0.03 ps of its release's, and the lane clocks and
+the core_clk tree within 0.1 ps.
+
+Releases 1.0, 1.1, 1.2 and 1.4 keep both faults, and releases 1.5 and 1.7 keep this one. ``dcal_lp_eco3`` replaces
+releases 1.0, 1.1, 1.4 and 1.7 in the 3:2 slot and ``dcal_2to1_eco1`` release 1.5 in the 2:1 slot. No release
+replaces the 1100 grade (release 1.2) at 1.1 GHz. Release 1.8 had no ``make release`` run over all eight
+configurations. Its two sign-offs ran on their own, on layouts built from the commit that the run records name.
 
 Release 1.7: ECO 2
 ------------------

@@ -256,3 +256,8 @@ dcal_lp_eco3-reset: dcal_lp_eco3-src
 
 dcal_2to1_eco1-reset: dcal_2to1_eco1-src
 	$(HOLD_RESET_STEPS)
+
+# make views builds the ECOs' hand-off views beside the released ones
+ifeq ($(BUILD),build/dcal)
+views: dcal_lp_eco3-views dcal_2to1_eco1-views
+endif

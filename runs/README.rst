@@ -660,6 +660,41 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - H0
+     - First proofs of the forwarding hold ECOs' edited netlists against the patched RTL: INCONCLUSIVE (exit 2), no
+       relation found, because the routed netlists keep ``$_SDFF_PP0_`` where the patched RTL's synthesis names the
+       four registers ``$_DFF_P_``; EQUIVALENT in 15 s with the names given to the checker
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - H1
+     - ECO 3 on release 1.7's routed database: no cell changed, 7 nets routed with 877 lane cell nets held (first
+       round, 482 held: the same 7), repair kept the design; sign-off with --record, then PASS under the release bars
+     - +101.3
+     - +0.5 (lane ports)
+     - 0
+     - +4.7
+     -
+     - 0
+     - 7,286
+     - 49,644
+   * - H2
+     - The derivative's first ECO on release 1.5's routed database: no cell changed, 5 nets and 1 more routed with 960
+       lane cell nets held (first round, 486 held: 20 more moved, the C0 and C1 gates' clock leaf among them, lane
+       clocks 1.0 ps wider); sign-off with --record, then PASS under the release bars
+     - +126.7
+     - +1.9 (lane ports)
+     - 0
+     - +9.1
+     -
+     - 0
+     - 7,318
+     - 49,879
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -676,7 +711,7 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``signoff_REL9.txt``), ``eco2.rst`` (K1, the layout ECO of ECO 2, and C1, the directed run at the LMS commit),
 ``release_1.7.rst`` (REL10, REL10b, REL11 and REL11b, release 1.7, with ``signoff_REL10.txt`` and
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
-RTL), V1 in this table only.
+RTL), V1 in this table only, ``eco3.rst`` (H0, H1 and H2, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

@@ -59,6 +59,26 @@ dcal_2to1,setup_slack_ns,0.001899
 dcal_2to1,synth_cells,44796
 dcal_2to1,timed_endpoints,23178
 dcal_2to1,wire_length_um,311286
+dcal_2to1_eco1,bench_cycles,4096
+dcal_2to1_eco1,bench_latency_cycles,10
+dcal_2to1_eco1,bench_samples_per_cycle,4
+dcal_2to1_eco1,bench_stream_end_ns,19474
+dcal_2to1_eco1,bench_stream_start_ns,10404
+dcal_2to1_eco1,cell_area_um2,7317.8
+dcal_2to1_eco1,core_area_um2,20174.1
+dcal_2to1_eco1,die_area_um2,21499.1
+dcal_2to1_eco1,excepted_endpoints,734
+dcal_2to1_eco1,exceptions,19
+dcal_2to1_eco1,hold_slack_ns,0.002128
+dcal_2to1_eco1,latency_spread_cycles,0
+dcal_2to1_eco1,max_delays_ns,1
+dcal_2to1_eco1,multicycles,-1
+dcal_2to1_eco1,period_ns,1
+dcal_2to1_eco1,power_mw,61.8786
+dcal_2to1_eco1,setup_slack_ns,0.001899
+dcal_2to1_eco1,synth_cells,44794
+dcal_2to1_eco1,timed_endpoints,23178
+dcal_2to1_eco1,wire_length_um,311276
 dcal_eco1,bench_cycles,4096
 dcal_eco1,bench_latency_cycles,10
 dcal_eco1,bench_samples_per_cycle,4
@@ -119,3 +139,23 @@ dcal_lp_eco2,setup_slack_ns,0.0005
 dcal_lp_eco2,synth_cells,44796
 dcal_lp_eco2,timed_endpoints,23174
 dcal_lp_eco2,wire_length_um,300609
+dcal_lp_eco3,bench_cycles,4096
+dcal_lp_eco3,bench_latency_cycles,10
+dcal_lp_eco3,bench_samples_per_cycle,4
+dcal_lp_eco3,bench_stream_end_ns,19474
+dcal_lp_eco3,bench_stream_start_ns,10404
+dcal_lp_eco3,cell_area_um2,7286.14
+dcal_lp_eco3,core_area_um2,20123.9
+dcal_lp_eco3,die_area_um2,21427.5
+dcal_lp_eco3,excepted_endpoints,726
+dcal_lp_eco3,exceptions,19
+dcal_lp_eco3,hold_slack_ns,0.003373
+dcal_lp_eco3,latency_spread_cycles,0
+dcal_lp_eco3,max_delays_ns,1
+dcal_lp_eco3,multicycles,-1
+dcal_lp_eco3,period_ns,1
+dcal_lp_eco3,power_mw,61.9012
+dcal_lp_eco3,setup_slack_ns,0.0005
+dcal_lp_eco3,synth_cells,44794
+dcal_lp_eco3,timed_endpoints,23174
+dcal_lp_eco3,wire_length_um,300606
