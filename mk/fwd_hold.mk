@@ -230,8 +230,10 @@ endef
 
 # The derivative's routed database, made by its own flow when the ECO asks
 # for it first; release 1.7's has a rule of its own
+ifneq ($(BUILD),$(D21_BUILD))
 $(D21_BUILD)/final/$(TOP).gds: | dcal_2to1-src
 	$(D21_MAKE) final
+endif
 
 # A make that runs the released flow's targets in an ECO's folder has the
 # flow's own rules for that folder's files
