@@ -50,6 +50,13 @@ notes*, section Pins). Every data and clock pin is driven by a BUFx6f SLVT cell 
    * - scan_mode at 1
      - every dac_ck held low. The launch flops are on the scan chains, so the data pins toggle during shift.
 
+Two mends change the lane pins at a core reset. The lane hold keeps the idle codes on the lanes after a reset of any
+length until the first new sample reaches them (releases 1.5, 1.7 and 1.8). Without it a reset of one to three
+synchronized cycles can let samples from before it out on the lanes (releases 1.0, 1.1, 1.2 and 1.4). The lane clock
+hold gives a lane that was disabled its first dac_ck edge half a cycle after its first launch, as in the table
+(release 1.8). *DCAL interface*, section Resets, gives both cases and which configuration replaces each release in its
+slot.
+
 Timing at the pins
 ------------------
 
