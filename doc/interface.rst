@@ -409,9 +409,9 @@ their contents.
 Two mends change what the lanes show at a core reset, and each release has them or not as the table gives. The lane
 hold (DR24) holds the lanes at their idle codes after a reset until the first new sample reaches them. The lane clock
 hold keeps a lane that CTRL.LANE_EN held off before the reset from getting an early dac_ck edge at the reset's first
-edge. ECO 2 and ECO 3 are ECOs on routed databases whose RTL is the derivative's (ECO 3's with the second mend), so
-their lanes behave as the derivative's of the same mends. A release without a mend keeps that fault, and the last
-column gives the configuration that replaces it in its slot for a new tape-out.
+edge. The ECOs change routed databases, and their lanes behave as their RTL gives. ECO 2's RTL is the derivative's,
+and that of ECO 3 and of the derivative's first ECO is the derivative's with the lane clock hold. A release without a
+mend keeps that fault, and the last column gives the configuration that replaces it in its slot for a new tape-out.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,8 @@ The change is in metal alone. In each lane the gate ahead of the register is an 
 an active-low reset copy, and its reset input moves onto its other input's net, so no cell is added, removed, moved
 or resized and 7 nets (5 in release 1.5) are routed again, with the lane nets held as routed. The edited netlists
 prove equal to the patched RTL, and the new bench run ``reset_lane_clock`` fails on the released RTL and passes on the
-patched one. Runs H1 and H2 made the two layouts and their sign-offs under the release bars (*ECO 3: runs H0, H1 and
-H2*). Every lane offset and window margin stays within 0.03 ps of its release's, and the lane clocks and
+patched one. Runs H1 and H2 made the two layouts and their sign-offs under the release bars, and run H3 rebuilt both on a clean
+clone to the same hashes (*ECO 3: runs H0 to H3*). Every lane offset and window margin stays within 0.03 ps of its release's, and the lane clocks and
 the core_clk tree within 0.1 ps.
 
 Releases 1.0, 1.1, 1.2 and 1.4 keep both faults, and releases 1.5 and 1.7 keep this one. ``dcal_lp_eco3`` replaces

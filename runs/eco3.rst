@@ -1,10 +1,10 @@
-ECO 3: runs H0, H1 and H2
-=========================
+ECO 3: runs H0 to H3
+====================
 
 ECO 3 (``dcal_lp_eco3``, on release 1.7's routed database) and the derivative's first ECO (``dcal_2to1_eco1``, on
 release 1.5's) keep each lane's forwarding hold register on the enable that its clock gate latched, through a core
 reset too (*ECO 3 plan: lane clocks held through a core reset*). H0 is the first proof of the edited netlists, H1 and
-H2 the layout ECO and sign-off of each configuration. The final layouts, proofs and checks ran on 8 threads from the
+H2 the layout ECO and sign-off of each configuration, and H3 their rebuild on a clean clone. The final layouts, proofs and checks ran on 8 threads from the
 sources of commit ``a9ffa44``, and the sign-offs on 14.
 
 H0: the edited netlists' first proof
@@ -113,6 +113,18 @@ lane hold's count bit, the register file's SAT read, two enable terms that chang
 bridge's request condition, and a sum gate's enable held open. The worst slacks, power and IR drop equal the
 releases' (setup +0.5 and +1.9 ps at FF on the lane ports, hold +3.4 and +2.1 ps at SS, 61.90 and 61.88 mW, 0.99%
 and 1.05%).
+
+H3: rebuild on a clean clone
+----------------------------
+
+A clean clone of commit ``8d04f65`` with an empty home folder and a build folder of its own made both ECOs with
+``make dcal_lp_eco3`` and ``make dcal_2to1_eco1`` side by side on 8 threads each, from release 1.4's synthesis on, in
+3 min 40 s, and then their views in 1 min 12 s. Every database came out at its hash: ``3350f4be44ced631`` (1.4),
+``e1a4b8cc3d552551`` (1.7), ``c74d1502313e31f2`` (1.5), ``4ea6bca5224bf85d`` (H1) and ``68bc42a0aac53dd4`` (H2). Its
+first attempt, on ``44274a7``, did not end: the derivative's make had taken the ECO's rule for the
+derivative's routed GDS, which calls that same make, in place of the flow's final stage, and called itself without
+end. In this build the derivative had been laid out before the rule existed, so the loop had not shown. The rule now
+stands only outside the derivative's make (commit ``8d04f65``), and the rebuild above ran after that.
 
 Bench run and lanes
 -------------------
