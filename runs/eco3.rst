@@ -14,26 +14,18 @@ The patch points took 9 s on each routed netlist. In both releases the D input o
 driven by an AND2x2 of the LANE_EN bit's QN and an active-low reset copy, and that gate drives nothing else. The edit
 moved the four reset inputs and touched no lane net. The patched RTL's synthesis names the registers
 ``u_lane_c0.stopped$_DFF_P_`` and so on, where the routed netlists keep ``$_SDFF_PP0_``, and with those names the
-checker gave no answer on either edited netlist:
+checker gave no answer on either edited netlist (exit 2). By its diagnosis it found no relation between the
+registers, and 2,000 registers of the reference stayed unknown in its runs.
 
-::
-
-    [eqcheck] diagnosis: no trace: runs made paired registers differ, but no port showed it; 2000 registers of the golden stayed unknown
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The same netlist with the four names changed by hand proved EQUIVALENT in under a minute, as did the patched RTL's own
-synthesis. So ``tools/eqcheck.tcl`` now renames such registers in its copy of the netlist, from a list that
-``scripts/register_names.py`` writes (it must find exactly the four), and the routed databases keep their names. With
-the list both edited netlists proved in 15 s:
-
-::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+The same netlist with the four names changed by hand proved equal in under a minute, as did the patched RTL's own
+synthesis. So the equivalence script in ``tools/`` now renames such registers in its copy of the netlist, from a list
+that ``scripts/register_names.py`` writes (it must find exactly the four), and the routed databases keep their names.
+With the list both edited netlists proved equal in 15 s (exit 0, registers free, scan_en held at 0).
 
 The first bad input for the proof gave lanes C0 and C1 each other's enable. Its difference needs an AHB write of
 LANE_EN to show, and after 17 minutes the checker had not ended, so the run was stopped and the test changed to an
 edit that moves each gate's lane-enable input onto the reset copy instead, which holds every lane clock low after a
-reset. Both proofs refuse it in about a minute (NOT-EQUIVALENT, exit 1, first at ``dac_ck[0]``).
+reset. Both proofs refuse it in about a minute (not equal, exit 1, first at ``dac_ck[0]``).
 
 H1 and H2: the layouts
 ----------------------
