@@ -27,8 +27,10 @@ the core_clk tree within 0.1 ps.
 
 Releases 1.0, 1.1, 1.2 and 1.4 keep both faults, and releases 1.5 and 1.7 keep this one. ``dcal_lp_eco3`` replaces
 releases 1.0, 1.1, 1.4 and 1.7 in the 3:2 slot and ``dcal_2to1_eco1`` release 1.5 in the 2:1 slot. No release
-replaces the 1100 grade (release 1.2) at 1.1 GHz. Release 1.8 had no ``make release`` run over all eight
-configurations. Its two sign-offs ran on their own, on layouts built from the commit that the run records name.
+replaces the 1100 grade (release 1.2) at 1.1 GHz. ``make release`` on a clean checkout of commit ``63aa536`` is run REL12 (*Release 1.8 (run REL12)*,
+verdict lines in ``runs/signoff_REL12.txt``). It rebuilt all eight layouts to their hashes, gave SIGNOFF PASS for all
+eight under the release bars, with every own check and the survivors' proofs passing, and ended with exit 0 after
+1 h 57 min.
 
 Release 1.7: ECO 2
 ------------------

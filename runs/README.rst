@@ -719,6 +719,18 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - REL12
+     - Release 1.8: ``make release`` on a clean checkout of ``63aa536``, three streams, 1 h 57 min: all eight layouts
+       at their hashes, SIGNOFF PASS for all eight under the release bars, every own check and the survivors' proofs
+       passed, exit 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -735,7 +747,8 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``signoff_REL9.txt``), ``eco2.rst`` (K1, the layout ECO of ECO 2, and C1, the directed run at the LMS commit),
 ``release_1.7.rst`` (REL10, REL10b, REL11 and REL11b, release 1.7, with ``signoff_REL10.txt`` and
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
-RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only.
+RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only,
+``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.

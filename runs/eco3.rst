@@ -144,7 +144,9 @@ input, the four-state reset check (every output and gate enable known), the Vt s
 starting utilization, the scan shift through all 16 chains, the power by unit, the lane comparison
 and its bad input, and the bench run on both RTLs.
 
-What was not run: ``make release`` over all eight configurations, the lane hold's mutants and the clock-gate watch on
+Release 1.8's run REL12 then rebuilt both with the other six and passed them again (*Release 1.8 (run REL12)*).
+
+What was not run: the lane hold's mutants and the clock-gate watch on
 the new sources (their RTL differs from the derivative's only in the four registers' reset, and the sign-off's own
 mutant draw ran on it), DRC beyond the sign-off's sample of windows, and the LEF pin comparison with release 1.0's, for
 which the sign-off's frozen pins, pin order and outline stand.
