@@ -24,9 +24,10 @@ clock_tree: no clock buffer is added, moved or removed, and the only new sinks a
 # the layout ECO first ran: 26 cells planned (the lane hold's 4 flops and 12
 # gates, and one OR or AND gate for each of the 10 reset copies that the
 # transport stages' gates leave), with room for 14 repair buffers on the new
-# nets; 49 nets planned (26 new, the 10 reset copies, the counter's reset, the
-# clock leaf, the scan enable, 4 scan links, and the 2 reset copies and 4 lane
-# enables of the forwarding hold gates), with room for the router's rip-ups
+# nets; 48 nets planned (26 new, the 10 reset copies, the counter's reset, the
+# clock leaf, the scan enable, 4 scan links, and one more reset copy and the 4
+# lane enables of the forwarding hold gates), with room for the router's
+# rip-ups
 [[goal]]
 figure = "cells_added"
 max = 40
