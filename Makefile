@@ -60,7 +60,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 .DELETE_ON_ERROR:
 
 all: views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views dcal_lp_eco3-views \
-	dcal_2to1_eco1-views
+	dcal_2to1_eco1-views dcal_1100_eco1-views
 
 # Stamps
 # $(call stamp,NAME,FILES,PREREQUISITES,VALUES)
@@ -127,21 +127,23 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout: release 1.0, ECO 1, the 1100 grade,
-# the low-power revision, the 2:1 derivative, ECO 2, ECO 3 and the
-# derivative's first ECO, each from layout to
+# the low-power revision, the 2:1 derivative, ECO 2, ECO 3, the
+# derivative's first ECO and ECO 4, each from layout to
 # GDS and views, the sign-off command, then our own checks of each routed
 # design and their bad-input tests, and the proofs of the sign-off's
 # survivors. Each configuration's sign-off and checks write what failed to
 # the configuration's signoff.failed and go on, so that every check runs
 # even where another failed; signoff-verdict fails at the end if any did.
-SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1
+SIGNOFF_CONFIGS = dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1 \
+	dcal_1100_eco1
 SIGNOFF_VIEWS   = views eco1-views dcal_1100-views dcal_lp-views dcal_2to1-views dcal_lp_eco2-views \
-	dcal_lp_eco3-views dcal_2to1_eco1-views
+	dcal_lp_eco3-views dcal_2to1_eco1-views dcal_1100_eco1-views
 
 .PHONY: signoff-views signoff-sources signoff-verdict signoff-survivors $(SIGNOFF_CONFIGS:%=signoff-%-run) \
 	$(SIGNOFF_CONFIGS:%=signoff-%-checks) signoff-dcal_2to1-checks-own signoff-dcal_2to1-checks-lp \
 	signoff-dcal_lp_eco2-checks-own signoff-dcal_lp_eco2-checks-lp signoff-dcal_lp_eco3-checks-own \
-	signoff-dcal_lp_eco3-checks-release signoff-dcal_2to1_eco1-checks-own signoff-dcal_2to1_eco1-checks-release
+	signoff-dcal_lp_eco3-checks-release signoff-dcal_2to1_eco1-checks-own signoff-dcal_2to1_eco1-checks-release \
+	signoff-dcal_1100_eco1-checks-own signoff-dcal_1100_eco1-checks-release
 
 signoff: signoff-views signoff-sources
 	$(MAKE) $(SIGNOFF_CONFIGS:%=signoff-%)
@@ -152,7 +154,8 @@ signoff-views: $(SIGNOFF_VIEWS)
 
 # Sources of the patched configurations and the cell models, which several
 # configurations' checks read
-signoff-sources: eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src dcal_lp_eco3-src dcal_2to1_eco1-src sim-cells
+signoff-sources: eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src dcal_lp_eco3-src dcal_2to1_eco1-src \
+	dcal_1100_eco1-src sim-cells
 
 # $(1) configuration, $(2) its build folder
 define SIGNOFF_RUN
@@ -262,6 +265,21 @@ signoff-dcal_2to1_eco1-checks-release:
 	$(MAKE) -k dcal_2to1_eco1-reports dcal_2to1_eco1-lane-compare-test \
 		|| echo "own checks" >> build/dcal_2to1_eco1/signoff.failed
 
+# ECO 4. Its second part also makes the clock and lane reports of release
+# 1.2 in the grade's folder, so it must not run beside the grade's own checks.
+signoff-dcal_1100_eco1-run:
+	$(call SIGNOFF_RUN,$(TOP)_1100_eco1,$(GE_BUILD))
+
+signoff-dcal_1100_eco1-checks: signoff-dcal_1100_eco1-checks-own signoff-dcal_1100_eco1-checks-release
+
+signoff-dcal_1100_eco1-checks-own:
+	$(MAKE) -k dcal_1100_eco1-equivalence dcal_1100_eco1-edit-proof dcal_1100_eco1-edit-proof-test \
+		dcal_1100_eco1-lane-runs dcal_1100_eco1-reset || echo "own checks" >> $(GE_BUILD)/signoff.failed
+
+signoff-dcal_1100_eco1-checks-release:
+	$(MAKE) -k dcal_1100_eco1-reports dcal_1100_eco1-lane-compare-test \
+		|| echo "own checks" >> $(GE_BUILD)/signoff.failed
+
 signoff-survivors:
 	rm -f $(SURVIVOR_BUILD)/signoff.failed
 	@mkdir -p $(SURVIVOR_BUILD)
@@ -273,7 +291,7 @@ signoff-survivors:
 signoff-verdict:
 	@status=0; \
 	for build in $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(D21_BUILD) $(E2_BUILD) build/dcal_lp_eco3 \
-		build/dcal_2to1_eco1 $(SURVIVOR_BUILD); do \
+		build/dcal_2to1_eco1 $(GE_BUILD) $(SURVIVOR_BUILD); do \
 		if test ! -d $$build; then echo "$$build: no sign-off ran"; status=1; \
 		elif test -s $$build/signoff.failed; then \
 			echo "$$build failed: $$(tr '\n' ' ' < $$build/signoff.failed)"; status=1; fi; \
@@ -288,7 +306,7 @@ signoff-verdict:
 # The same with the release bars of the sign-off command, under which
 # nothing may be open. The layouts are built one after another at the
 # released thread count, since their databases must come out at the
-# released hashes; the six sign-offs with their checks then run in three
+# released hashes; the nine sign-offs with their checks then run in three
 # streams side by side (scripts/release.sh).
 release:
 	scripts/release.sh

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing: function of release 1.0, ECO 1, the 1100 grade, the low-power revision, the 2:1
-# derivative, ECO 2, ECO 3 and the derivative's first ECO, placement, equivalence, the gated RTL's and the lane
-# hold's proofs, the proof of ECO 2's edited netlist, the lane clocks through core resets, the directed run at the
-# LMS commit, early sign-off
+# derivative, ECO 2, ECO 3, the derivative's first ECO and ECO 4, placement, equivalence, the gated RTL's and the
+# lane hold's proofs, the proof of ECO 2's edited netlist, the lane clocks through core resets, the directed run at
+# the LMS commit, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -50,7 +50,7 @@ done
 # Sources of the patched configurations and the cell models, which several
 # lanes read, are made once before the lanes start
 step prepare sources make eco1-src dcal_lp-src dcal_2to1-src dcal_lp_eco2-src dcal_lp_eco3-src dcal_2to1_eco1-src \
-    sim-cells
+    dcal_1100_eco1-src sim-cells
 
 # Release 1.0 with coverage and mutants, its placement, proof and early sign-off
 lane_release() {
@@ -64,7 +64,9 @@ lane_release() {
     step $lane early signoff run signoff/dcal.toml -j "$j" --early build/dcal/place/dcal.def --out "$out/early"
 }
 
-# ECO 1 with coverage and mutants, and the 1100 grade's function
+# ECO 1 with coverage and mutants, the 1100 grade's function, and ECO 4's function, its lane runs at the grade's
+# period on release 1.2's RTL and its own, and its reset run. The proof of ECO 4's edited netlist needs release
+# 1.2's routed database and runs in make signoff.
 lane_eco1() {
     local lane=eco1
     local j=$(threads_of 1)
@@ -73,6 +75,10 @@ lane_eco1() {
     step $lane grade-function signoff run signoff/dcal_1100.toml -j "$j" --only lock,design,bench \
         --out "$out/grade_function"
     step $lane grade-refuse make SIM_THREADS="$j" dcal_1100-bench-refuse dcal_1100-sat-runs
+    step $lane g1-function signoff run signoff/dcal_1100_eco1.toml -j "$j" --only lock,design,bench \
+        --out "$out/g1_function"
+    step $lane g1-lane-runs make SIM_THREADS="$j" dcal_1100_eco1-lane-runs
+    step $lane g1-reset make dcal_1100_eco1-reset
 }
 
 # Port traces of the benches at 1.0 ns, the exact check's bad input, the low-power revision, the 1100 grade's early
@@ -144,7 +150,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:3 lp:10 derivative:7 eco2:7"
+expected="release:5 eco1:6 lp:10 derivative:7 eco2:7"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# make release: the eight configurations laid out one after another at the
+# make release: the nine configurations laid out one after another at the
 # released thread count, so that each database comes out at its released
-# hash; then the eight sign-offs under the release bars, each followed by our
+# hash; then the nine sign-offs under the release bars, each followed by our
 # own checks of its design, in three streams side by side; the survivors'
 # proofs; and the verdict over every configuration's record.
 #
@@ -16,7 +16,10 @@
 # that check failed for want of ECO 1's power report). ECO 3 and the
 # derivative's first ECO run at the ends of streams c and b, and their checks
 # that write clock reports in release 1.7's and 1.5's folders run at the end
-# of stream a, after ECO 2's and the derivative's own.
+# of stream a, after ECO 2's and the derivative's own. ECO 4 follows the
+# grade in stream a, which waited about 20 minutes for ECO 3 in REL12, and its
+# checks that write clock reports in release 1.2's folder come after the
+# grade's own.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -69,6 +72,8 @@ stream_a() {
     step a signoff-dcal_lp_eco2-checks-lp
     step a signoff-dcal_1100-run
     step a signoff-dcal_1100-checks
+    step a signoff-dcal_1100_eco1-run
+    step a signoff-dcal_1100_eco1-checks
     wait_for dcal_lp_eco3
     step a signoff-dcal_lp_eco3-checks-release
     wait_for dcal_2to1_eco1

@@ -9,7 +9,7 @@ set -eu
 out=$1
 header=$2
 shift 2
-order=${SIGNOFF_ORDER:-"dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1"}
+order=${SIGNOFF_ORDER:-"dcal dcal_eco1 dcal_1100 dcal_lp dcal_2to1 dcal_lp_eco2 dcal_lp_eco3 dcal_2to1_eco1 dcal_1100_eco1"}
 blocks=$(mktemp -d)
 trap 'rm -rf "$blocks"' EXIT
 for log in "$@"; do
