@@ -39,6 +39,26 @@ dcal_1100,setup_slack_ns,0.000952
 dcal_1100,synth_cells,44468
 dcal_1100,timed_endpoints,23154
 dcal_1100,wire_length_um,305157
+dcal_1100_eco1,bench_cycles,4096
+dcal_1100_eco1,bench_latency_cycles,10
+dcal_1100_eco1,bench_samples_per_cycle,4
+dcal_1100_eco1,bench_stream_end_ns,18634
+dcal_1100_eco1,bench_stream_start_ns,10361
+dcal_1100_eco1,cell_area_um2,7196.34
+dcal_1100_eco1,core_area_um2,20123.9
+dcal_1100_eco1,die_area_um2,21427.5
+dcal_1100_eco1,excepted_endpoints,742
+dcal_1100_eco1,exceptions,19
+dcal_1100_eco1,hold_slack_ns,0.003107
+dcal_1100_eco1,latency_spread_cycles,0
+dcal_1100_eco1,max_delays_ns,1.909
+dcal_1100_eco1,multicycles,-1
+dcal_1100_eco1,period_ns,0.909
+dcal_1100_eco1,power_mw,73.6664
+dcal_1100_eco1,setup_slack_ns,0.000952
+dcal_1100_eco1,synth_cells,44520
+dcal_1100_eco1,timed_endpoints,23170
+dcal_1100_eco1,wire_length_um,305867
 dcal_2to1,bench_cycles,4096
 dcal_2to1,bench_latency_cycles,10
 dcal_2to1,bench_samples_per_cycle,4
