@@ -38,17 +38,6 @@ $(GE_SRC)/patched: build/dcal_eco1/src/patched $(GE_PATCHES)
 	done
 	touch $@
 
-# Synthesis of the patched RTL at the grade's period, the reference of the
-# ECO's netlist
-dcal_1100_eco1-synth: $(GE_SYNTH)/$(TOP).v
-
-$(eval $(call stamp,dcal_1100_eco1_synth,eco/rtl.patch $(GE_PATCHES) $(RTL) $(GE_DESIGN) $(SDC) $(SYNTH_SCRIPTS),$(GE_SRC)/patched,$(call SYNTH_COMMAND,DIR) $(GRADE_PERIOD_PS)))
-
-$(GE_SYNTH)/$(TOP).v: $(STAMPS)/dcal_1100_eco1_synth.sha
-	@mkdir -p $(GE_SYNTH)
-	DCAL_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(call SYNTH_COMMAND,$(GE_SYNTH)) $(GE_RTL) > $(GE_SYNTH)/synth.log 2>&1 \
-		|| { tail -20 $(GE_SYNTH)/synth.log; exit 1; }
-
 GE_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/config_1100.mk) WORK_HOME=$(abspath $(GE_BUILD)/orfs) \
 	DCAL_NETLIST=$(abspath $(GE_SYNTH)/$(TOP).v) DCAL_PLACED=$(abspath $(GE_BUILD)/place) \
 	DCAL_FINAL=$(abspath $(GE_FINAL)) DCAL_VIEWS=$(abspath $(GE_BUILD)/views) DCAL_CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
@@ -69,6 +58,17 @@ endif
 ifneq ($(BUILD),$(GE_BUILD))
 
 dcal_1100_eco1: $(GE_FINAL)/$(TOP).gds
+
+# Synthesis of the patched RTL at the grade's period, the reference of the
+# ECO's netlist
+dcal_1100_eco1-synth: $(GE_SYNTH)/$(TOP).v
+
+$(eval $(call stamp,dcal_1100_eco1_synth,eco/rtl.patch $(GE_PATCHES) $(RTL) $(GE_DESIGN) $(SDC) $(SYNTH_SCRIPTS),$(GE_SRC)/patched,$(call SYNTH_COMMAND,DIR) $(GRADE_PERIOD_PS)))
+
+$(GE_SYNTH)/$(TOP).v: $(STAMPS)/dcal_1100_eco1_synth.sha
+	@mkdir -p $(GE_SYNTH)
+	DCAL_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(call SYNTH_COMMAND,$(GE_SYNTH)) $(GE_RTL) > $(GE_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(GE_SYNTH)/synth.log; exit 1; }
 
 # Patch points in release 1.2's routed netlist
 dcal_1100_eco1-points: $(GE_EDIT)/points.tcl
@@ -298,3 +298,10 @@ dcal_1100_eco1-reset: dcal_1100_eco1-src
 		RESET_CHECKS=tests/reset/dcal_lane_hold_check.sv
 	test $$(grep -c "^lane hold .* 0 unknown, PASS$$" $(GE_BUILD)/reset/reset.log) -eq 1
 	grep "^lane hold" $(GE_BUILD)/reset/reset.log
+
+# Small picture of the ECO's routed layout for the documents, committed: the
+# east part, with the lane hold and the transport stages' new drivers marked
+doc/pictures/$(TOP)_1100_eco1_hold.png: scripts/picture.tcl
+	@mkdir -p $(@D)
+	DCAL_PICTURE_WIDTH=720 DCAL_PICTURE_AREA="110 10 179 115" DCAL_PICTURE_MARK="eco2_* u_lane_hold*" \
+		$(call PICTURE,$(GE_FINAL)/$(TOP).def,$@)
