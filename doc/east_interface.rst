@@ -2,7 +2,7 @@ DCAL east interface data sheet
 ==============================
 
 DCAL drives four source-synchronous DAC lanes from its east edge, at 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5, 1.7 and
-1.8 and at 1.1 GHz in release 1.2, the 1100 grade. Each lane's data leaves its launch flops
+1.8 and at 1.1 GHz in releases 1.2 and 1.9, the 1100 grade. Each lane's data leaves its launch flops
 on the rising edge of core_clk at the lane's clock gate, and dac_ck is the inverse of that gated clock, so the DAC
 takes the data on the rising edge of dac_ck, half a cycle after it changed.
 
@@ -51,10 +51,10 @@ notes*, section Pins). Every data and clock pin is driven by a BUFx6f SLVT cell 
      - every dac_ck held low. The launch flops are on the scan chains, so the data pins toggle during shift.
 
 Two mends change the lane pins at a core reset. The lane hold keeps the idle codes on the lanes after a reset of any
-length until the first new sample reaches them (releases 1.5, 1.7 and 1.8). Without it a reset of one to three
+length until the first new sample reaches them (releases 1.5, 1.7, 1.8 and 1.9). Without it a reset of one to three
 synchronized cycles can let samples from before it out on the lanes (releases 1.0, 1.1, 1.2 and 1.4). The lane clock
 hold gives a lane that was disabled its first dac_ck edge half a cycle after its first launch, as in the table
-(release 1.8). *DCAL interface*, section Resets, gives both cases and which configuration replaces each release in its
+(releases 1.8 and 1.9). *DCAL interface*, section Resets, gives both cases and which configuration replaces each release in its
 slot.
 
 Timing at the pins
@@ -222,10 +222,11 @@ north edge, so the spread of the lane clocks grows to 13.7 ps against the 100 ps
 ps earlier at SS than in release 1.4 (308.6 to 322.2 ps against 338.4 to 344.3 ps), with the rest of the shorter tree.
 
 
-Releases 1.7 and 1.8
-~~~~~~~~~~~~~~~~~~~~
+Releases 1.7, 1.8 and 1.9
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 (release 1.7) and ECO 3 (``dcal_lp_eco3``, release 1.8) keep release 1.4's lane cells and lane wiring, and the
-derivative's first ECO (``dcal_2to1_eco1``, release 1.8) keeps release 1.5's. Their lane paths and clocks at SS and
-FF were compared with the release below in runs K1, H1 and H2 of the run records. Every offset and window margin moves
-by at most 0.06 ps and every lane clock by at most 0.1 ps, so the tables of releases 1.4 and 1.5 hold for them.
+ECO 2 (release 1.7) and ECO 3 (``dcal_lp_eco3``, release 1.8) keep release 1.4's lane cells and lane wiring, the
+derivative's first ECO (``dcal_2to1_eco1``, release 1.8) keeps release 1.5's, and ECO 4 (``dcal_1100_eco1``, release
+1.9) keeps release 1.2's. Their lane paths and clocks at SS and FF were compared with the release below in runs K1,
+H1, H2 and J0 of the run records. Every offset and window margin moves by at most 0.06 ps and every lane clock by at
+most 0.1 ps, so the tables of releases 1.4, 1.5 and 1.2 hold for them.

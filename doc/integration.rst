@@ -10,8 +10,9 @@ once. What the block shows at its ports and registers is specified in *DCAL inte
 Measured figures come from the routed, extracted database of release 1.0 (run REL1 of the run records, whose layout
 and figures equal those of run F5) and say so, apart from those of section Release 1.1 and the pin map, which come
 from the release run of 1.1 (run REL2), and those of section Release 1.2, which come from the grade's own layout.
-Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4, Release 1.5, Release 1.7 and
-Release 1.8 give the figures of the low-power revision's and the 2:1 derivative's own layouts and of the ECOs'.
+Release 1.3 changes only the testbench (section Release 1.3). Sections Release 1.4, Release 1.5, Release 1.7,
+Release 1.8 and Release 1.9 give the figures of the low-power revision's and the 2:1 derivative's own layouts and of
+the ECOs'.
 Section Release 1.1 says how little 1.1 moves the others.
 Every other figure here is a target or an estimate, and is marked as such. Figures that rest on the SRAM macros' typical-only views (every path through a macro, the power and the IR
 drop) are estimates.
@@ -580,14 +581,41 @@ its behaviour apart from the lane clocks at a core reset, the latency, the port 
 cells and wiring, whose offsets and margins move by at most 0.03 ps and whose clocks by at most 0.1 ps. The worst
 setup and hold slacks and the power in the workload are the release's.
 
+Release 1.9: the 1100 grade with both lane mends
+------------------------------------------------
+
+Release 1.9 is ``dcal_1100_eco1``, release 1.2 with the lane hold and the lane clock hold added to its routed
+database by one ECO (*ECO 4 plan: both lane mends in the 1100 grade*). It replaces release 1.2 for a new tape-out at
+1.1 GHz. The figures below come from runs J0 to J2 of the run records.
+
+What changes for the chip:
+
+- After a core reset the lanes drive 0x80 and 0 until the first sample taken after the reset reaches them, whatever
+  the reset's length, and a lane that CTRL.LANE_EN holds off when a core reset comes gets no dac_ck edge at the
+  reset's first edge (*DCAL interface*, section Resets), as in release 1.8.
+- The GDS, netlist, both SPEF files, the four timing models and the four block constraint files are written again
+  from the ECO's routed database (``make dcal_1100_eco1-views``), and the chip must take them with release 1.9. Pins,
+  outline and pin order are release 1.2's (the sign-off's frozen check).
+- Four flops join the scan chains, one each in chains 7 to 10, so those chains now hold 354 flops like chains 11 to
+  15, and each of the four has one inversion fewer. The tester must load release 1.9's chain order
+  (``dcal_scan_chains.txt``).
+- The four new flops are sinks on one leaf of the core_clk tree. Clock arrivals, skew and the lane offsets move by at
+  most 0.1 ps.
+
+What stays as in release 1.2: the outline, every pin, every cell of 1.2 and its place, the power grid and bump feed,
+every register and its behaviour (ID reads the same), the latency of 9 or 10 cycles by input lane, the throughput,
+the port budgets, the lane window with its cells and wiring, and the power, 73.7 mW in the workload at TT
+(estimate). The block's worst hold is +3.1 ps at SS on the lane ports and its worst setup +1.0 ps at FF on the lane
+ports, as in release 1.2.
+
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/dcal/views`` for release 1.0, into
 ``build/dcal_eco1/views`` for release 1.1, into ``build/dcal_1100/views`` for release 1.2, into
 ``build/dcal_lp/views`` for release 1.4, into ``build/dcal_2to1/views`` for release 1.5, into
-``build/dcal_lp_eco2/views`` for release 1.7, and into ``build/dcal_lp_eco3/views`` and ``build/dcal_2to1_eco1/views``
-for release 1.8. They read with nothing outside
+``build/dcal_lp_eco2/views`` for release 1.7, into ``build/dcal_lp_eco3/views`` and ``build/dcal_2to1_eco1/views``
+for release 1.8, and into ``build/dcal_1100_eco1/views`` for release 1.9. They read with nothing outside
 that folder apart from the ASAP7 cell libraries and the two SRAM libraries of the platform.
 
 .. list-table::

@@ -3,8 +3,8 @@ DCAL interface
 
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
 It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4), for the
-2:1 derivative (release 1.5), for ECO 2 (release 1.7) and for release 1.8 (ECO 3 and the derivative's first ECO)
-alike, whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
+2:1 derivative (release 1.5), for ECO 2 (release 1.7), for release 1.8 (ECO 3 and the derivative's first ECO) and for
+release 1.9 (ECO 4, the grade with both lane mends) alike, whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
 The later releases differ only in what the lanes show at a core reset (section Resets). Every figure that is counted in
 core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same value in all of them, so
 firmware takes the release from the chip's configuration.
@@ -26,7 +26,7 @@ Ports
      - in
      -
      - Datapath clock, 1.0 GHz in releases 1.0, 1.1, 1.4, 1.5, 1.7 and 1.8, and 1.1 GHz in speed grade 1100
-       (release 1.2).
+       (releases 1.2 and 1.9).
    * - core_rst_n
      - in
      - async
@@ -410,7 +410,8 @@ Two mends change what the lanes show at a core reset, and each release has them 
 hold (DR24) holds the lanes at their idle codes after a reset until the first new sample reaches them. The lane clock
 hold keeps a lane that CTRL.LANE_EN held off before the reset from getting an early dac_ck edge at the reset's first
 edge. The ECOs change routed databases, and their lanes behave as their RTL gives. ECO 2's RTL is the derivative's,
-and that of ECO 3 and of the derivative's first ECO is the derivative's with the lane clock hold. A release without a
+that of ECO 3 and of the derivative's first ECO is the derivative's with the lane clock hold, and ECO 4's is release
+1.1's with both mends. A release without a
 mend keeps that fault, and the last column gives the configuration that replaces it in its slot for a new tape-out.
 
 .. list-table::
@@ -436,7 +437,7 @@ mend keeps that fault, and the last column gives the configuration that replaces
      - 1.2
      - no
      - no
-     - keeps both faults, and no release replaces it at 1.1 GHz
+     - keeps both faults, replaced by dcal_1100_eco1 (1.9) at 1.1 GHz
    * - dcal_lp
      - 1.4
      - no
@@ -462,6 +463,11 @@ mend keeps that fault, and the last column gives the configuration that replaces
      - yes
      - yes
      - 2:1 slot
+   * - dcal_1100_eco1
+     - 1.9
+     - yes
+     - yes
+     - 3:2 slot at 1.1 GHz
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +480,7 @@ mend keeps that fault, and the last column gives the configuration that replaces
        core_clk cycles of the synchronized reset, and for the length of the pipeline after it ends, once the reset
        has lasted long enough to fill the pipeline with zero samples. Without the lane hold a synchronized reset
        of only one to three cycles does not: the samples that were already in the pipeline can still leave on the
-       lanes after it ends (*DCAL design review*, DR24 and DR51). Releases 1.5, 1.7 and 1.8 hold the lanes instead,
+       lanes after it ends (*DCAL design review*, DR24 and DR51). Releases 1.5, 1.7, 1.8 and 1.9 hold the lanes instead,
        after a reset of any length, as the next row gives. Every AHB access
        gets ERROR. The AHB side keeps running. SAT reads 0 after the reset, and a sample that was in the pipeline
        when the reset came does not set it.

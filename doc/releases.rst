@@ -1,10 +1,29 @@
 DCAL releases
 =============
 
-DCAL has eight configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
+DCAL has nine configurations, each with a sign-off configuration of its own. A release adds or changes one of them,
 and its release run, ``make release`` on a clean checkout placed beside the lock folder, rebuilds every configuration
 from RTL to GDS and views and signs each off again. A routed database that keeps its hash through a release shows that
 the release moved nothing of that layout.
+
+Release 1.9: the 1100 grade with both lane mends
+------------------------------------------------
+
+Release 1.9 adds ``dcal_1100_eco1`` (ECO 4, on release 1.2's routed database), the 1100 grade with the lane hold and
+the lane clock hold that release 1.8 gave the two 1.0 GHz slots. Release 1.2 kept both faults, and nothing replaced it
+at 1.1 GHz. ECO 4 makes ECO 2's edit and ECO 3's in one step (*ECO 4 plan: both lane mends in the 1100 grade*): the
+lane hold's 4 flops and 12 gates among the transport stages, one OR2 or AND2 for each of the 10 reset copies that
+the transport stages read, and the reset input of each lane's forwarding hold gate moved onto its LANE_EN input. The
+locked lane patches and bench patches of releases 1.5 and 1.8 apply to the grade's sources as they stand. 26 cells
+were added and 51 nets routed again, with every net of a lane cell held as routed, and the repair left the design as
+it was. The edited netlist proves equal to the patched RTL, and the bench runs ``reset_hold`` and
+``reset_lane_clock`` at 0.909 ns fail on release 1.2's RTL and pass on the patched one. Every lane offset and window
+margin stays within 0.06 ps of release 1.2's, the lane clocks within 0.1 ps, and the worst setup and hold slacks are
+1.2's (*ECO 4: runs J0 to J2*). Run J2 gave SIGNOFF PASS under the release bars.
+
+A new tape-out takes ``dcal_1100_eco1`` for the 1100 grade, ``dcal_lp_eco3`` in the 3:2 slot at 1.0 GHz and
+``dcal_2to1_eco1`` in the 2:1 slot. Releases 1.0, 1.1, 1.2 and 1.4 keep both lane faults, and 1.5 and 1.7 the early
+lane clock edge. Release 1.2 stays as released, with its database ``bd4c03f76946d39b``.
 
 Release 1.8: lane clocks held through a core reset
 --------------------------------------------------
@@ -26,8 +45,8 @@ clone to the same hashes (*ECO 3: runs H0 to H3*). Every lane offset and window 
 the core_clk tree within 0.1 ps.
 
 Releases 1.0, 1.1, 1.2 and 1.4 keep both faults, and releases 1.5 and 1.7 keep this one. ``dcal_lp_eco3`` replaces
-releases 1.0, 1.1, 1.4 and 1.7 in the 3:2 slot and ``dcal_2to1_eco1`` release 1.5 in the 2:1 slot. No release
-replaces the 1100 grade (release 1.2) at 1.1 GHz. ``make release`` on a clean checkout of commit ``63aa536`` is run REL12 (*Release 1.8 (run REL12)*,
+releases 1.0, 1.1, 1.4 and 1.7 in the 3:2 slot and ``dcal_2to1_eco1`` release 1.5 in the 2:1 slot. Release 1.9
+replaces the 1100 grade (release 1.2). ``make release`` on a clean checkout of commit ``63aa536`` is run REL12 (*Release 1.8 (run REL12)*,
 verdict lines in ``runs/signoff_REL12.txt``). It rebuilt all eight layouts to their hashes, gave SIGNOFF PASS for all
 eight under the release bars, with every own check and the survivors' proofs passing, and ended with exit 0 after
 1 h 57 min.

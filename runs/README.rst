@@ -731,6 +731,39 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - J0
+     - ECO 4 on release 1.2's routed database: lane hold and forwarding hold edits in one, 26 cells added, 48 nets
+       routed with 906 lane cell nets held, repair kept the design; edited netlist proved before placement, both wrong
+       edits refused; lanes within 0.06 ps of 1.2's
+     - +60.3
+     - +1.0 (lane ports, FF)
+     - 0
+     - +8.9
+     -
+     - 0
+     - 7,196
+     - 48,671
+   * - J1
+     - ECO 4's first whole sign-off, with --record: PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - J2
+     - ECO 4's sign-off under the release bars: PASS, 30 checks; 26 cells added and 51 nets rerouted against the plan's
+       bounds of 40 and 100
+     - +60.3
+     - +1.0 (lane ports, FF)
+     - 0
+     - +8.9
+     -
+     - 0
+     - 7,196
+     - 48,671
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -748,7 +781,8 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``release_1.7.rst`` (REL10, REL10b, REL11 and REL11b, release 1.7, with ``signoff_REL10.txt`` and
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
 RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only,
-``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``).
+``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``), ``eco4.rst`` (J0 to J2, release 1.9, with
+``signoff_J2.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.
