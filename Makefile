@@ -274,7 +274,8 @@ signoff-dcal_1100_eco1-checks: signoff-dcal_1100_eco1-checks-own signoff-dcal_11
 
 signoff-dcal_1100_eco1-checks-own:
 	$(MAKE) -k dcal_1100_eco1-equivalence dcal_1100_eco1-edit-proof dcal_1100_eco1-edit-proof-test \
-		dcal_1100_eco1-lane-runs dcal_1100_eco1-reset || echo "own checks" >> $(GE_BUILD)/signoff.failed
+		dcal_1100_eco1-lane-runs dcal_1100_eco1-hold-delay-test dcal_1100_eco1-reset \
+		|| echo "own checks" >> $(GE_BUILD)/signoff.failed
 
 signoff-dcal_1100_eco1-checks-release:
 	$(MAKE) -k dcal_1100_eco1-reports dcal_1100_eco1-lane-compare-test \

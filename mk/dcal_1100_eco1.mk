@@ -289,6 +289,31 @@ dcal_1100_eco1-lane-runs: dcal_1100_eco1-src eco1-src $(SIM_CELLS) $(SRAM_MODELS
 	$(call GE_RUN_STEPS,reset_lane_clock,$(LANE_CLOCK_LINE),$(LANE_CLOCK_SUMMARY) 0 differed)
 	@echo "$@: reset_hold and reset_lane_clock fail on release 1.2's RTL and pass on $(GE_SRC)/rtl at $(GRADE_PERIOD_NS) ns"
 
+# A lane hold of six edges at the grade's period: the derivative's steps on
+# the ECO's sources, with reset_hold and the design file's run resets at
+# 0.909 ns. Both must fail, each first on a coarse lane word from before a
+# one-cycle core reset, and the trial with the COARSE_DELAY write handed over
+# in the first cycle after the reset must show the word.
+.PHONY: dcal_1100_eco1-hold-delay-test
+
+dcal_1100_eco1-hold-delay-test: HOLD_BUILD   = $(GE_BUILD)
+dcal_1100_eco1-hold-delay-test: HOLD_SRC     = $(GE_SRC)
+dcal_1100_eco1-hold-delay-test: HOLD_DESIGN  = $(GE_DESIGN)
+dcal_1100_eco1-hold-delay-test: HOLD_RTL     = $(GE_RTL)
+dcal_1100_eco1-hold-delay-test: HOLD_SIGNOFF = signoff/$(TOP)_1100_eco1.toml
+dcal_1100_eco1-hold-delay-test: HOLD_DR24_RUN = $(shell python3 -c "import tomllib; \
+	runs = [run for bench in tomllib.load(open('signoff/$(TOP)_1100_eco1.toml', 'rb'))['extra_bench'] for run in bench['plusargs']]; \
+	print(' '.join(run for run in runs if run.split()[0] == '+test=reset_hold'))") +period_ns=$(GRADE_PERIOD_NS)
+dcal_1100_eco1-hold-delay-test: HOLD_RESETS_RUN = $(shell python3 -c "import json; \
+	runs = json.load(open('$(GE_DESIGN)'))['bench']['plusargs']; \
+	print(' '.join(run for run in runs if run.split()[0] == '+test=resets'))") +period_ns=$(GRADE_PERIOD_NS)
+
+dcal_1100_eco1-hold-delay-test: dcal_1100_eco1-src $(SIM_CELLS) $(SRAM_MODELS)
+	test "$(words $(filter +test=%,$(HOLD_DR24_RUN) $(HOLD_RESETS_RUN)))" = 2
+	$(HOLD_SIX_EDGE_STEPS)
+	grep -q "core_clk period $(GRADE_PERIOD_NS) ns" $(HOLD_SIX_DIR)/reset_hold.log
+	grep -q "core_clk period $(GRADE_PERIOD_NS) ns" $(HOLD_SIX_DIR)/resets.log
+
 # Four-state reset run of the ECO's RTL, with the lane hold's state checked
 # beside the outputs
 .PHONY: dcal_1100_eco1-reset

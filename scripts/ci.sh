@@ -65,8 +65,8 @@ lane_release() {
 }
 
 # ECO 1 with coverage and mutants, the 1100 grade's function, and ECO 4's function, its lane runs at the grade's
-# period on release 1.2's RTL and its own, and its reset run. The proof of ECO 4's edited netlist needs release
-# 1.2's routed database and runs in make signoff.
+# period on release 1.2's RTL and its own, the six-edge hold at that period, and its reset run. The proof of ECO 4's
+# edited netlist needs release 1.2's routed database and runs in make signoff.
 lane_eco1() {
     local lane=eco1
     local j=$(threads_of 1)
@@ -78,6 +78,7 @@ lane_eco1() {
     step $lane g1-function signoff run signoff/dcal_1100_eco1.toml -j "$j" --only lock,design,bench \
         --out "$out/g1_function"
     step $lane g1-lane-runs make SIM_THREADS="$j" dcal_1100_eco1-lane-runs
+    step $lane g1-six make SIM_THREADS="$j" dcal_1100_eco1-hold-delay-test
     step $lane g1-reset make dcal_1100_eco1-reset
 }
 
@@ -150,7 +151,7 @@ else
 fi
 
 # Every lane must have reported each of its steps
-expected="release:5 eco1:6 lp:10 derivative:7 eco2:7"
+expected="release:5 eco1:7 lp:10 derivative:7 eco2:7"
 passed=0
 for lane in prepare $lanes; do
     echo "== $lane"
