@@ -764,6 +764,17 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      - 0
      - 7,196
      - 48,671
+   * - J3
+     - ECO 4's sources with a lane hold of six edges at 0.909 ns: reset_hold and resets both fail first on a coarse
+       word from before a one-cycle core reset
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
@@ -781,7 +792,7 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``release_1.7.rst`` (REL10, REL10b, REL11 and REL11b, release 1.7, with ``signoff_REL10.txt`` and
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
 RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only,
-``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``), ``eco4.rst`` (J0 to J2, release 1.9, with
+``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``), ``eco4.rst`` (J0 to J3, release 1.9, with
 ``signoff_J2.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final

@@ -1,4 +1,4 @@
-ECO 4: runs J0 to J2
+ECO 4: runs J0 to J3
 ====================
 
 ECO 4 (``dcal_1100_eco1``, on release 1.2's routed database) adds the lane hold and the forwarding hold to the 1100
@@ -111,5 +111,21 @@ lane comparison above and its bad input, and the four-state reset run with the l
 
 What was not run: the lane hold's mutants and the clock-gate watch on the ECO's sources (its lane hold and lane
 output files are the derivative's first ECO's, file for file, and the watch's gates are absent from release 1.1's
-RTL apart from the lane gates); the six-edge hold test at 0.909 ns; the LEF comparison with release 1.0's (the
-sign-off's frozen pins, pin order and outline stand for it).
+RTL apart from the lane gates); the LEF comparison with release 1.0's (the sign-off's frozen pins, pin order and
+outline stand for it).
+
+J3: the six-edge hold at 0.909 ns
+---------------------------------
+
+J3 is ``make dcal_1100_eco1-hold-delay-test`` on commit ``ca59509``, 2 threads, 64 s: ECO 4's sources with the lane
+hold's count reset to 2, so that the transport stages are held for six core_clk edges instead of eight, and the
+bench runs ``reset_hold`` and ``resets`` at 0.909 ns. Both failed, each first on a coarse word from before a
+one-cycle core reset, and each showed the word in the trial with the COARSE_DELAY write handed over in the first
+cycle after the reset:
+
+::
+
+    MISMATCH [reset_hold] cycle 7 at 23224.268 ns: C0 4078 in output cycle 7 after a core reset of 1 cycle, the idle word is 8080, from samples taken before the reset
+    MISMATCH [resets] cycle 7 at 20042.768 ns: C0 8688 in output cycle 7 after a core reset of 1 cycle, the idle word is 8080, from samples taken before the reset
+
+The test is one of ECO 4's own checks after its sign-off and a step of CI.
