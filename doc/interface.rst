@@ -4,10 +4,10 @@ DCAL interface
 This document gives what DCAL shows at its ports and through its registers, in enough detail to verify the block from.
 It holds for release 1.1, for speed grade 1100 (release 1.2), for the low-power revision (release 1.4), for the
 2:1 derivative (release 1.5), for ECO 2 (release 1.7), for release 1.8 (ECO 3 and the derivative's first ECO) and for
-release 1.9 (ECO 4, the grade with both lane mends) alike, whose registers and cycle counts are the same. The clock gates of release 1.4 change nothing that is seen here.
-The later releases differ only in what the lanes show at a core reset (section Resets). Every figure that is counted in
-core_clk cycles or samples stands for 0.909 ns a cycle in the grade. ID reads the same value in all of them, so
-firmware takes the release from the chip's configuration.
+release 1.9 (ECO 4, the grade with both lane mends) alike, whose registers and cycle counts are the same. The clock
+gates of release 1.4 change nothing that is seen here. The later releases differ only in what the lanes show at a
+core reset (section Resets). Every figure that is counted in core_clk cycles or samples stands for 0.909 ns a cycle in
+the grade. ID reads the same value in all of them, so firmware takes the release from the chip's configuration.
 Number formats, the datapath arithmetic and the pipeline are in the DCAL specification, sections Arithmetic and
 Pipeline. ``TAPS`` is the number of FIR taps per phase, a parameter fixed at synthesis (6 as built).
 
@@ -411,8 +411,8 @@ hold (DR24) holds the lanes at their idle codes after a reset until the first ne
 hold keeps a lane that CTRL.LANE_EN held off before the reset from getting an early dac_ck edge at the reset's first
 edge. The ECOs change routed databases, and their lanes behave as their RTL gives. ECO 2's RTL is the derivative's,
 that of ECO 3 and of the derivative's first ECO is the derivative's with the lane clock hold, and ECO 4's is release
-1.1's with both mends. A release without a
-mend keeps that fault, and the last column gives the configuration that replaces it in its slot for a new tape-out.
+1.1's with both mends. A release without a mend keeps that fault, and the last column gives the configuration that
+replaces it in its slot for a new tape-out.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,9 @@ locked lane patches and bench patches of releases 1.5 and 1.8 apply to the grade
 were added and 51 nets routed again, with every net of a lane cell held as routed, and the repair left the design as
 it was. The edited netlist proves equal to the patched RTL. The bench runs ``reset_hold`` and ``reset_lane_clock``
 at 0.909 ns fail on release 1.2's RTL and pass on the patched one, and a lane hold of six edges fails ``reset_hold``
-and ``resets`` at that period. Every lane offset and window margin stays within 0.06 ps of release 1.2's, the lane clocks within 0.1 ps, and the worst setup and hold slacks are
-1.2's (*ECO 4: runs J0 to J3*). Run J2 gave SIGNOFF PASS under the release bars.
+and ``resets`` at that period. Every lane offset and window margin stays within 0.06 ps of release 1.2's, the lane
+clocks within 0.1 ps, and the worst setup and hold slacks are 1.2's (*ECO 4: runs J0 to J3*). Run J2 gave SIGNOFF
+PASS under the release bars.
 
 A new tape-out takes ``dcal_1100_eco1`` for the 1100 grade, ``dcal_lp_eco3`` in the 3:2 slot at 1.0 GHz and
 ``dcal_2to1_eco1`` in the 2:1 slot. Releases 1.0, 1.1, 1.2 and 1.4 keep both lane faults, and 1.5 and 1.7 the early
