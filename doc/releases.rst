@@ -20,7 +20,10 @@ it was. The edited netlist proves equal to the patched RTL. The bench runs ``res
 at 0.909 ns fail on release 1.2's RTL and pass on the patched one, and a lane hold of six edges fails ``reset_hold``
 and ``resets`` at that period. Every lane offset and window margin stays within 0.06 ps of release 1.2's, the lane
 clocks within 0.1 ps, and the worst setup and hold slacks are 1.2's (*ECO 4: runs J0 to J3*). Run J2 gave SIGNOFF
-PASS under the release bars.
+PASS under the release bars. ``make release`` on a clean checkout of commit ``26336b1`` is run REL13 (*Release 1.9
+(run REL13)*, verdict lines in ``runs/signoff_REL13.txt``). On a new machine it rebuilt all nine layouts to their
+hashes, gave SIGNOFF PASS for all nine under the release bars, with every own check and the survivors' proofs
+passing, and ended with exit 0 after 2 h 0 min.
 
 A new tape-out takes ``dcal_1100_eco1`` for the 1100 grade, ``dcal_lp_eco3`` in the 3:2 slot at 1.0 GHz and
 ``dcal_2to1_eco1`` in the 2:1 slot. Releases 1.0, 1.1, 1.2 and 1.4 keep both lane faults, and 1.5 and 1.7 the early

@@ -775,6 +775,18 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
      -
+   * - REL13
+     - Release 1.9: ``make release`` on a clean checkout of ``26336b1``, three streams, 2 h 0 min on a new machine:
+       all nine layouts at their hashes, SIGNOFF PASS for all nine under the release bars, every own check and the
+       survivors' proofs passed, exit 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - U4
      - CI on a clean clone of ``ca59509``, 8 threads, empty home folder, on a new machine: 37 steps passed in 13.9
        minutes; ECO 1's lane the longest (ECO 1's coverage and mutants 8.2 minutes, then the grade's and ECO 4's
@@ -805,7 +817,7 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
 RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only,
 ``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``), ``eco4.rst`` (J0 to J3, release 1.9, with
-``signoff_J2.txt``), U4 in this table only.
+``signoff_J2.txt``), U4 in this table only, ``release_1.9.rst`` (REL13, release 1.9, with ``signoff_REL13.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.
