@@ -800,6 +800,18 @@ from the worst of all paths. Area is standard-cell area without macros. DRC is t
      -
      -
 
+   * - U5
+     - CI on a clean clone of ``c50855e`` (release 1.9's records), 8 threads, empty home folder: 37 steps passed in
+       13.9 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``trial_synthesis.rst`` (S1), ``trial_placement.rst`` (P1 to P5), ``first_full_pass.rst`` (R1, R2, F1, F2), ``signoff_pass.rst`` (F3 and F4, with the verdicts in ``signoff_F3.txt`` and ``signoff_F4.txt``),
 ``eco_stage.rst`` (E1, E2), ``lane_window.rst`` (L1 to L4b, slacks from the sign-off command's slack check on those
 layouts), ``signoff_pass.rst`` (F5, with ``signoff_F5.txt`` and the timing abstract check ``abstract_F5.txt``),
@@ -817,7 +829,7 @@ derivative, and I1, its sample input paths), ``drc_samples.rst`` (D4, the deriva
 ``signoff_REL11.txt``, and U1, CI on an idle machine), ``survivors.rst`` (N1 and N2, the control draws of the low-power
 RTL), V1 in this table only, ``eco3.rst`` (H0 to H3, release 1.8, with ``signoff_H1.txt`` and ``signoff_H2.txt``), U2 in this table only,
 ``release_1.8.rst`` (REL12, release 1.8, with ``signoff_REL12.txt``), ``eco4.rst`` (J0 to J3, release 1.9, with
-``signoff_J2.txt``), U4 in this table only, ``release_1.9.rst`` (REL13, release 1.9, with ``signoff_REL13.txt``).
+``signoff_J2.txt``), U4 and U5 in this table only, ``release_1.9.rst`` (REL13, release 1.9, with ``signoff_REL13.txt``).
 From R1 on, the slacks are those of the sign-off command's own timing (extracted, every corner, both modes), and
 the DRC count is the router's. The overflow is the global placer's final
 density overflow, not a routing figure. Hold before the tree is repaired after it.
